@@ -1,0 +1,170 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had no part in
+it and had only the requirements and the plan. They worked concrete cases
+through it and reported only faults they could show, each with its failing
+case (DR-1 to DR-11). A second set of cases was filed against the revised plan
+(R2-1 to R2-6). Every fix below is in the specification.
+
+The runs named here are those of the top-level testbench and the floorplan
+check. None of them has been run yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 34 18
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - DR-1
+     - Two agents' priority reads of one line, counted as on the bus from
+       their handshakes, retry each other on every attempt. The agent's own
+       snoop also hits its own entry.
+     - serious
+     - A miss entry is in flight only from the cycle its own snoop reaches the
+       bank, and own snoops are never retried.
+     - test=collide, test=priority
+   * - DR-2
+     - Two clusters miss on one shared flag, and entries that only wait or back
+       off retry each other's reissues. Both reach the eighth retry, about
+       2,030 cycles of backoff for each miss.
+     - serious
+     - Only in-flight miss entries and castout entries retry.
+     - test=collide
+   * - DR-3
+     - An install built from the row copy read at allocation writes back a way
+       that a later snoop invalidated, and the line can have two owners.
+     - serious
+     - Entries hold set, way and the new 32-bit entry. A write reads the row
+       again, merges with the writes in flight and writes it back, two slots
+       in all.
+     - test=collide
+   * - DR-4
+     - A store hits a line in E while a remote RFO's change to I waits for its
+       combined response, and both agents own the line.
+     - serious
+     - Lookups are compared with the pending-snoop FIFO by set and way and
+       replayed after the change is written.
+     - test=collide
+   * - DR-5
+     - A fill passes into a dirty victim's way before the victim's retried
+       castout has read it, and memory stores the new line under the victim's
+       address.
+     - serious
+     - A fill waits in its fill line until the castout has read the victim.
+       Lookups of a pending victim replay until the install, and a new miss to
+       a line in the castout buffer waits until that data has left.
+     - test=collide
+   * - DR-6
+     - One snoop and three lookups take all four slots, and fills need half a
+       slot more each cycle.
+     - serious
+     - Own snoops are answered without an SRAM read. Lookups are measured in a
+       hit phase and line rates in a fill phase that uses 1.5 slots a cycle.
+     - test=workload
+   * - DR-7
+     - RFO snoops in a 256-byte stride reach one bank every cycle, always win
+       the slot, and the write queue overflows and loses an invalidation.
+     - serious
+     - Past a high-water mark the next snoop is retried without an SRAM read
+       and its slot goes to the oldest write. The pending-snoop FIFO has 16
+       entries, with room kept for priority snoops.
+     - test=stride
+   * - DR-8
+     - A core reset right after a modified answer clears the intervention, and
+       the requester's miss then retries every snoop of that line forever.
+     - serious
+     - While ``fab_online`` is low the fabric treats the agent as absent.
+       Modified lines are lost in a core reset, so the cluster flushes first.
+       Draining under reset was not taken.
+     - test=reset
+   * - DR-9
+     - A free-running divider can run one cycle off the AXI master's, and
+       every AXI input then arrives on the capture edge.
+     - serious
+     - The spine's phase strobe ``clk_axi_en``, registered on ``clk`` by a
+       register that no reset clears, enables the ``clk_axi`` gate.
+     - every run (the AXI master's clock follows the strobe), test=reset
+   * - DR-10
+     - About 80 fabric data pins planned up to 388.8 um lay east of
+       revision B's 90% mark (377.1 um on the first outline).
+     - serious
+     - North and south pins stay west of revision B's mark (384.1 um) in both
+       revisions.
+     - floorplan check (make check-floorplan)
+   * - DR-11
+     - With the bus interface on the south edge, its clock pin lay on the die
+       boundary, 534 fabric data ports had no room for port buffers, and the
+       clock took a 625 um detour (about 120 ps).
+     - serious
+     - The top keeps a band along every edge with pins, the bus interface
+       starts at y 24, and a 10 um east band holds the data-array port
+       buffers at the same heights in both revisions.
+     - floorplan check (make check-floorplan)
+   * - R2-1
+     - A miss on Y takes way 3 from X (M). X's castout data leaves while Y
+       backs off, a foreign RFO of X is then answered modified from the old
+       tag, and the intervention sends Y's data as X (or the FIFO writes X
+       invalid over Y's tag).
+     - serious
+     - Snoops are compared with the victims of outstanding misses. A dirty
+       victim is retried until its data has left, and is then answered null
+       with no tag write, as is a clean one.
+     - test=review
+   * - R2-2
+     - A store's E to M write is held back by snoops. A foreign read meanwhile
+       sees E, is answered shared, and the store is lost.
+     - serious
+     - Before the compare, the row is overlaid with every queued or
+       in-pipeline write to the set, newest last.
+     - test=review, test=stride
+   * - R2-3
+     - A and B upgrade one shared line. A's upgrade waits or backs off and
+       loses its copy, and later the unchanged upgrade is granted ownership
+       without data.
+     - serious
+     - A lost-copy flag in the miss entry. The own upgrade snoop is answered
+       retry and the request is reissued as an RFO.
+     - test=review
+   * - R2-4
+     - 224 foreign reads hit M lines. Interventions leave at one line per two
+       cycles, so 112 wait against 32 castout lines, and a fill can overwrite
+       a way before its intervention has read it.
+     - serious
+     - A bank reserves an intervention slot before it answers modified, or
+       answers retry. 7 of the 12 slots are kept for priority snoops, and a
+       fill to a way with an unread intervention waits.
+     - test=review
+   * - R2-5
+     - The in-flight misses of two other agents take turns and retry a
+       priority request each time it is snooped.
+     - serious
+     - Once a priority request has been retried, the other agents retry
+       non-priority requests to that line, castouts excepted, until it
+       completes.
+     - test=priority, make model (three agents)
+   * - R2-6
+     - The ``clk_axi_en`` strobe had no defined phase. One cycle of error puts
+       the two ``clk_axi`` copies in antiphase and leaves the AXI inputs no
+       time.
+     - serious
+     - The agent samples the strobe high at the ``clk`` edge before each
+       ``clk_axi`` rising edge, two edges after the spine launched it. The
+       specification shows it in a waveform.
+     - every run (the testbench's AXI master derives its clock by the rule),
+       chip-level assertion (integration notes)
+
+Checked and holding:
+
+- The snoop path's cycle 2 needs about 750 ps of 1,250 ps with the SRAM
+  derated by 10%. This is an estimate on the SRAM's typical-only model, made
+  before the victim compare and the write overlay were added.
+- The IR-drop split (1.5% for each partition and 1.5% for the top) adds to
+  the 3% limit.
+- The 68 scan chains need 137 west pins on the 220 um edge.
+- The south band carries about 450 wires against about 870 tracks on M4 and
+  M6. This rests on one request channel per bank and is to be confirmed at
+  global route.
