@@ -1,0 +1,36 @@
+include = "signoff/hca_tag_bank.limits.toml"
+design = "designs/hca_tag_bank.json"
+
+[files]
+synth = "build/hca_tag_bank/1_synth.v"
+odb = "build/hca_tag_bank/6_final.odb"
+gds = "build/hca_tag_bank/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/hca_tag_bank.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/hca_tag_bank.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+# Every bank port is driven or captured by a register beside it. The bank keeps
+# 250 ps between pin and register, and the top-level route gets the rest.
+[[timing.port]]
+name = ["*"]
+modes = ["func"]
+input_ns = [0.02, 1.0]
+output_ns = [0.0, 1.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after synthesis"
