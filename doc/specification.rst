@@ -244,8 +244,8 @@ scheduler.
   every snoop in the same cycles as the banks. The 32-line fill buffer and the
   castout buffer each use one 64x256 SRAM (32 lines of two beats).
 - Each bank has an intervention queue of 12 slots.
-- The priority-block table has one entry for each other agent and is compared
-  with every snoop.
+- The priority-block table has one entry for each agent, this one included,
+  and is compared with every snoop.
 - The reissue scheduler arbitrates new requests and expired backoffs onto
   ``fab_req_*`` and holds the 16-bit backoff LFSR.
 
@@ -303,7 +303,8 @@ Bank to bus interface, on each bank's ``bq_*`` channel (58 wires):
      - a miss entry is allocated
      - line of the miss
      - install way
-     - ``bq_entry``, ``bq_op`` (read, RFO or upgrade)
+     - ``bq_entry``, ``bq_op`` (read, RFO or upgrade), ``bq_tid[0]`` set
+       when the victim's ``BQ_CASTOUT`` follows in the next cycle
    * - ``BQ_CASTOUT``
      - right after ``BQ_MISS``, for a dirty victim
      - victim line
@@ -328,7 +329,8 @@ Bus interface to each bank:
    * - signal
      - meaning
    * - ``fill_done_valid``, ``fill_done_entry``
-     - the fill of that miss entry is in the data array, install now
+     - the fill of that miss entry is in the data array and the victim's
+       castout, if any, has sent its data, so install now
    * - ``co_left_valid``, ``co_left_entry``
      - the castout of that entry's victim has sent its data
    * - ``iv_credit``
@@ -361,7 +363,21 @@ Credits and their starting counts:
      - 4
    * - ``req_credit``
      - bus interface, for own requests
-     - 2
+     - 4
+
+A bank keeps one of its four message credits for ``BQ_INTERVENTION``. A miss
+with a dirty victim needs three free credits and one without needs two. Without
+the reserve, misses that wait at the bus interface for a table entry can hold
+every credit, and two agents then wait on each other's interventions.
+
+The bus interface reports ``fill_done`` for a miss with a dirty victim only
+once that castout's data has left. The bank protects the victim until the
+install, so it cannot miss again on a line whose castout is still in the
+buffer, and the bus interface needs no address compare at allocation.
+
+The request credit loop through the top's port buffer takes four cycles, so
+four credits are needed for one own request a cycle in the fill workload. With
+two, the bus interface issued one request every four cycles.
 
 The snoop, partial and combined responses move between the top and the
 partitions on the cycles of the snoop path table. Each bank gets the combined
@@ -553,9 +569,9 @@ reaches its eighth retry stays in backoff until the first has completed.
 
 The priority bit alone does not end a retry loop, because the in-flight misses
 of other agents retry it, and two other agents can take turns. So once a
-priority request of agent A has been retried, every other agent answers retry
-to non-priority snoops of that line, castouts excepted, until A's request
-completes. The bus interface keeps this in its priority-block table:
+priority request of agent A has been retried, every agent, A included,
+answers retry to non-priority snoops of that line, castouts excepted, until A's
+request completes. The bus interface keeps this in its priority-block table:
 
 .. list-table::
    :header-rows: 1
@@ -576,7 +592,8 @@ A retried own request waits a random backoff before it is reissued. After its
 n-th retry the window is 2^min(B+n, 10) cycles, where B is the BACKOFF
 register (4 after power-on), and the wait is drawn uniformly from 0 to the
 window less one. The draw comes from one 16-bit LFSR in the bus interface
-(x^16 + x^14 + x^13 + x^11 + 1, seeded with 16'hACE1 at reset). With B = 4 the
+(x^16 + x^14 + x^13 + x^11 + 1, seeded at reset with 16'hACE1 XOR the agent
+id, so that agents reset together do not back off in step). With B = 4 the
 windows are 32, 64, 128, 256, 512 and then 1,024 cycles, and the mean wait
 before the priority reissue is 2,032 cycles (2.5 us).
 
@@ -594,10 +611,6 @@ keep logic running under an asserted reset.
 Open points
 ~~~~~~~~~~~
 
-- The priority-block table covers only other agents. If A and one other
-  agent are the only agents online, nobody blocks that agent's new misses to
-  A's line. Letting A's own entry in priority backoff retry non-priority
-  snoops of its line would close this.
 - A table entry is cleared only by its request's completion. If agent A goes
   offline with the request outstanding, the fabric drops it and the entry
   stays, so non-priority requests to that line proceed only by reaching the

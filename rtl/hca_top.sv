@@ -1,9 +1,7 @@
 // Top level of the coherence agent with its port registers, routing and register file.
 module hca_top
   import hca_pkg::*;
-#(
-  parameter int MISS_DEPTH = 24
-) (
+(
   input  logic                  clk,
   input  logic                  rst_n,
   input  logic                  clk_axi_en,

@@ -43,7 +43,7 @@ module hca_top_fabric_port
 );
 
   // The bus interface starts with one credit per buffer entry.
-  localparam int REQ_SLOTS = 2;
+  localparam int REQ_SLOTS = 4;
   localparam int REQ_W = 2 + LINE_W + TID_W + 1;
 
   // REQUEST BUFFER
