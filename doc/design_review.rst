@@ -5,7 +5,8 @@ The plan was reviewed before any design work by reviewers who had no part in
 it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show, each with its failing
 case (DR-1 to DR-11). A second set of cases was filed against the revised plan
-(R2-1 to R2-6). Every fix below is in the specification.
+(R2-1 to R2-6). The floorplan change that first synthesis called for was
+reviewed the same way (R3-1 to R3-5). Every fix below is in the specification.
 
 The runs named here are those of the top-level testbench and the floorplan
 check. None of them has been run yet.
@@ -156,6 +157,45 @@ check. None of them has been run yet.
        specification shows it in a waveform.
      - every run (the testbench's AXI master derives its clock by the rule),
        chip-level assertion (integration notes)
+   * - R3-1
+     - First synthesis measured the bank at 22,665 placed cells (3,230 um2)
+       with 16 miss entries and the bus interface at 36,902 cells
+       (5,340 um2). On the first-cut outlines that is 56.7% for a 64 um bank
+       and about 80% for the 118 x 126 um bus interface, against 54% and 50%.
+     - serious
+     - Banks grow to 72 um on a 76 um pitch (4 um channels) and the bus
+       interface takes the full partition height and 10 um of the north band
+       (y 24 to 210). The data-array command mux moves into the east band.
+       The die stays 440 x 220 um.
+     - floorplan check (make check-floorplan) on every level
+   * - R3-2
+     - A 68 um bank, the first proposal, holds 53.2% at placement and 56.0%
+       after another 10% of growth from the clock tree and hold buffers.
+     - serious
+     - 72 um banks: 50.1% at placement, 52.8% after 10% growth. MISS_DEPTH
+       is 16.
+     - floorplan check
+   * - R3-3
+     - With 96 address registers swapped to scan flops (266 um2 more), a
+       110 x 176 um bus interface reaches 51.4% after 15% growth.
+     - serious
+     - The bus interface is 186 um tall in both revisions (48.6% in A and
+       55.4% in B after 15% growth).
+     - floorplan check
+   * - R3-4
+     - Revision B's bus interface growing into the north band would sit under
+       core pins allowed up to 384.1 um, leaving their registers a 10 um
+       strip.
+     - minor
+     - Core pins and the core router stay west of 312 um in both revisions.
+     - floorplan check (pins/north_span)
+   * - R3-5
+     - Fabric data pins from 312 um lie partly over the 316 to 320 channel,
+       and 384.1 um is not on an M5 track, so the last pin's edge would touch
+       revision B's 90% mark.
+     - minor
+     - Fabric data pins run from 320 to 384.06 um.
+     - floorplan check (pins/fabric_data)
 
 Checked and holding:
 

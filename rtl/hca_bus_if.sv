@@ -85,6 +85,8 @@ module hca_bus_if
   assign scan_out = '0;
 
   // INPUT REGISTERS
+  logic [AGENT_W-1:0]      cfg_agent_id_q;
+  logic [3:0]              cfg_backoff_base_q;
   logic                    snp_valid_q;
   logic [1:0]              snp_op_q;
   logic [LINE_W-1:0]       snp_addr_q;
@@ -129,6 +131,8 @@ module hca_bus_if
   end
 
   always_ff @(posedge clk) begin
+    cfg_agent_id_q <= cfg_agent_id;
+    cfg_backoff_base_q <= cfg_backoff_base;
     snp_op_q <= snp_op;
     snp_addr_q <= snp_addr;
     snp_tid_q <= snp_tid;
@@ -249,8 +253,8 @@ module hca_bus_if
     .clk                 (clk),
     .rst_n               (reset_n),
     .scan_en             (scan_en),
-    .cfg_agent_id        (cfg_agent_id),
-    .cfg_backoff_base    (cfg_backoff_base),
+    .cfg_agent_id        (cfg_agent_id_q),
+    .cfg_backoff_base    (cfg_backoff_base_q),
     .head_valid          (head_valid),
     .head_kind           (head_kind),
     .head_op             (head_op),
@@ -328,7 +332,7 @@ module hca_bus_if
     .clk                 (clk),
     .rst_n               (reset_n),
     .scan_en             (scan_en),
-    .cfg_agent_id        (cfg_agent_id),
+    .cfg_agent_id        (cfg_agent_id_q),
     .din_valid           (din_valid_q),
     .din_tid             (din_tid_q),
     .din_beat            (din_beat_q),
@@ -372,7 +376,7 @@ module hca_bus_if
     .clk             (clk),
     .rst_n           (reset_n),
     .scan_en         (scan_en),
-    .cfg_agent_id    (cfg_agent_id),
+    .cfg_agent_id    (cfg_agent_id_q),
     .co_cleared_valid (co_cleared_valid),
     .co_cleared_tag  (co_cleared_tag),
     .co_drain_ready  (co_drain_ready),

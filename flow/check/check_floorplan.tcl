@@ -47,7 +47,8 @@ set core [$block getCoreArea]
 # TARGETS OF THE SPECIFICATION
 set utilization_target {hca_tag_bank 54.0 hca_bus_if.A 50.0 hca_bus_if.B 56.0}
 set north_south_mark 384.1
-set fabric_data_span {312.0 384.1}
+set fabric_data_span {320.0 384.1}
+set north_limit 312.0
 set channel_limit 12.0
 set chain_limit 400
 set revision_a_width 440.0
@@ -240,6 +241,7 @@ switch -glob $level {
     set wrong {}
     set beyond_mark {}
     set data_outside {}
+    set north_east {}
     dict for {name pin} $pins {
       set wanted ""
       foreach {pattern side} $sides {
@@ -266,6 +268,9 @@ switch -glob $level {
       if {$side in {north south} && [dict get $pin x] > $north_south_mark} {
         lappend beyond_mark $name
       }
+      if {$side eq "north" && [dict get $pin x] > $north_limit} {
+        lappend north_east $name
+      }
       if {[string match fab_d* $name]} {
         lassign $fabric_data_span low high
         if {[dict get $pin x] < $low || [dict get $pin x] > $high} {
@@ -276,6 +281,8 @@ switch -glob $level {
     result [expr {![llength $wrong]}] "pins/sides" "[llength $wrong] pins off their edge [lrange $wrong 0 4]"
     result [expr {![llength $beyond_mark]}] "pins/keep_out" \
       "[llength $beyond_mark] north or south pins east of $north_south_mark um [lrange $beyond_mark 0 4]"
+    result [expr {![llength $north_east]}] "pins/north_span" \
+      "[llength $north_east] north pins east of $north_limit um, over the bus interface [lrange $north_east 0 4]"
     result [expr {![llength $data_outside]}] "pins/fabric_data" \
       "[llength $data_outside] fabric data pins outside $fabric_data_span um [lrange $data_outside 0 4]"
 
