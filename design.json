@@ -75,7 +75,9 @@
   "model": "tb/hca_ref_model.svh",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "hca_tag_bank",
+    "hca_bus_if"
   ],
   "platform": "asap7",
   "flow": {
