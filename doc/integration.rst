@@ -47,7 +47,7 @@ The origin is the block's southwest corner, and units are um.
      - x 426.8, same order and y
    * - west
      - ``axi_*`` (with ``axi_aresetn``), ``rst_n``, ``clk_axi_en``,
-       ``scan_en``, ``scan_in[67:0]``, ``scan_out[67:0]``
+       ``scan_en``, ``scan_in[83:0]``, ``scan_out[83:0]``
      - 246
      - y 0 to 220
      - same coordinates

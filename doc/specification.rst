@@ -763,7 +763,7 @@ own mark is at 396 um).
 - The 596 data-array pins lie on the east edge from y 24 to 200, about 0.3 um
   or 6 M4 tracks a pin.
 - The 246 AXI4-Lite, reset, strobe and scan pins lie on the west edge. The
-  68 chains alone take 137 of them.
+  84 chains alone take 168 of them.
 - ``clk`` enters at the southwest corner.
 
 Revision B
@@ -871,20 +871,21 @@ top-level ports are 68 wide.
      - top-level bits
      - most flops, with 10% margin
    * - bank 0 to 3
-     - 10 each
-     - 9:0, 19:10, 29:20, 39:30
-     - 3,636 each
+     - 11 each
+     - 10:0, 21:11, 32:22, 43:33
+     - 3,960 each (3,683 measured)
    * - bus interface
-     - 20
-     - 59:40
-     - 7,272
+     - 26
+     - 69:44
+     - 10,400 (9,157 measured)
    * - top
-     - 8
-     - 67:60
-     - 2,909
+     - 14
+     - 83:70
+     - 5,600 (4,937 measured)
 
-The counts are planned. They are fixed at first synthesis so that the flop
-count plus 10% fits in chains of 400. The shift mode runs ``clk`` at
+The plan had 10, 20 and 8 chains. The counts were fixed at first synthesis
+so that the measured flop count plus 10% fits in chains of 400, and the flop
+counts above are those of that synthesis. The shift mode runs ``clk`` at
 100 MHz, and a chain of 400 loads in 4 us.
 
 

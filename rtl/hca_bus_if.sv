@@ -2,7 +2,7 @@
 module hca_bus_if
   import hca_pkg::*;
 #(
-  parameter int SCAN_CHAINS = 20
+  parameter int SCAN_CHAINS = 26
 ) (
   input  logic                     clk,
   input  logic                     rst_n,

@@ -3,7 +3,7 @@ module hca_tag_bank
   import hca_pkg::*;
 #(
   parameter int MISS_DEPTH  = 16,
-  parameter int SCAN_CHAINS = 10
+  parameter int SCAN_CHAINS = 11
 ) (
   input  logic                   clk,
   input  logic                   rst_n,

@@ -7,8 +7,8 @@ module hca_top
   input  logic                  clk_axi_en,
   input  logic                  axi_aresetn,
   input  logic                  scan_en,
-  input  logic [67:0]           scan_in,
-  output logic [67:0]           scan_out,
+  input  logic [83:0]           scan_in,
+  output logic [83:0]           scan_out,
 
   // CORE PORTS
   input  logic                  core0_req_valid,
@@ -255,8 +255,8 @@ module hca_top
     .clk             (clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[9:0]),
-    .scan_out        (scan_out[9:0]),
+    .scan_in         (scan_in[10:0]),
+    .scan_out        (scan_out[10:0]),
     .cfg_parity_en   (parity_enable),
     .online          (bank_online[0]),
     .snp_valid       (bank_snp_valid[0]),
@@ -314,8 +314,8 @@ module hca_top
     .clk             (clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[19:10]),
-    .scan_out        (scan_out[19:10]),
+    .scan_in         (scan_in[21:11]),
+    .scan_out        (scan_out[21:11]),
     .cfg_parity_en   (parity_enable),
     .online          (bank_online[1]),
     .snp_valid       (bank_snp_valid[1]),
@@ -373,8 +373,8 @@ module hca_top
     .clk             (clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[29:20]),
-    .scan_out        (scan_out[29:20]),
+    .scan_in         (scan_in[32:22]),
+    .scan_out        (scan_out[32:22]),
     .cfg_parity_en   (parity_enable),
     .online          (bank_online[2]),
     .snp_valid       (bank_snp_valid[2]),
@@ -432,8 +432,8 @@ module hca_top
     .clk             (clk),
     .rst_n           (core_reset_n),
     .scan_en         (scan_en),
-    .scan_in         (scan_in[39:30]),
-    .scan_out        (scan_out[39:30]),
+    .scan_in         (scan_in[43:33]),
+    .scan_out        (scan_out[43:33]),
     .cfg_parity_en   (parity_enable),
     .online          (bank_online[3]),
     .snp_valid       (bank_snp_valid[3]),
@@ -492,8 +492,8 @@ module hca_top
     .clk              (clk),
     .rst_n            (core_reset_n),
     .scan_en          (scan_en),
-    .scan_in          (scan_in[59:40]),
-    .scan_out         (scan_out[59:40]),
+    .scan_in          (scan_in[69:44]),
+    .scan_out         (scan_out[69:44]),
     .cfg_agent_id     (agent_id),
     .cfg_backoff_base (backoff_base),
     .snp_valid        (bus_snp_valid),
@@ -551,7 +551,7 @@ module hca_top
   );
 
   // The top's own chains are stitched after synthesis.
-  assign scan_out[67:60] = '0;
+  assign scan_out[83:70] = '0;
 
   // ONLINE AND STATUS
   logic all_online;
