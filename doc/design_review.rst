@@ -6,10 +6,14 @@ it and had only the requirements and the plan. They worked concrete cases
 through it and reported only faults they could show, each with its failing
 case (DR-1 to DR-11). A second set of cases was filed against the revised plan
 (R2-1 to R2-6). The floorplan change that first synthesis called for was
-reviewed the same way (R3-1 to R3-5). Every fix below is in the specification.
+reviewed the same way (R3-1 to R3-5). The Murphi models of the protocol found
+six more cases that needed a new rule (F4, F6, P3, P5, P7 and P8, named as in
+the specification, section Model checking). Every fix below is in the
+specification.
 
-The runs named here are those of the top-level testbench and the floorplan
-check. None of them has been run yet.
+The runs named here are ``make model``, the floorplan check, and the runs of
+the top-level testbench (``+test=NAME``). The testbench runs exist, and which
+of them pass is recorded in the README, not here.
 
 .. list-table::
    :header-rows: 1
@@ -27,14 +31,14 @@ check. None of them has been run yet.
      - serious
      - A miss entry is in flight only from the cycle its own snoop reaches the
        bank, and own snoops are never retried.
-     - test=collide, test=priority
+     - test=collide, test=priority, test=directed
    * - DR-2
      - Two clusters miss on one shared flag, and entries that only wait or back
        off retry each other's reissues. Both reach the eighth retry, about
        2,030 cycles of backoff for each miss.
      - serious
      - Only in-flight miss entries and castout entries retry.
-     - test=collide
+     - test=collide, test=directed
    * - DR-3
      - An install built from the row copy read at allocation writes back a way
        that a later snoop invalidated, and the line can have two owners.
@@ -42,14 +46,14 @@ check. None of them has been run yet.
      - Entries hold set, way and the new 32-bit entry. A write reads the row
        again, merges with the writes in flight and writes it back, two slots
        in all.
-     - test=collide
+     - test=collide, test=directed, make model
    * - DR-4
      - A store hits a line in E while a remote RFO's change to I waits for its
        combined response, and both agents own the line.
      - serious
      - Lookups are compared with the pending-snoop FIFO by set and way and
        replayed after the change is written.
-     - test=collide
+     - test=collide, test=directed
    * - DR-5
      - A fill passes into a dirty victim's way before the victim's retried
        castout has read it, and memory stores the new line under the victim's
@@ -58,7 +62,7 @@ check. None of them has been run yet.
      - A fill waits in its fill line until the castout has read the victim.
        Lookups of a pending victim replay until the install, and a new miss to
        a line in the castout buffer waits until that data has left.
-     - test=collide
+     - test=collide, test=directed
    * - DR-6
      - One snoop and three lookups take all four slots, and fills need half a
        slot more each cycle.
@@ -81,14 +85,15 @@ check. None of them has been run yet.
      - While ``fab_online`` is low the fabric treats the agent as absent.
        Modified lines are lost in a core reset, so the cluster flushes first.
        Draining under reset was not taken.
-     - test=reset
+     - test=reset_core
    * - DR-9
      - A free-running divider can run one cycle off the AXI master's, and
        every AXI input then arrives on the capture edge.
      - serious
      - The spine's phase strobe ``clk_axi_en``, registered on ``clk`` by a
        register that no reset clears, enables the ``clk_axi`` gate.
-     - every run (the AXI master's clock follows the strobe), test=reset
+     - every run (the AXI master's clock follows the strobe), test=reset_axi,
+       test=registers
    * - DR-10
      - About 80 fabric data pins planned up to 388.8 um lay east of
        revision B's 90% mark (377.1 um on the first outline).
@@ -114,14 +119,14 @@ check. None of them has been run yet.
      - Snoops are compared with the victims of outstanding misses. A dirty
        victim is retried until its data has left, and is then answered null
        with no tag write, as is a clean one.
-     - test=review
+     - test=directed, make model
    * - R2-2
      - A store's E to M write is held back by snoops. A foreign read meanwhile
        sees E, is answered shared, and the store is lost.
      - serious
      - Before the compare, the row is overlaid with every queued or
        in-pipeline write to the set, newest last.
-     - test=review, test=stride
+     - test=directed, test=stride, make model
    * - R2-3
      - A and B upgrade one shared line. A's upgrade waits or backs off and
        loses its copy, and later the unchanged upgrade is granted ownership
@@ -129,7 +134,7 @@ check. None of them has been run yet.
      - serious
      - A lost-copy flag in the miss entry. The own upgrade snoop is answered
        retry and the request is reissued as an RFO.
-     - test=review
+     - test=directed, make model
    * - R2-4
      - 224 foreign reads hit M lines. Interventions leave at one line per two
        cycles, so 112 wait against 32 castout lines, and a fill can overwrite
@@ -138,7 +143,7 @@ check. None of them has been run yet.
      - A bank reserves an intervention slot before it answers modified, or
        answers retry. 7 of the 12 slots are kept for priority snoops, and a
        fill to a way with an unread intervention waits.
-     - test=review
+     - test=directed, make model
    * - R2-5
      - The in-flight misses of two other agents take turns and retry a
        priority request each time it is snooped.
@@ -146,7 +151,7 @@ check. None of them has been run yet.
      - Once a priority request has been retried, the other agents retry
        non-priority requests to that line, castouts excepted, until it
        completes.
-     - test=priority, make model (three agents)
+     - test=priority, make model
    * - R2-6
      - The ``clk_axi_en`` strobe had no defined phase. One cycle of error puts
        the two ``clk_axi`` copies in antiphase and leaves the AXI inputs no
@@ -196,6 +201,58 @@ check. None of them has been run yet.
      - minor
      - Fabric data pins run from 320 to 384.06 um.
      - floorplan check (pins/fabric_data)
+   * - F4
+     - A priority read of A is retried, and the blocked agents B and C keep
+       issuing non-priority requests. Retried by the table, they reach the
+       priority bit themselves, get in flight and retry A's request again,
+       a sixth distinct time in the message model.
+     - serious
+     - An agent issues no non-priority request to a line that its own
+       priority-block table holds. Another agent's entry clears after
+       4,096 cycles without a priority snoop from that agent, so an agent
+       that went offline does not block the line for good.
+     - make model, test=priority
+   * - F6
+     - C holds X in E and answers an RFO of A shared, queueing E to I. Before
+       A's combined response C picks that way as the victim of a miss to Y,
+       and the queued write then lands on Y's way.
+     - serious
+     - A miss never takes as victim a way with a pending snoop state change
+       or a queued tag write.
+     - make model, test=collide
+   * - P3
+     - A lookup picks a dirty victim in the cycle in which a snoop of that
+       line makes its cycle-1 compare. The compare misses the new victim, and
+       the snoop answers modified from the old tag after the data has left.
+     - serious
+     - The victim compare is repeated in cycle 2.
+     - make model, test=directed, test=collide
+   * - P5
+     - A snoop of an M line is answered modified, and its M to S change has
+       left the FIFO for the write queue. A lookup then reads M from the SRAM,
+       and a store would take the line while another agent holds it S.
+     - serious
+     - Lookups are compared with the queued tag writes of their way until
+       the writes are done, not only with the FIFO.
+     - make model, test=directed, test=collide
+   * - P7
+     - One install is ready, below the high-water mark, and a snoop arrives
+       in every cycle. The write never gets a slot, and lookups of its way
+       replay all the while.
+     - serious
+     - A ready write that has waited 4 cycles makes the next non-priority
+       snoop retry and takes its slot.
+     - make model, test=stride
+   * - P8
+     - Snoops in three consecutive cycles each hit with a state change. The
+       second and third see the FIFO one entry short, because the snoop in
+       cycle 2 is not counted, and a FIFO of two overflows.
+     - serious
+     - Every snoop takes one of the 16 FIFO entries, of which at most 12 are
+       held with the combined response at 12 cycles, so the FIFO cannot
+       fill. The write queue keeps entries above its mark for the lag of its
+       count.
+     - make model, test=stride
 
 Checked and holding:
 
@@ -204,7 +261,8 @@ Checked and holding:
   before the victim compare and the write overlay were added.
 - The IR-drop split (1.5% for each partition and 1.5% for the top) adds to
   the 3% limit.
-- The 68 scan chains need 137 west pins on the 220 um edge.
-- The south band carries about 450 wires against about 870 tracks on M4 and
+- The 84 scan chains and the other west ports take 278 pins on the 220 um
+  edge, 0.77 um apart.
+- The south band carries about 470 wires against about 870 tracks on M4 and
   M6. This rests on one request channel per bank and is to be confirmed at
-  global route.
+  the top's global route.

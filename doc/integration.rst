@@ -22,48 +22,84 @@ The origin is the block's southwest corner, and units are um.
    * - edge
      - ports
      - pins
+     - layer
      - place in revision A
      - place in revision B
    * - north
      - ``core0_*`` to ``core3_*``
      - 220
-     - x 16 to 384.1
+     - M5
+     - x 18 to 310
      - same coordinates
    * - south
      - ``fab_snp_*``, ``fab_presp_*``, ``fab_cresp_*``, ``fab_req_*``,
        ``fab_online``
      - 119
-     - under the banks, x 16 to 312
+     - M5
+     - x 20 to 300, under the banks
      - same coordinates
    * - south
      - ``fab_din_*``, ``fab_dout_*``
      - 534
-     - x 312 to 384
+     - M5
+     - x 320 to 384.06
      - same coordinates
    * - east
-     - ``da_*``
-     - 596
-     - x 440, y 24 to 200
+     - ``da_rvalid``, ``da_rbeat``, ``da_rdata``, ``da_wvalid``,
+       ``da_wbeat``, ``da_wdata``
+     - 516
+     - M4
+     - x 440, y 26 to 174
+     - x 426.8, same order and y
+   * - east
+     - ``da_b0_*`` to ``da_b3_*``
+     - 80
+     - M4
+     - x 440, y 178 to 198
      - x 426.8, same order and y
    * - west
      - ``axi_*`` (with ``axi_aresetn``), ``rst_n``, ``clk_axi_en``,
        ``scan_en``, ``scan_in[83:0]``, ``scan_out[83:0]``
-     - 246
-     - y 0 to 220
+     - 278
+     - M4
+     - y 4 to 216
      - same coordinates
-   * - southwest corner
+   * - south, at the southwest corner
      - ``clk``
      - 1
-     - corner
+     - M5
+     - x 8
      - same coordinates
 
-North and south pins stay west of 384.1 um, revision B's 90% mark, in both
+North and south pins stay west of 384.12 um, revision B's 90% mark, in both
 revisions, so the eastmost tenth of those edges is free for the east
-neighbor's final size. North and south pins are planned on M5, east and west
-pins on M4 and M6. The LEF of each revision gives the exact shapes.
+neighbor's final size. The core pins end at 310 um in both revisions. The LEF
+of each revision gives the exact shapes.
 
 The block uses every layer up to M7, so chip-level wiring crosses it on M8 and
 above only.
+
+
+Scan
+----
+
+The block has 84 scan chains, each within one partition or the block's own
+logic, and ``scan_en`` shifts all of them. The chains are built from SDFH
+flops, which have only an inverted output, so the data inverts at every flop
+of a chain. A chain
+holds at most 400 flops, and the shift mode runs ``clk`` at 10 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - ``scan_in`` and ``scan_out`` bits
+   * - tag bank i (0 to 3), 11 each
+     - 11 i + 10 to 11 i
+   * - bus interface, 26
+     - 69 to 44
+   * - block's own logic, 14
+     - 83 to 70
 
 
 Clock
@@ -224,10 +260,7 @@ Not delivered yet
 Nothing is signed off yet, and none of the views above has been built. In
 particular:
 
-- there is no layout of either revision, and no timing, IR-drop or power
-  result,
-- the miss-buffer depth, the scan chain counts and the chain lengths are fixed
-  at first synthesis,
-- the protocol models' results are not in yet,
+- neither revision has been routed, and there is no sign-off timing,
+  IR-drop or power result,
 - revision B waits for the approval of the east neighbor's redundancy columns,
   and both revisions are carried until then.

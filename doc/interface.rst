@@ -343,7 +343,9 @@ Backoff and priority
 After the n-th retry combined response of a request, sampled at edge c, the
 agent draws a delay uniformly from a window of W = 2^min(B+n,10) cycles, where
 B is BACKOFF[3:0], and presents the request again. ``fab_req_valid`` is first
-high again at an edge between c+1 and c+W+8. The draw comes from a 16-bit LFSR
+high again at an edge between c+1 and c+W+8. A reissue that finds other own
+requests on ``fab_req`` may follow them, but the port is never idle for 8
+cycles in a row after c+W+8 while the request still waits. The draw comes from a 16-bit LFSR
 (x^16 + x^14 + x^13 + x^11 + 1, seeded by the core reset with 0xACE1 XOR the agent id). Castouts and
 upgrades reissued as RFO follow the same rule.
 

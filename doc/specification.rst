@@ -8,14 +8,17 @@ protocol's window, and commands the data array on its east side, which holds
 the L2 data. The chip has eight clusters with one agent each.
 
 We build the agent in ASAP7 for 1.25 ns (800 MHz) at the SS corner (0.63 V,
-100 C), with hold met at FF as well. It is about 114,000 placed cells and
-10 SRAMs in three levels:
+100 C), with hold met at FF as well. It has 10 SRAMs and about 150,000 cells
+in three levels:
 
-- the tag bank (``hca_tag_bank``), about 20,000 cells and two 256x128 SRAMs,
+- the tag bank (``hca_tag_bank``), about 22,700 cells and two 256x128 SRAMs,
   hardened once and placed four times,
-- the bus interface (``hca_bus_if``), about 24,000 cells and two 64x256 SRAMs,
-- the top (``hca_top``), about 10,000 cells of its own, which places the
+- the bus interface (``hca_bus_if``), about 36,900 cells and two 64x256
+  SRAMs,
+- the top (``hca_top``), about 22,000 cells of its own, which places the
   partitions and owns every top-level port.
+
+The plan estimated 114,000 cells in all. Section Size compares the two.
 
 The core clock ``clk`` and the AXI4-Lite clock ``clk_axi`` (half rate, gated
 from ``clk``) are the only clocks, and there is no asynchronous domain. What is
@@ -96,6 +99,15 @@ lookup. The top's router picks the lookup round robin over the four cores and
 sends at most one a cycle to each bank. Own snoops take no slot, because they
 are answered from the miss and castout entries.
 
+A foreign snoop takes the slot even when its cycle-1 compare finds an
+in-flight miss, because a combined response in cycle 2 can take that entry
+out of flight, and the snoop is then answered from the tags. A snoop retried
+for the write queue (section Pending-snoop FIFO and write queue) gives its
+slot to the oldest ready write.
+
+Core lookups therefore wait behind every snoop and every ready write (section
+Open points).
+
 Snoop path
 ~~~~~~~~~~
 
@@ -116,9 +128,10 @@ Cycle 0 is the clock edge at which the top samples ``fab_snp_*``.
        tag writes, SRAM address
    * - 2
      - SRAM read (218 ps). Overlay of queued writes, 8-way tag compare and
-       parity, retry decision with any combined response that reaches the bank
-       in the same cycle. The castout buffer and the priority-block table are
-       compared in the bus interface in the same cycle
+       parity, victim compare repeated, retry decision with any combined
+       response that reaches the bank in the same cycle. The castout buffer
+       and the priority-block table are compared in the bus interface in the
+       same cycle
    * - 3
      - Bank partial-response register
    * - 4
@@ -130,7 +143,12 @@ Cycle 2 is the long one. The SRAM's access time comes from its typical-only
 model, which sign-off derates by 10% (240 ps). With the compare and the retry
 decision, cycle 2 needs about 750 ps of 1,250 ps. This is an estimate, and it
 predates the victim compare and the write overlay. Both are prepared in
-cycle 1, so cycle 2 gains one multiplexer per way. First synthesis measures it.
+cycle 1, so cycle 2 gains one multiplexer per way.
+
+The victim compare is done again in cycle 2, because a core lookup can
+allocate a miss, and with it a victim, in the cycle in which the snoop makes
+its cycle-1 compare. That compare misses the new victim, and the snoop would
+be answered from the victim's old tag.
 
 Tag writes
 ~~~~~~~~~~
@@ -138,11 +156,15 @@ Tag writes
 Tag writes are fill installs, state changes at a combined response, and stores
 that take a line from E to M. The SRAMs have no write mask, and a row read
 long before its write is stale. A write therefore takes two slots. The first
-reads the row again, which is held in a register. The second writes it back
-with the write's own way merged in, after a bypass from the writes still in
-flight to the same set. The write queue, the miss buffer and the pending-snoop
-FIFO keep a write as its set, way and new 32-bit entry, never as a copy of the
-row.
+reads the row again into a register, the next cycle merges the write's own
+way into it, and a later slot writes the row back, two cycles after the read
+at the earliest. Every write that commits is merged into the row copies of
+the other writes still in this pipeline, and a commit takes the slot ahead of
+a new read. The write queue, the miss buffer and the pending-snoop FIFO keep a
+write as its set, way and new 32-bit entry, never as a copy of the row.
+
+A store that hits E needs a write-queue entry for its change to M. A store
+that finds the queue full is replayed.
 
 Every compare, for a snoop or a core lookup, sees the row overlaid with every
 queued or in-pipeline write to its set, newest last. A store whose E to M write
@@ -154,34 +176,46 @@ or dropped when no slot is free.
 Pending-snoop FIFO and write queue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A foreign snoop that hits and would change the state puts its set, way and new
-entry in the bank's pending-snoop FIFO. The entry is written at the end of
-cycle 2 and leaves when its combined response reaches the bank in cycle 13
-(cycle 1 plus 12). It is held for cycles 3 to 13, which is 11 cycles, so one
-snoop a cycle needs at least 11 entries. We size the FIFO at 16. A combined
-response other than retry moves the entry to the write queue, and a retry drops
-it.
+Every snoop a bank receives, own snoops included, takes one entry of the
+bank's pending-snoop FIFO at the end of cycle 2, so the head always belongs to
+the next combined response. A foreign snoop that hits and changes the state
+keeps its set, way and new state there. The combined response reaches the
+bank in cycle 13 (cycle 1 plus 12) and frees the head. The FIFO has 16
+entries, and with the combined response fixed at 12 cycles at most 12 are
+held, so it cannot overflow and no snoop is retried for want of an entry.
 
-Seven FIFO entries are kept for priority snoops, one for each other agent,
-because an agent has at most one priority request outstanding. Non-priority
-snoops may hold 9. Snoops spread evenly over the banks keep about 3 entries in
-each, and a stream that hits one bank every cycle (a 256-byte stride) is
-retried once 9 are held.
+A combined response other than retry moves the state change into the write
+queue, and a retry drops it. A change is held in the FIFO until its combined
+response and in the write queue until it is written, and every compare, for a
+snoop, a lookup or a victim choice, sees it in either place. The write queue
+has 16 entries and holds every tag write in age order. The oldest ready write
+takes the next free slot, and a new change to a way that already has a queued
+write updates that write in place.
 
-When the write queue passes its high-water mark, the bank answers the next
-non-priority snoop with retry without reading the SRAM and gives that slot to
-the oldest write. The same holds when the FIFO is full for non-priority
-snoops. The mark leaves 7 entries free, one for the state change of a priority
-snoop from each other agent. This keeps a snoop stream that lands on one bank
-from losing an invalidation.
+A non-priority snoop is retried without an SRAM read, and its slot goes to
+the oldest ready write, when either of these holds:
+
+- 6 tag writes are queued or waiting in the FIFO for their combined response
+  (the high-water mark),
+- a ready write has waited 4 cycles (the write age limit).
+
+The 10 entries above the mark are kept for one priority snoop of each other
+agent (7) and for the changes that arrive while the registered count catches
+up. The mark alone keeps a snoop stream on one bank (a 256-byte stride) from
+overflowing the queue and losing an invalidation. The age limit is needed as
+well, because fewer writes than the mark would otherwise wait behind a snoop
+in every cycle without bound, and lookups of their ways would replay all that
+time. With a limit of 4, a ready write gets both its slots within 11 cycles,
+and at most one snoop in five is retried for it.
 
 Miss buffer
 ~~~~~~~~~~~
 
-Each bank has MISS_DEPTH miss entries (24 planned, 16 to 32 accepted). The
-5-bit entry index on the partition messages sets the upper bound of 32. Miss
-entry addresses sit in flops and are compared with every snoop and every core
-lookup. An entry holds:
+Each bank has MISS_DEPTH miss entries. MISS_DEPTH is 16, the smallest depth
+accepted (16 to 32, with 24 planned), for the reason given in section Size.
+The 5-bit entry index on the partition messages sets the upper bound of 32.
+Miss entry addresses sit in flops and are compared with every snoop and every
+core lookup. An entry holds:
 
 - set, install way and the new 32-bit entry (the state is set at the combined
   response or the fill),
@@ -192,8 +226,12 @@ lookup. An entry holds:
 - its state (waiting to issue or backing off, in flight, waiting for its
   fill, installing).
 
-A lookup that misses, or an RFO that hits S, allocates an entry and picks a
-victim way, invalid first, else by the replacement bits. From then on the
+A lookup that misses, or an RFO that hits S, allocates an entry. A miss picks
+a victim way, an invalid way first, else by the replacement bits. It never
+takes a way that another miss entry holds, a way with a queued tag write, or
+a way with a snoop's state change waiting for its combined response, and the
+lookup is replayed when no way qualifies. An upgrade keeps the way of its
+shared copy, also after it is reissued as an RFO. From allocation on, the
 victim's line is out of the tags' logical view. The bank sends ``BQ_MISS`` and,
 for a dirty victim, ``BQ_CASTOUT`` right after it. The own snoop makes the
 entry in flight. Its combined response sends it back to waiting (retry),
@@ -205,20 +243,21 @@ buffer answers the core ``CST_RETRY``.
 Note that the whole agent has only 32 fill lines and 32 castout lines. At most
 32 reads are on the fabric at once, and entries beyond that wait to issue.
 
-.. note::
-
-   The measured cell count of the bank at MISS_DEPTH = 24, and the depth we
-   keep, are added here after first synthesis.
-
 Core lookups and replays
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 A core lookup is compared with the miss entries' lines, with their victims,
-and with the pending-snoop FIFO by set and way. A lookup that matches is
-replayed:
+and by set and way with the state changes in the pending-snoop FIFO and the
+queued tag writes. A lookup that matches is replayed:
 
 - after the install, for a line that has a miss entry or is a victim,
-- after the combined response has been written, for a FIFO match.
+- after the change has been written, for a match in the FIFO or the write
+  queue.
+
+The compare holds until the change is written, not only until its combined
+response, because the SRAM keeps the old state in between. A lookup that read
+M there while M to S waits in the queue would let a store take the line with
+another agent holding it S.
 
 A new miss to a line that is still in the castout buffer is issued only after
 that castout's data has left.
@@ -245,7 +284,7 @@ scheduler.
   castout buffer each use one 64x256 SRAM (32 lines of two beats).
 - Each bank has an intervention queue of 12 slots.
 - The priority-block table has one entry for each agent, this one included,
-  and is compared with every snoop.
+  and is compared with every snoop and every outgoing request.
 - The reissue scheduler arbitrates new requests and expired backoffs onto
   ``fab_req_*`` and holds the 16-bit backoff LFSR.
 
@@ -276,7 +315,8 @@ The top holds:
   blocked on one bank still issues to the others,
 - the snoop and combined-response fan-out and the partial-response merge,
 - the data-array command multiplexer, in which bus-interface commands win over
-  bank ``DA_CORE_READ`` commands,
+  bank ``DA_CORE_READ`` commands, placed with its port registers in the east
+  band,
 - the AXI4-Lite registers and the event counters,
 - the ``clk_axi`` gate and the reset pipelines,
 - a register or buffer at every top-level port, in the band at its pin.
@@ -493,8 +533,8 @@ the same cycle.
    * - the line is the dirty victim of an outstanding miss, and its data has
        not left
      - every snoop
-   * - the write queue is past its high-water mark, or the pending-snoop FIFO
-       is full for non-priority snoops
+   * - 6 tag writes are queued or waiting for their combined response, or a
+       ready tag write has waited 4 cycles
      - non-priority snoops
    * - the line is M here and no non-priority intervention slot is free
      - non-priority snoops
@@ -523,8 +563,8 @@ Victims
 A victim is out of the tags' logical view from the moment its miss picks it,
 while its old tag stays in the SRAM until the install. Snoops are therefore
 compared with the victims of every outstanding miss, waiting and backoff
-included. A dirty victim is answered retry until ``co_left`` reports that its
-data has left. After that, and at once for a clean victim, it is answered null
+included, in cycle 1 and again in cycle 2. A dirty victim is answered retry
+until ``co_left`` reports that its data has left. After that, and at once for a clean victim, it is answered null
 and no tag write is queued. Without this a foreign RFO could be answered
 modified from the old tag, and the intervention would send the new line's
 data under the victim's address, or the FIFO would write the victim's
@@ -537,8 +577,9 @@ An upgrade entry that is waiting or in backoff does not protect its line. When
 a foreign RFO or upgrade invalidates the line's way at its combined response,
 the entry's lost-copy flag is set. The own upgrade snoop is then answered retry
 and the bank sends ``BQ_REOP``, and the bus interface reissues the entry as an
-RFO after its backoff. Without the flag, the unchanged upgrade would later be
-granted ownership with no data.
+RFO after its backoff. The entry is not in flight, so it retries nobody, and
+the retry counts toward the eight that raise the priority bit. Without the
+flag, the unchanged upgrade would later be granted ownership with no data.
 
 Interventions and their slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -560,6 +601,12 @@ lines waiting against 32 castout lines.
 A fill to a way whose intervention has not read the array yet waits, so the
 intervention never reads the new line.
 
+A requester receives the line's value at its combined response, which is its
+place in the order. Memory supplies it after a null or shared response, and
+after a modified response the intervention reads the array when it is sent.
+The message model checks that every fill then installs the last written
+value.
+
 Priority requests
 ~~~~~~~~~~~~~~~~~
 
@@ -570,20 +617,38 @@ reaches its eighth retry stays in backoff until the first has completed.
 The priority bit alone does not end a retry loop, because the in-flight misses
 of other agents retry it, and two other agents can take turns. So once a
 priority request of agent A has been retried, every agent, A included,
-answers retry to non-priority snoops of that line, castouts excepted, until A's
-request completes. The bus interface keeps this in its priority-block table:
+answers retry to non-priority snoops of that line from agents other than A,
+castouts excepted, until A's request completes. A's own snoops are never
+blocked. The bus interface keeps this in its priority-block table:
 
 .. list-table::
    :header-rows: 1
 
    * - event
      - table entry of agent A
-   * - combined response retry for a priority snoop of A
+   * - combined response retry for a priority read, RFO or upgrade of A
      - set, with the line and A's transaction id
    * - combined response other than retry for A's transaction id
      - cleared
-   * - any snoop of that line
+   * - no priority snoop from A for 4,096 cycles, A not being this agent
+     - cleared
+   * - snoop of that line from another agent
      - retry for non-priority snoops other than castouts
+   * - own request to that line, ready to issue
+     - held back unless it is a priority request
+
+The last row keeps every other agent from issuing a non-priority request to
+the line until the entry clears. Without it, an agent that keeps being retried
+by the table reaches the priority bit itself, and its priority request then
+retries A's again.
+
+The timeout clears the entries of an agent that has gone offline. The fabric
+drops that agent's request, and without the timeout every non-priority
+request to the line would be retried for good. The time is counted in steps
+of 512 cycles, so an entry clears between 4,097 and 4,608 cycles after the
+last priority snoop from its agent. A live requester is snooped again well
+inside that, since its longest backoff window is 1,024 cycles. The agent's
+own entry is cleared only by its request's completion or by a reset.
 
 Backoff
 ~~~~~~~
@@ -611,10 +676,11 @@ keep logic running under an asserted reset.
 Open points
 ~~~~~~~~~~~
 
-- A table entry is cleared only by its request's completion. If agent A goes
-  offline with the request outstanding, the fabric drops it and the entry
-  stays, so non-priority requests to that line proceed only by reaching the
-  priority bit themselves.
+- Core lookups have the lowest slot priority, and a snoop in every cycle on
+  one bank holds that bank's lookups off without bound. This is by design,
+  because the fabric spreads its snoops over the banks. A lookup on that bank
+  waits for as long as such a stream lasts, and neither model bounds the
+  wait.
 
 
 Timing budgets
@@ -631,6 +697,49 @@ banks).
 
 The budgets at the top-level ports are the specification's limits, listed in
 the integration notes, section Port budgets.
+
+
+Size
+----
+
+First synthesis, and placement for the bank, measured every level above the
+plan's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - plan
+     - measured
+     - from
+   * - tag bank, each of four
+     - 20,000 cells
+     - 22,665 cells, 3,230 um2
+     - the bank's placement run, MISS_DEPTH 16
+   * - bus interface
+     - 24,000 cells
+     - 36,902 cells, 5,340 um2
+     - synthesis, with clock gating
+   * - top, own logic
+     - 10,000 cells
+     - about 22,000 cells
+     - synthesis
+   * - agent
+     - 114,000 cells
+     - about 149,700 cells
+     - 4 x 22,700 + 36,900 + 22,000
+
+- The bank synthesized to 28,518 cells with 24 miss entries. Every entry
+  adds a line and a victim compared with every snoop and lookup.
+- The bus interface was 59,135 cells before its register groups were given
+  clock gates, each of which replaces the hold multiplexer in front of every
+  flop of its group.
+- About 14,300 of the top's cells are in the north band. They are the core
+  router's queues, one for each core and bank, and its response FIFOs.
+
+MISS_DEPTH is 16, the smallest depth accepted, because the total is above the
+plan even there. Nothing is padded and no function is cut. The floorplan
+below is sized for these figures.
 
 
 Floorplan
@@ -658,71 +767,113 @@ top can cross a partition only vertically on M7.
    * - south band
      - 16 to 440
      - 0 to 24
-     - fabric pins and registers, snoop fan-out, merge, bank to bus-interface
-       channels, clock trunk
+     - fabric pins and port registers, snoop fan-out, merge, bank to
+       bus-interface channels, clock trunk
    * - bank i (0 to 3)
-     - 16 + 74 i to 80 + 74 i
+     - 16 + 76 i to 88 + 76 i
      - 24 to 200
-     - tag bank, 54% utilization
+     - tag bank
    * - channels
-     - 10 wide
+     - 4 wide
      - 24 to 200
-     - between banks, and from bank 3 to the bus interface
+     - between neighbouring partitions, kept free of cells
    * - bus interface
-     - 312 to 430
-     - 24 to 150
-     - 50% utilization, SRAMs along its north edge
-   * - northeast region
-     - 312 to 430
-     - 160 to 200
-     - data-array command multiplexer
+     - 320 to 430
+     - 24 to 210
+     - SRAMs in its north corners, data path below them
    * - east band
      - 430 to 440
-     - 24 to 200
-     - data-array pins and their buffers
+     - 24 to 220
+     - data-array pins, the data-array command multiplexer and its port
+       registers
    * - north band
-     - 16 to 440
-     - 200 to 220
-     - core ports and router
+     - 16 to 430
+     - 200 to 220 (210 to 220 over the bus interface)
+     - core pins and router, both west of 312
 
-Along x, the west band, four banks and four channels take
-16 + 4 x 64 + 4 x 10 = 312 um, and the bus interface (118 um) and the east band
-(10 um) make up the 440. Along y, the south band (24 um), the banks (176 um)
-and the north band (20 um) make up the 220. Horizontal top-level wiring runs
-only in the bands, which sets their depths. The channels are 10 um, within the
+Along x, the west band, four 72 um banks and four 4 um channels take
+16 + 4 x 72 + 4 x 4 = 320 um, so the bus interface starts at 320 um, where the
+fabric data pins begin. It is 110 um wide, and the east band takes the last
+10 um. Along y, the south band (24 um), the banks (176 um) and the north band
+(20 um) make up the 220 um. The bus interface is 186 um tall and takes 10 um
+of the north band, which is free there because the core pins and the router
+stay west of 312 um. Horizontal top-level wiring runs only in the bands, which
+sets their depths. The channels carry no cells and are well within the
 specification's 12 um.
 
-Bank area
-~~~~~~~~~
+The banks are tall because their two SRAMs stack, and that puts each bank
+between the core ports above it and the fabric below. The data-array command
+multiplexer sits in the east band, between the bus interface's command
+outputs and the data-array pins, so the die has no region for it of its own.
 
-A bank is 64 x 176 um. Its two 256x128 SRAMs (16.72 x 84 um each) stack on its
-west side, 168 of the 176 um, and are mirrored so their pins face east into the
-47.3 um of logic beside them. The banks are tall because the SRAMs stack, and
-that puts each bank between the core ports above and the fabric below.
+Partition utilization
+~~~~~~~~~~~~~~~~~~~~~
 
-Of the bank's 11,264 um2 the SRAMs take 2,809, which leaves 8,455 um2. At 54%
-it holds about 4,570 um2 of cells, or 0.23 um2 for each of the estimated
-20,000 cells. First synthesis checks that figure.
+Utilization is taken at placement, as cells, taps and SRAMs over the core
+area inside the partition's 1.08 um row margin. The cell areas are those of
+section Size.
+
+.. list-table::
+   :header-rows: 1
+
+   * - partition
+     - outline (um)
+     - core (um2)
+     - SRAMs (um2)
+     - cells (um2)
+     - utilization
+     - limit
+   * - tag bank
+     - 72 x 176
+     - 12,122
+     - 2,809
+     - 3,230
+     - 50.3%
+     - 54%
+   * - bus interface, revision A
+     - 110 x 186
+     - 19,799
+     - 3,112
+     - 5,340 synthesized, 6,311 placed
+     - 43.1%, 48.0%
+     - 50%
+   * - bus interface, revision B
+     - 96.8 x 186
+     - about 17,380
+     - 3,112
+     - 6,311 placed in revision A
+     - about 54.6%
+     - 56%
+
+Taps add 56 um2 in a bank and 72 um2 in the bus interface. The bank's and the
+revision A bus interface's placement runs report the same 50.3% and 48.0%.
+The bus interface grows from 5,340 to 6,311 um2 of cells at placement, by its
+scan flops and timing repair. Revision B's bus interface has not been placed
+yet, so its figure is an estimate from revision A's placed cells. Before the
+limit, a bank has room for 14% more cell area, and the bus interface 6% in
+revision A and 4% in revision B.
+
+In a bank the two 256x128 SRAMs (16.72 x 84 um each) stack against the west
+edge, 170 um of the 174 um core height with the gap between them, and are
+mirrored so that their pins face east into the logic beside them. In the bus
+interface the two 64x256 SRAMs (33.25 x 46.8 um each) sit in its north
+corners with their pins facing each other, and the data path runs south from
+the gap between them to the fabric data pins.
 
 No bank lies in the east 3% of the die, so the bank database serves both
 revisions unchanged.
 
-Bus-interface area
-~~~~~~~~~~~~~~~~~~
+Top bands
+~~~~~~~~~
 
-In revision A the bus interface is 118 x 126 um. Its two 64x256 SRAMs
-(33.25 x 46.8 um each) sit along its north edge with their pins facing the
-logic, and the data path lies below them, close to the fabric data pins. Of
-its 14,868 um2 the SRAMs take 3,112, which leaves 11,756 um2. At 50% it holds
-about 5,880 um2 of cells, or 0.24 um2 for each of the estimated 24,000 cells.
-
-South band
-~~~~~~~~~~
+The north band west of 312 um is 296 x 20 um and holds the core router. The
+top's placement run of revision A puts about 2,100 um2 of cells in the north
+band, a little over a third of that area.
 
 The south band is busiest just west of the bus interface, where every bank
 channel has joined it. Its 24 um give 500 tracks on M4 (48 nm pitch) and 375 on
 M6 (64 nm pitch), about 870 in all after the band's edges. The wires crossing
-that point are about 460:
+that point are about 470:
 
 .. list-table::
    :header-rows: 1
@@ -739,32 +890,75 @@ that point are about 460:
      - 52
    * - bus-interface partial response, event pulses and configuration
      - 13
-   * - bus-interface scan chains, scan enable and reset
-     - 42
+   * - bus-interface scan chains (26), scan enable and reset
+     - 54
    * - total
-     - 459
+     - 471
 
-This rests on one request channel per bank and is to be confirmed at global
-route.
+This uses 54% of the tracks. It rests on one request channel per bank and is
+to be confirmed at the top's global route.
 
 Pins
 ~~~~
 
 North and south pins keep their coordinates in revision B, so they stay west of
-revision B's 90% mark, 0.9 x 426.8 = 384.1 um, in both revisions (revision A's
-own mark is at 396 um).
+revision B's 90% mark, 0.9 x 426.8 = 384.12 um, in both revisions (revision
+A's own mark is at 396 um). Each pin is placed on a routing track, and the flow
+stops when two pins of one span are closer than two tracks.
 
-- The 534 fabric data pins (267 each for ``fab_din_*`` and ``fab_dout_*``) sit
-  on the south edge below the bus interface, from 312 to 384 um. That is
-  0.135 um or 2.8 M5 tracks a pin, and the 256-bit paths go straight up into
-  the bus interface. The last pin leaves only 0.1 um to the mark.
-- The other 119 fabric pins lie under the banks.
-- The 220 core pins spread along the north band west of the mark.
-- The 596 data-array pins lie on the east edge from y 24 to 200, about 0.3 um
-  or 6 M4 tracks a pin.
-- The 246 AXI4-Lite, reset, strobe and scan pins lie on the west edge. The
-  84 chains alone take 168 of them.
-- ``clk`` enters at the southwest corner.
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - edge, layer
+     - span (um)
+     - pins
+     - pitch (um)
+   * - ``core0_*`` to ``core3_*``
+     - north, M5
+     - x 18 to 310
+     - 220
+     - 1.33
+   * - ``fab_snp_*``, ``fab_presp_*``, ``fab_cresp_*``, ``fab_req_*``,
+       ``fab_online``
+     - south, M5
+     - x 20 to 300
+     - 119
+     - 2.37
+   * - ``fab_din_*``, ``fab_dout_*``
+     - south, M5
+     - x 320 to 384.06
+     - 534
+     - 0.120 (2.5 tracks)
+   * - ``da_r*``, ``da_w*``
+     - east, M4
+     - y 26 to 174
+     - 516
+     - 0.287 (6 tracks)
+   * - ``da_b0_*`` to ``da_b3_*``
+     - east, M4
+     - y 178 to 198
+     - 80
+     - 0.253 (5.3 tracks)
+   * - ``axi_*``, ``rst_n``, ``clk_axi_en``, ``scan_*``
+     - west, M4
+     - y 4 to 216
+     - 278
+     - 0.765
+   * - ``clk``
+     - south, M5
+     - x 8
+     - 1
+     -
+
+- The fabric data pins lie below the bus interface, so the 256-bit paths go
+  straight up into it. 384.06 um is the last M5 track whose pin lies wholly
+  west of revision B's mark.
+- The core pins and the router stay west of 312 um in both revisions. East of
+  it the bus interface reaches into the north band and would leave the core
+  pins' registers a 10 um strip.
+- The other fabric pins lie under the banks.
+- The scan ports take 168 of the west pins.
 
 Revision B
 ~~~~~~~~~~
@@ -775,15 +969,11 @@ databases stay as in revision A, and the bus interface and the top are placed
 and routed again.
 
 - The east band moves with the edge to 416.8 to 426.8 um. East pins keep their
-  order and their y coordinates, and the band spans the same heights.
-- The bus interface becomes 104.8 um wide (312 to 416.8). To keep the same
-  11,756 um2 beside its SRAMs at 50% it grows north to 142 um (y 24 to 166).
-  At the 56% that revision B allows, 130 um would do, so 12 um of height are
-  in hand.
-- The northeast region keeps the 10 um gap and becomes 104.8 x 24 um
-  (y 176 to 200).
+  order and their y coordinates.
+- The bus interface becomes 96.8 x 186 um (x 320 to 416.8, y 24 to 210). It
+  keeps revision A's height, which revision B needs to stay within its 56%.
 - North, south and west pins keep their coordinates, checked against
-  revision A.
+  revision A. None of them lies over the east 13.2 um.
 
 
 Clocking
@@ -791,8 +981,8 @@ Clocking
 
 ``clk`` enters at the southwest corner from the cluster spine, far from the
 east-side loads. The top builds a trunk along the south band to each
-partition's clock pin at the middle of its south edge (x = 48, 122, 196 and
-270 um for the banks, 371 um for the bus interface in revision A and 364.4 um
+partition's clock pin at the middle of its south edge (x = 52, 128, 204 and
+280 um for the banks, 375 um for the bus interface in revision A and 368.4 um
 in revision B). The trunk taps are balanced against the partitions' own
 insertion delays. Measured flat, the targets at every register are:
 
@@ -861,7 +1051,7 @@ script swaps them in after synthesis, because the tools' scan replacement
 fails on this kit, and chains are stitched by location. Each chain holds at
 most 400 flops and stays inside one partition or the top. The chains are
 declared as RTL ports (``scan_in``, ``scan_out``, ``scan_en``), and the
-top-level ports are 68 wide.
+top-level ports are 84 wide.
 
 .. list-table::
    :header-rows: 1
@@ -916,7 +1106,224 @@ interface), with the logic's power from the workload run's activity.
 Model checking
 --------------
 
-The protocol is checked in Murphi before the tag bank's RTL, with one model of
-the messages and one of the tag-bank pipeline cycle by cycle, run by
-``make model``. Their results, the decisions they forced and what each model
-leaves out are added here when the models have run.
+The protocol was checked in Murphi before the tag bank's RTL was written, with
+two models at the smallest size at which requests collide. ``hca_fabric`` is a
+model of the fabric messages, and ``hca_bank_pipe`` one of a tag bank's
+pipeline, cycle by cycle. ``make model`` translates both with rumur, compiles
+the verifiers with ``-O2 -mcx16``, and runs each on two threads with deadlock
+detection. It fails on an error, on a run longer than 300 s, or on a log
+without the verifier's "No error found".
+
+.. list-table::
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+   * - ``hca_fabric``
+     - 1,499,118
+     - 3,959,862
+     - 54 s
+   * - ``hca_bank_pipe``
+     - 2,207,597
+     - 22,902,754
+     - 131 s
+
+The figures are from one ``make model`` run with every rule of the models
+switched on, which took 3 min 24 s with both compiles. Each rule has a switch
+in its model, and with that switch off the model finds the counterexample
+listed under Counterexamples.
+
+Message model
+~~~~~~~~~~~~~
+
+The message model has three agents, which are symmetric, and one line that
+takes three data values, plus one value that stands for another line's data in
+a reused way. An own request waits (to issue or in backoff), is sent, is in
+flight from its own snoop, and fills. A snoop reaches every agent at once, at
+most two transactions lie between a snoop and its combined response, and the
+combined responses come in snoop order. A castout entry is in flight from its
+allocation until its data has left. A victim is modeled as a miss to another
+line: the victim is chosen, cast out if M, its way is filled with the other
+line's data, and the other line is installed.
+
+It checks:
+
+- a single owner (M or E here excludes every other valid copy),
+- data (every valid copy holds the last written value, clean copies match
+  memory, and a fill installs the last written value),
+- order (at most one write is ordered and not yet performed, and no read is
+  performed ahead of a write ordered before it),
+- that every request can still complete from every state reached,
+- that a priority request is retried by at most five distinct transactions.
+  With three agents the check fails at four.
+
+A message that the receiving state does not expect is an error: a combined
+response or data for an entry in the wrong phase, a castout snoop that hits a
+valid copy, an upgrade granted without a shared copy, a tag write to an
+invalid line, and a second intervention for one line.
+
+The model leaves out the address decode and the banks, every resource limit
+(intervention slots, the room kept for priority snoops, a full miss buffer or
+queue), the offline state and resets, the backoff windows (a backoff is any
+delay) and AXI. With one line, the rule of at most one priority request per
+agent is never tested. The priority bit is raised after two retries instead
+of eight. The retry count only raises the bit, and a retried non-priority
+request changes nothing else, so the lower count only shortens the traces. A
+run with eight retries on an earlier version of the model with the same rules
+explored 9,965,229 states without error in 260 s. It is not part of
+``make model``.
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+The pipeline model has one set of two ways, three lines, two miss entries, a
+pending-snoop FIFO of two, one E to M store write, the combined response two
+cycles after the bank input register, a high-water mark of two ready writes,
+and a write age limit of two cycles. One step is one clock cycle, and core
+lookups, fill completions and castout data leaving arrive between cycles. A
+foreign read or RFO of any line can arrive in every cycle, and own snoops
+arrive for waiting misses. Combined responses are free, except that a snoop
+this bank answered retry is retried, and an own read is granted E or S.
+
+It models the snoop's cycles 1 and 2 (compares, early retry, SRAM read,
+overlay of queued writes, same-cycle combined response, FIFO entry), the slot
+arbiter, the write queue with its read, merge and write pipeline and bypass,
+and core lookups with their compares, replays and victim choice. It checks:
+
+- that every snoop answered from the tags sees the state that the message
+  model gives this agent at that moment, so no invalidation is lost and no
+  second owner appears, and the same for every lookup that is not replayed,
+- that after the queue drains the tags hold that reference state, with every
+  line held in exactly one way,
+- that no FIFO or queue overflows,
+- that a ready tag write gets its slot within three cycles (the check fails
+  at two).
+
+The bounded write wait stands in for a deadlock check, because the clock rule
+is always enabled. A liveness run took 225 s on a smaller configuration and is
+not part of ``make model``.
+
+The model leaves out parity, replacement bits, core responses and credits,
+the data array, interventions and their slots, priority snoops and the room
+kept for them, the castout buffer's compare, upgrade and castout snoops, the
+full 12-cycle depth, and the wait of core lookups, which is not bounded. It
+keeps two miss entries, because the lost install (P4) needs two installs in
+flight. With one entry it would run in about 75 s.
+
+Counterexamples
+~~~~~~~~~~~~~~~
+
+Each line gives the failure that the model finds with the rule switched off.
+F1, F2, F3, F5, P1, P2, P4 and P6 reproduce cases of the design review, and
+F4, F6, P3, P5, P7 and P8 led to new rules.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 60
+
+   * - id
+     - rule
+     - failure without it
+   * - F1
+     - snoops compared with victims
+     - A clean victim, whose way already holds another line's data, answers
+       shared from its old tag, and the queued change brings it back over
+       the new line.
+   * - F2
+     - lost upgrade answered retry
+     - An upgrade whose copy was invalidated before its own snoop is granted
+       M with no data.
+   * - F3
+     - priority-block table
+     - The in-flight requests of other agents, one after another, retry a
+       priority request without bound.
+   * - F4
+     - no non-priority issue to a blocked line
+     - Blocked agents keep issuing, reach the priority bit themselves, and
+       retry the first priority request a sixth time.
+   * - F5
+     - fill waits for the way's intervention
+     - The intervention reads the new line's data and sends it under the old
+       address.
+   * - F6
+     - no victim with a pending snoop change
+     - A snoop's queued change to I lands on the way that now holds the new
+       line.
+   * - P1
+     - snoop compare overlays queued writes
+     - A snoop reads E while the store's E to M write waits, answers shared,
+       and the store is lost.
+   * - P2
+     - snoops compared with victims
+     - A snoop answers modified for a dirty victim whose data has already
+       left.
+   * - P3
+     - victim compare repeated in cycle 2
+     - A victim allocated in the snoop's cycle 1 escapes the compare, and the
+       snoop answers modified from the old tag.
+   * - P4
+     - write bypass
+     - A later write commits its older row copy and erases an install.
+   * - P5
+     - lookups compared with queued writes
+     - A lookup reads M while M to S waits in the queue, so a store could
+       take M while another agent holds S.
+   * - P6
+     - same-cycle combined response in the overlay
+     - A second snoop misses the change that the first one's combined
+       response makes in the same cycle.
+   * - P7
+     - write age limit
+     - One ready write, below the high-water mark, waits without bound
+       behind a snoop in every cycle.
+   * - P8
+     - FIFO-full test counts the snoop in cycle 2
+     - Three snoops in consecutive cycles each allocate, and a FIFO of two
+       overflows.
+
+P8 does not arise in the hardware's FIFO, which cannot fill (section
+Pending-snoop FIFO and write queue). The same lag is covered in the write
+queue's count by the entries kept above the high-water mark.
+
+Decisions
+~~~~~~~~~
+
+The plan left these points open. The models fixed them, and they are rules of
+the design, given in full in the sections named.
+
+- D1. A lost upgrade is answered retry at its own snoop and is not in flight,
+  so it retries nobody. It is reissued as an RFO, and the retry counts toward
+  the eight (Lost shared copy).
+- D2. A priority-block entry for agent A is set at a retry combined response
+  of A's priority read, RFO or upgrade, and cleared at its combined response
+  other than retry, or when no priority snoop has come from A for 4,096
+  cycles and A is another agent. It
+  retries non-priority snoops of its line from other agents, castouts
+  excepted, and A's own snoops are never blocked (Priority requests).
+- D3. A requester receives the line's value at its combined response, from
+  memory after a null or shared response, and otherwise from the
+  intervention, which reads the array when it is sent (Interventions and
+  their slots).
+- D4. An agent issues no non-priority request to a line that its own
+  priority-block table holds (Priority requests).
+- D5. A miss never takes as victim a way with a snoop's state change waiting
+  for its combined response (Miss buffer).
+- D6. A snoop's state change is held in the pending-snoop FIFO until its
+  combined response and in the write queue until it is written, and every
+  compare sees it in either place. The queue is in age order and the oldest
+  ready write goes first (Pending-snoop FIFO and write queue).
+- D7. A foreign snoop takes the SRAM slot even when its cycle-1 compare finds
+  an in-flight miss (Slot arbiter).
+- D8. A tag write reads its row, merges its way in the next cycle and writes
+  the row two cycles after the read at the earliest. Each commit is merged
+  into the other writes' row copies and goes ahead of a new read (Tag
+  writes).
+- D9. A miss takes an invalid way first and never a way that another miss
+  entry or a queued tag write holds. An upgrade keeps its way, also as an RFO
+  (Miss buffer).
+- D10. A store that finds no free write-queue entry is replayed (Tag writes).
+- D11. A ready tag write that has waited 4 cycles, the write age limit, makes
+  the next non-priority snoop retry and takes its slot, besides the
+  high-water mark (Pending-snoop FIFO and write queue).

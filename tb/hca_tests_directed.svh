@@ -1,0 +1,301 @@
+  // DIRECTED CASES
+
+  // Two cores miss on one line: one fabric request, one fill, one hit.
+  task automatic case_two_cores();
+    logic [37:0] addr;
+    core_req first;
+    core_req second;
+    longint misses;
+    addr = make_line(0, 60, 'h61);
+    env.model.line(addr).relaxed = 1;
+    misses = env.model.cnt_miss;
+    fork
+      core_do(0, COP_READ, addr, first);
+      core_do(1, COP_READ, addr, second);
+    join
+    if (env.model.cnt_miss != misses + 1)
+      bench_error("two cores missing on one line gave more than one fabric request");
+    if (!((first.status == CST_FILL && second.status == CST_HIT) || (first.status == CST_HIT && second.status == CST_FILL)))
+      bench_error($sformatf("two cores on one line answered %0d and %0d", first.status, second.status));
+    wait_quiet(2000);
+    env.model.line(addr).relaxed = 0;
+  endtask
+
+  // DR-1: the order is taken at the own snoop, not at the handshake.
+  task automatic case_order_point();
+    logic [37:0] addr;
+    foreign_req request;
+    core_req miss;
+    core_req miss_pushed;
+    addr = make_line(1, 61, 'h62);
+    env.fabric.hold_own = 1;
+    miss_pushed = core_start(2, COP_READ, addr);
+    while (env.model.line(addr).own == null)
+      @(stepped);
+    request = snoop_next(1, FOP_READ, addr, 4, 1, RESP_NULL);
+    cycles(3);
+    env.fabric.hold_own = 0;
+    expect_presp(request, RESP_NULL, "priority READ between own handshake and own snoop");
+    core_finish(miss_pushed, miss);
+    wait_quiet(3000);
+  endtask
+
+  // DR-2: entries waiting to issue or backing off retry nobody.
+  task automatic case_backoff_no_retry();
+    logic [37:0] addr;
+    foreign_req request;
+    core_req miss;
+    core_req miss_pushed;
+    configure(env.model.agent, 6, 3);
+    addr = make_line(2, 62, 'h63);
+    env.model.line(addr).forced_retries = 1;
+    miss_pushed = core_start(3, COP_READ, addr);
+    while (!(env.model.line(addr).own != null && env.model.line(addr).own.phase == TX_BACKOFF))
+      @(stepped);
+    request = snoop_next(2, FOP_RFO, addr, 5, 1, RESP_NULL);
+    expect_presp(request, RESP_NULL, "priority RFO during own backoff");
+    core_finish(miss_pushed, miss);
+    wait_quiet(3000);
+
+    addr = make_line(3, 62, 'h64);
+    env.fabric.ready_mode = 2;
+    miss_pushed = core_start(0, COP_READ, addr);
+    cycles(30);
+    request = snoop_next(1, FOP_READ, addr, 6, 1, RESP_NULL);
+    expect_presp(request, RESP_NULL, "priority READ while own request waits for the fabric");
+    env.fabric.ready_mode = 0;
+    core_finish(miss_pushed, miss);
+    wait_quiet(3000);
+    configure(env.model.agent, 2, 3);
+  endtask
+
+  // Same-cycle combined response: a retry at c frees the line for a snoop
+  // sampled at c-1, not for one sampled at c-2.
+  task automatic case_same_cycle();
+    logic [37:0] addr;
+    foreign_req early;
+    foreign_req late;
+    core_req miss;
+    core_req miss_pushed;
+    addr = make_line(0, 63, 'h65);
+    env.model.line(addr).forced_retries = 1;
+    early = env.snoop_after(AT_OWN_SNOOP, addr, 10, FOP_READ, addr, 2, 1, RESP_NULL);
+    late = env.snoop_after(AT_OWN_SNOOP, addr, 11, FOP_READ, addr, 3, 1, RESP_NULL);
+    core_do(1, COP_READ, addr, miss);
+    expect_presp(early, RESP_RETRY, "priority snoop decided before the own retry");
+    expect_presp(late, RESP_NULL, "priority snoop decided with the own retry");
+    wait_quiet(3000);
+  endtask
+
+  // A miss entry does not retry a priority castout.
+  task automatic case_priority_castout();
+    logic [37:0] addr;
+    foreign_req request;
+    core_req miss;
+    core_req miss_pushed;
+    addr = make_line(1, 63, 'h66);
+    env.model.line(addr).ext = MESI_M;
+    request = env.snoop_after(AT_OWN_SNOOP, addr, 2, FOP_CASTOUT, addr, 4, 1, RESP_NULL);
+    core_do(2, COP_READ, addr, miss);
+    expect_presp(request, RESP_NULL, "priority castout against an own miss in flight");
+    wait_quiet(3000);
+  endtask
+
+  // DR-3: row writes close together keep every way.
+  task automatic case_row_writes(int set, int delta);
+    logic [37:0] ways [6];
+    logic [37:0] addr;
+    foreign_req checks [$];
+    core_req miss;
+    core_req miss_pushed;
+    core_req store;
+    core_req store_pushed;
+    for (int w = 0; w < 6; w++) begin
+      ways[w] = make_line(1, set, 'h70 + w);
+      preload(w % 4, ways[w], MESI_E);
+    end
+    addr = make_line(1, set, 'h7F);
+    env.fabric.fill_delay_max = 0;
+    void'(env.snoop_after(AT_OWN_SNOOP, addr, delta, FOP_RFO, ways[0], 2, 0, RESP_NULL));
+    void'(env.snoop_after(AT_OWN_SNOOP, addr, delta + 1, FOP_RFO, ways[1], 3, 0, RESP_NULL));
+    fork
+      core_do(0, COP_READ, addr, miss);
+      begin
+        while (env.model.line(addr).own == null)
+          @(stepped);
+        cycles(delta);
+        core_do(1, COP_RFO, ways[2], store);
+      end
+    join
+    wait_quiet(3000);
+    for (int w = 0; w < 6; w++)
+      checks.push_back(snoop_next(1 + w, FOP_READ, ways[w], foreign_id(w), 1, RESP_NULL));
+    checks.push_back(snoop_next(7, FOP_READ, addr, foreign_id(6), 1, RESP_NULL));
+    foreach (checks[n])
+      wait_snoop(checks[n]);
+    wait_quiet(3000);
+  endtask
+
+  // DR-4 and review case 2: a store and a snoop on one line, both orders.
+  task automatic case_store_and_snoop(int set, int delta, logic [1:0] snoop_op);
+    logic [37:0] addr;
+    line_rec entry;
+    foreign_req request;
+    core_req store;
+    core_req store_pushed;
+    addr = make_line(2, set, 'h80);
+    preload(0, addr, MESI_E);
+    entry = env.model.line(addr);
+    entry.watch = 1;
+    entry.alt_state = MESI_M;
+    if (delta < 0) begin
+      store_pushed = core_start(1, COP_RFO, addr);
+      cycles(-delta);
+      request = snoop_next(1, snoop_op, addr, 5, 0, RESP_NULL);
+    end
+    else begin
+      request = snoop_next(1, snoop_op, addr, 5, 0, RESP_NULL);
+      cycles(delta);
+      store_pushed = core_start(1, COP_RFO, addr);
+    end
+    wait_snoop(request);
+    core_finish(store_pushed, store);
+    if (request.rec.presp == RESP_SHARED && request.rec.cresp != RESP_RETRY && store.status == CST_HIT)
+      bench_error($sformatf("line %h: snoop answered shared from E and the store was granted M from E", addr));
+    if (request.rec.presp == RESP_MODIFIED && store.status != CST_HIT)
+      bench_error($sformatf("line %h: snoop answered modified but the store missed", addr));
+    if (store.status != CST_HIT && store.status != CST_FILL)
+      bench_error($sformatf("line %h: store answered %0d", addr, store.status));
+    wait_quiet(3000);
+    entry.watch = 0;
+  endtask
+
+  // Fill a set with modified lines, so the next miss needs a castout.
+  task automatic fill_set(int bank, int set, int tag_base);
+    for (int w = 0; w < 8; w++)
+      void'(env.cores[w % 4].push(COP_RFO, make_line(bank, set, tag_base + w)));
+    wait_quiet(4000);
+  endtask
+
+  // DR-5 and review case 1: the victim is retried until its data has left,
+  // then answered null; its fill waits for the castout read.
+  task automatic case_victim(int bank, int set, int castout_retries);
+    logic [37:0] addr;
+    logic [37:0] victim;
+    foreign_req during [$];
+    foreign_req after [$];
+    core_req miss;
+    core_req miss_pushed;
+    core_req victim_read;
+    core_req victim_read_pushed;
+    fill_set(bank, set, 'h90);
+    for (int w = 0; w < 8; w++)
+      env.model.line(make_line(bank, set, 'h90 + w)).forced_retries = castout_retries;
+    addr = make_line(bank, set, 'h9F);
+    env.fabric.fill_delay_max = 0;
+    for (int n = 0; n < 6; n++)
+      during.push_back(env.snoop_after(AT_CASTOUT_REQUEST, '1, 3 + 4 * n, FOP_READ, '1, foreign_id(n), 0, RESP_NULL));
+    after.push_back(env.snoop_after(AT_CASTOUT_LEFT, '1, 6, FOP_READ, '1, foreign_id(5), 1, RESP_NULL));
+    after.push_back(env.snoop_after(AT_CASTOUT_LEFT, '1, 9, FOP_RFO, '1, foreign_id(6), 1, RESP_NULL));
+    miss_pushed = core_start(0, COP_READ, addr);
+    while (during[0].addr == '1)
+      @(stepped);
+    victim = during[0].addr;
+    cycles(4);
+    victim_read_pushed = core_start(1, COP_READ, victim);
+    foreach (during[n])
+      wait_snoop(during[n]);
+    foreach (after[n])
+      expect_presp(after[n], RESP_NULL, "victim after its castout data left");
+    core_finish(miss_pushed, miss);
+    core_finish(victim_read_pushed, victim_read);
+    if (victim_read.status != CST_FILL)
+      bench_error("read of the victim did not miss after the install");
+    for (int w = 0; w < 8; w++)
+      env.model.line(make_line(bank, set, 'h90 + w)).forced_retries = 0;
+    wait_quiet(4000);
+  endtask
+
+  // Review case 3: an own upgrade that lost its line before its own snoop.
+  task automatic case_lost_upgrade();
+    logic [37:0] addr;
+    foreign_req request;
+    core_req store;
+    core_req store_pushed;
+    addr = make_line(3, 70, 'hA0);
+    preload(0, addr, MESI_S);
+    env.fabric.hold_own = 1;
+    store_pushed = core_start(0, COP_RFO, addr);
+    while (env.model.line(addr).own == null)
+      @(stepped);
+    request = snoop_next(1, FOP_RFO, addr, 6, 0, RESP_NULL);
+    expect_presp(request, RESP_SHARED, "remote RFO of the shared line");
+    cycles(2);
+    env.fabric.hold_own = 0;
+    core_finish(store_pushed, store);
+    if (store.status != CST_FILL || store.state != MESI_M)
+      bench_error("upgrade that lost its line did not end in M");
+    wait_quiet(3000);
+  endtask
+
+  // Review case 4: modified answers need intervention slots, and a fill
+  // waits for the intervention read of its way.
+  task automatic case_intervention_slots();
+    logic [37:0] lines [16];
+    foreign_req requests [$];
+    foreign_req prio_request;
+    logic [37:0] addr;
+    core_req miss;
+    core_req miss_pushed;
+    for (int n = 0; n < 16; n++) begin
+      lines[n] = make_line(0, 80 + n, 'hB0);
+      void'(env.cores[n % 4].push(COP_RFO, lines[n]));
+    end
+    wait_quiet(4000);
+    for (int n = 0; n < 16; n++) begin
+      bit prio;
+      prio = n >= 9;
+      requests.push_back(snoop_next(1 + n, FOP_READ, lines[n], foreign_id(prio ? n - 9 : n % 5), prio, RESP_NULL));
+    end
+    foreach (requests[n])
+      wait_snoop(requests[n]);
+    wait_quiet(4000);
+
+    // fill against an unread intervention: sixteen interventions queue on
+    // the array read path ahead of the one for C3, whose way the next miss
+    // in set 90 takes
+    fill_set(1, 90, 'hC0);
+    for (int n = 0; n < 16; n++)
+      void'(env.cores[n % 4].push(COP_RFO, make_line(n % 4, 100 + n / 4, 'hC8)));
+    wait_quiet(4000);
+    requests.delete();
+    for (int n = 0; n < 16; n++)
+      requests.push_back(snoop_next(1 + n, FOP_RFO, make_line(n % 4, 100 + n / 4, 'hC8), foreign_id(n), 0, RESP_NULL));
+    prio_request = snoop_next(17, FOP_RFO, make_line(1, 90, 'hC3), foreign_id(3), 1, RESP_NULL);
+    env.fabric.fill_delay_max = 0;
+    wait_snoop(prio_request);
+    addr = make_line(1, 90, 'hCF);
+    core_do(2, COP_READ, addr, miss);
+    foreach (requests[n])
+      wait_snoop(requests[n]);
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_directed();
+    configure(1, 2, 3);
+    case_two_cores();
+    case_order_point();
+    case_backoff_no_retry();
+    case_same_cycle();
+    case_priority_castout();
+    for (int d = 0; d < 16; d += 3)
+      case_row_writes(10 + d, d);
+    for (int d = -3; d <= 9; d++)
+      case_store_and_snoop(20 + d + 3, d, d % 2 == 0 ? FOP_READ : FOP_RFO);
+    case_victim(2, 40, 0);
+    case_victim(3, 41, 3);
+    case_lost_upgrade();
+    case_intervention_slots();
+    wait_quiet(4000);
+    check_counters("after the directed cases");
+  endtask
