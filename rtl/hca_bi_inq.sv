@@ -1,4 +1,4 @@
-// Input queue for one bank's miss, castout and reop messages.
+// Input queue for one bank's miss and castout messages.
 module hca_bi_inq
   import hca_pkg::*;
 (
@@ -13,7 +13,7 @@ module hca_bi_inq
   input  logic [WAY_W-1:0]   push_way,
   input  logic [ENTRY_W-1:0] push_entry,
   input  logic               push_link,
-  input  logic               intervention_taken,
+  input  logic               bypass_taken,      // intervention or reop, not queued
 
   input  logic               pop,
   output logic               head_valid,
@@ -87,9 +87,9 @@ module hca_bi_inq
   end
 
   // CREDIT RETURN
-  // A pop and an intervention can free two slots in one cycle, but the port
+  // A pop and a bypassed message can free two slots in one cycle, but the port
   // carries one pulse a cycle, so the second is returned a cycle later.
-  assign credits_total = credits_owed + 3'(pop) + 3'(intervention_taken);
+  assign credits_total = credits_owed + 3'(pop) + 3'(bypass_taken);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

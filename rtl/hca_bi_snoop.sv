@@ -5,6 +5,7 @@ module hca_bi_snoop
   input  logic                     clk,
   input  logic                     rst_n,
   input  logic                     scan_en,
+  input  logic [AGENT_W-1:0]       cfg_agent_id,
 
   // SNOOP INPUT REGISTER (CYCLE 1)
   input  logic                     snp_valid,
@@ -22,17 +23,32 @@ module hca_bi_snoop
   input  logic [31:0]              co_valid,
 
   output logic                     presp_valid,
-  output logic [1:0]               presp_resp
+  output logic [1:0]               presp_resp,
+
+  // PRIORITY-BLOCK TABLE FOR THE REQUEST HOLD
+  output logic [7:0][LINE_W-1:0]   block_addr,
+  output logic [7:0]               block_record,
+  output logic [7:0]               block_active    // retried, not yet completed
 );
 
   localparam int AGENTS = 8;
 
+  // A block entry of another agent expires after EXPIRY_TICKS ticks of
+  // TICK_CYCLES without a priority snoop of that agent, between 4,097 and
+  // 4,608 cycles. A live priority requester is snooped again within the
+  // largest backoff window (1,024 cycles) plus its reissue and fabric delay,
+  // so only the entry of an agent that went offline runs out.
+  localparam int TICK_CYCLES = 512;
+  localparam logic [3:0] EXPIRY_TICKS = 4'd9;
+
   // Priority-block table, one entry per agent id, own included
-  logic [AGENTS-1:0][LINE_W-1:0]   block_addr;
   logic [AGENTS-1:0][FTAG_W-1:0]   block_tag;
   logic [AGENTS-1:0]               block_pending;  // priority snoop awaiting its cresp
-  logic [AGENTS-1:0]               block_active;   // retried, not yet completed
   logic [AGENTS-1:0]               block_now;      // after this cycle's cresp
+  logic [AGENTS-1:0][3:0]          block_age;      // ticks since the last priority snoop
+  logic [AGENTS-1:0]               block_expired;
+  logic [$clog2(TICK_CYCLES)-1:0]  tick_count;
+  logic                            tick;
 
   logic [AGENTS-1:0]               record;
   logic [AGENTS-1:0]               resolve;
@@ -57,9 +73,12 @@ module hca_bi_snoop
       record[a] = snp_valid && snp_prio && snp_op != FOP_CASTOUT && snp_tid[8:6] == 3'(a);
       resolve[a] = cresp_valid && cresp_tid[8:6] == 3'(a) && block_pending[a]
                    && block_tag[a] == cresp_tid[5:0];
-      block_now[a] = resolve[a] ? (cresp_resp == RESP_RETRY) : block_active[a];
+      block_expired[a] = block_age[a] == EXPIRY_TICKS && cfg_agent_id != 3'(a);
+      block_now[a] = resolve[a] ? (cresp_resp == RESP_RETRY) : (block_active[a] && !block_expired[a]);
     end
   end
+
+  assign block_record = record;
 
   for (genvar a = 0; a < AGENTS; a++) begin : g_block
     logic entry_clk;
@@ -90,6 +109,28 @@ module hca_bi_snoop
     end else begin
       block_active <= block_now;
       block_pending <= (block_pending & ~resolve) | record;
+    end
+  end
+
+  // OFFLINE EXPIRY
+  // The fabric drops the requests of an agent that goes offline, so its
+  // entry would never see the cresp that clears it. Own entries clear at
+  // completion and at reset only.
+  assign tick = (tick_count == '1);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tick_count <= '0;
+      block_age <= '0;
+    end else begin
+      tick_count <= tick_count + 1'b1;
+      for (int a = 0; a < AGENTS; a++) begin
+        if (record[a]) begin
+          block_age[a] <= '0;
+        end else if (tick && block_age[a] != EXPIRY_TICKS) begin
+          block_age[a] <= block_age[a] + 4'd1;
+        end
+      end
     end
   end
 

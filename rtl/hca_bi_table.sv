@@ -17,6 +17,14 @@ module hca_bi_table
   input  logic [3:0][ENTRY_W-1:0]       head_entry,
   input  logic [3:0]                    head_link,
   output logic [3:0]                    head_pop,
+  input  logic [3:0]                    reop_valid,
+  input  logic [3:0][ENTRY_W-1:0]       reop_entry,
+
+  // PRIORITY-BLOCK TABLE
+  input  logic [LINE_W-1:0]             snp_addr,
+  input  logic [7:0][LINE_W-1:0]        block_addr,
+  input  logic [7:0]                    block_record,
+  input  logic [7:0]                    block_active,
 
   // COMBINED RESPONSE INPUT REGISTER
   input  logic                          cresp_valid,
@@ -127,7 +135,6 @@ module hca_bi_table
   logic [LINE_W-1:0]                alloc_line;
   logic                             alloc_read;
   logic                             alloc_co;
-  logic                             alloc_reop;
   logic [31:0]                      read_free;
   logic [31:0]                      co_free;
   logic [31:0]                      new_read_slot;
@@ -169,6 +176,13 @@ module hca_bi_table
   logic [31:0]                      read_upgrade;
   logic                             upgrade_done;
   logic                             fill_freed;
+
+  // REQUEST HOLD
+  logic [31:0][7:0]                 block_match;  // read line equals block entry line
+  logic                             alloc_snoop_match;
+  logic [7:0]                       alloc_block_match;
+  logic [31:0]                      snoop_read_match;
+  logic [31:0]                      read_held;
 
   // SCHEDULER
   logic [2:0]                       credit_count;
@@ -251,7 +265,6 @@ module hca_bi_table
   assign alloc_line = {alloc_addr, alloc_bank};
   assign alloc_read = alloc_valid && alloc_kind == BQ_MISS;
   assign alloc_co = alloc_valid && alloc_kind == BQ_CASTOUT;
-  assign alloc_reop = alloc_valid && alloc_kind == BQ_REOP;
   assign new_read_slot = read_free & (~read_free + 32'd1);
   assign new_co_slot = co_free & (~co_free + 32'd1);
   assign new_read_tag = encode32(new_read_slot);
@@ -263,10 +276,14 @@ module hca_bi_table
   assign co_drain_onehot = decode32(co_drain_tag) & {32{co_drain_valid}};
   assign fill_onehot = decode32(fill_complete_tag) & {32{fill_complete_valid}};
 
+  // REOPS, STRAIGHT FROM THE INPUT REGISTERS
   always_comb begin
     for (int r = 0; r < 32; r++) begin
-      reop_hit[r] = alloc_reop && !read_free[r] && read_addr[r][1:0] == alloc_bank
-                    && read_entry[r] == alloc_entry;
+      reop_hit[r] = 1'b0;
+      for (int b = 0; b < 4; b++) begin
+        reop_hit[r] = reop_hit[r] || (reop_valid[b] && read_addr[r][1:0] == 2'(b) && read_entry[r] == reop_entry[b]);
+      end
+      reop_hit[r] = reop_hit[r] && !read_free[r];
     end
   end
 
@@ -396,6 +413,36 @@ module hca_bi_table
     end
   end
 
+  // REQUEST HOLD
+  // A non-priority read to a line in the priority-block table waits in
+  // ST_READY until the entry clears. Issued anyway, it would collect retries
+  // and reach priority itself, and then retry the request that the entry
+  // protects. Matches are kept per read and block entry, written when either
+  // side is written, so that the scheduler sees a registered hold.
+  assign alloc_snoop_match = (alloc_line == snp_addr);
+
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      alloc_block_match[a] = block_record[a] ? alloc_snoop_match : (alloc_line == block_addr[a]);
+    end
+    for (int r = 0; r < 32; r++) begin
+      snoop_read_match[r] = (read_addr[r] == snp_addr);
+      read_held[r] = |(block_match[r] & block_active);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int r = 0; r < 32; r++) begin
+      for (int a = 0; a < 8; a++) begin
+        if (alloc_select[r]) begin
+          block_match[r][a] <= alloc_block_match[a];
+        end else if (block_record[a]) begin
+          block_match[r][a] <= snoop_read_match[r];
+        end
+      end
+    end
+  end
+
   // SCHEDULER
   always_comb begin
     token_onehot = '0;
@@ -404,7 +451,8 @@ module hca_bi_table
       prio_ok[i] = !prio_bit[i] || !token_valid || token_onehot[i];
     end
     for (int i = 0; i < 32; i++) begin
-      read_ready[i] = state[i] == ST_READY && prio_ok[i] && !read_co_wait_issue[i];
+      read_ready[i] = state[i] == ST_READY && prio_ok[i] && !read_co_wait_issue[i]
+                      && !(read_held[i] && !prio_bit[i]);
       co_ready[i] = state[32 + i] == ST_READY && prio_ok[32 + i];
     end
   end

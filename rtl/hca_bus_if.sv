@@ -156,6 +156,8 @@ module hca_bus_if
   // BANK QUEUES AND INTERVENTION SLOTS
   logic [3:0]               queue_push;
   logic [3:0]               intervention_push;
+  logic [3:0]               reop_push;
+  logic [3:0]               bypass_push;
   logic [3:0]               head_valid;
   logic [3:0][1:0]          head_kind;
   logic [3:0][1:0]          head_op;
@@ -175,8 +177,13 @@ module hca_bus_if
   logic [WAY_W-1:0]         check_way;
 
   for (genvar b = 0; b < 4; b++) begin : g_bank
-    assign queue_push[b] = bq_valid_q[b] && bq_kind_q[b] != BQ_INTERVENTION;
+    // Interventions and reops skip the queue. A reop must reach its entry
+    // before the reissue, and a miss at the queue head can wait long for a
+    // free entry.
+    assign queue_push[b] = bq_valid_q[b] && (bq_kind_q[b] == BQ_MISS || bq_kind_q[b] == BQ_CASTOUT);
     assign intervention_push[b] = bq_valid_q[b] && bq_kind_q[b] == BQ_INTERVENTION;
+    assign reop_push[b] = bq_valid_q[b] && bq_kind_q[b] == BQ_REOP;
+    assign bypass_push[b] = intervention_push[b] || reop_push[b];
 
     // A miss sets bq_tid[0] when its castout follows in the next cycle.
     hca_bi_inq u_queue (
@@ -190,7 +197,7 @@ module hca_bus_if
       .push_way           (bq_way_q[b]),
       .push_entry         (bq_entry_q[b]),
       .push_link          (bq_tid_q[b][0]),
-      .intervention_taken (intervention_push[b]),
+      .bypass_taken       (bypass_push[b]),
       .pop                (head_pop[b]),
       .head_valid         (head_valid[b]),
       .head_kind          (head_kind[b]),
@@ -223,6 +230,9 @@ module hca_bus_if
   end
 
   // TRANSACTION TABLE
+  logic [7:0][LINE_W-1:0]   block_addr;
+  logic [7:0]               block_record;
+  logic [7:0]               block_active;
   logic [31:0][LINE_W-1:0]  read_addr;
   logic [31:0][WAY_W-1:0]   read_way;
   logic [31:0][ENTRY_W-1:0] read_entry;
@@ -263,6 +273,12 @@ module hca_bus_if
     .head_entry          (head_entry),
     .head_link           (head_link),
     .head_pop            (head_pop),
+    .reop_valid          (reop_push),
+    .reop_entry          (bq_entry_q),
+    .snp_addr            (snp_addr_q),
+    .block_addr          (block_addr),
+    .block_record        (block_record),
+    .block_active        (block_active),
     .cresp_valid         (cresp_valid_q),
     .cresp_resp          (cresp_resp_q),
     .cresp_tid           (cresp_tid_q),
@@ -305,6 +321,7 @@ module hca_bus_if
     .clk          (clk),
     .rst_n        (reset_n),
     .scan_en      (scan_en),
+    .cfg_agent_id (cfg_agent_id_q),
     .snp_valid    (snp_valid_q),
     .snp_op       (snp_op_q),
     .snp_addr     (snp_addr_q),
@@ -317,7 +334,10 @@ module hca_bus_if
     .co_addr      (co_addr),
     .co_valid     (co_valid),
     .presp_valid  (presp_valid),
-    .presp_resp   (presp_resp)
+    .presp_resp   (presp_resp),
+    .block_addr   (block_addr),
+    .block_record (block_record),
+    .block_active (block_active)
   );
 
   // FILL PATH

@@ -80,12 +80,16 @@ module hca_tag_bank
   localparam int SNOOP_DEPTH  = 16;
   localparam int WRITE_DEPTH  = 16;
   localparam int WRITE_HIGH   = 6;
+  localparam int WRITE_WAIT_LIMIT = 4;  // cycles a ready tag write waits for a slot
   localparam int IV_SLOTS     = 12;
   localparam int IV_KEEP      = 7;
   localparam int REPLAY_DEPTH = 4;
   localparam int MSG_DEPTH    = 4;
   localparam logic [3:0] REPLAY_WAIT = 4'd15;
   localparam logic [2:0] OUT_CREDITS = 3'd4;
+  // The array command credit loop is about six cycles long and hits need
+  // three in four cycles, so four credits held lookups to two a cycle.
+  localparam logic [3:0] DA_CREDITS  = 4'd8;
   localparam logic [2:0] BQ_RESERVE  = 3'd1;  // kept for interventions
 
   // MISS ENTRY STATES
@@ -245,6 +249,7 @@ module hca_tag_bank
   logic [3:0]             wq_tail;
   logic [4:0]             wq_count;
   logic                   wq_high_q;
+  logic                   write_late;  // a ready write has waited WRITE_WAIT_LIMIT cycles
 
   // write engine
   logic [1:0]          eng_st;
@@ -301,7 +306,7 @@ module hca_tag_bank
 
   logic [SET_W-1:0]       s1_set;
   logic                   s1_foreign;
-  logic                   s1_high;   // retried at the high-water mark, no read
+  logic                   s1_high;   // retried for a tag write, no read
   logic                   s1_read;
   logic [MISS_DEPTH-1:0]  s1_set_eq;
   logic [MISS_DEPTH-1:0]  s1_line_eq;
@@ -317,7 +322,7 @@ module hca_tag_bank
 
   assign s1_set     = s1_addr[SET_W-1:0];
   assign s1_foreign = s1_valid && !s1_own && online_q;
-  assign s1_high    = s1_foreign && !s1_prio && wq_high_q;
+  assign s1_high    = s1_foreign && !s1_prio && (wq_high_q || write_late);
   assign s1_read    = s1_foreign && !s1_high;
   assign cr_push    = cr_valid_q && !cr_retry && sf_write[sf_head];
   assign s1_next_head = sf_head + {3'd0, cr_valid_q};
@@ -643,7 +648,7 @@ module hca_tag_bank
   // ---------------------------------------------------------------------
   logic [IV_SLOTS-1:0] iv_valid;
   logic [IV_SLOTS-1:0] iv_ready;
-  logic [BADDR_W-1:0]  iv_line [IV_SLOTS];
+  logic [SET_W-1:0]    iv_set  [IV_SLOTS];
   logic [WAY_W-1:0]    iv_way  [IV_SLOTS];
   logic [TID_W-1:0]    iv_tid  [IV_SLOTS];
   logic                iv_send_any;
@@ -695,9 +700,10 @@ module hca_tag_bank
     end
   end
 
-  // Every snoop writes its line into the first free slot, and the slot is
+  // Every snoop writes its set into the first free slot, and the slot is
   // taken only when the snoop is answered modified. This keeps the late
-  // decision off the clock-gate enable.
+  // decision off the clock-gate enable. Interventions are sent by set, way
+  // and tid, so the tag is not kept.
   for (genvar i = 0; i < IV_SLOTS; i++) begin : g_iv_slot
     logic slot_clk;
 
@@ -708,17 +714,17 @@ module hca_tag_bank
       .gclk    (slot_clk)
     );
 
-    logic [BADDR_W-1:0] slot_line;
+    logic [SET_W-1:0]   slot_set;
     logic [WAY_W-1:0]   slot_way;
     logic [TID_W-1:0]   slot_tid;
 
     always_ff @(posedge slot_clk) begin
-      slot_line <= {s2_tag, s2_set};
-      slot_way  <= s2_hit_way;
-      slot_tid  <= s2_tid;
+      slot_set <= s2_set;
+      slot_way <= s2_hit_way;
+      slot_tid <= s2_tid;
     end
 
-    assign iv_line[i] = slot_line;
+    assign iv_set[i]  = slot_set;
     assign iv_way[i]  = slot_way;
     assign iv_tid[i]  = slot_tid;
   end
@@ -818,6 +824,29 @@ module hca_tag_bank
   logic [2:0]          lf_count;
   logic                lf_pop;
 
+  // The lookup is registered at the port before it reaches the slot gates,
+  // because a gate's enable must settle ahead of its early clock.
+  logic                lkp_valid_q;
+  logic [1:0]          lkp_op_q;
+  logic [BADDR_W-1:0]  lkp_addr_q;
+  logic [1:0]          lkp_core_q;
+  logic [CID_W-1:0]    lkp_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      lkp_valid_q <= 1'b0;
+    end else begin
+      lkp_valid_q <= lkp_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    lkp_op_q   <= lkp_op;
+    lkp_addr_q <= lkp_addr;
+    lkp_core_q <= lkp_core;
+    lkp_id_q   <= lkp_id;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       lf_head    <= '0;
@@ -825,25 +854,23 @@ module hca_tag_bank
       lf_count   <= '0;
       lkp_credit <= 1'b0;
     end else begin
-      if (lkp_valid) begin
+      if (lkp_valid_q) begin
         lf_tail <= lf_tail == 3'(LKP_DEPTH - 1) ? '0 : lf_tail + 3'd1;
       end
       if (lf_pop) begin
         lf_head <= lf_head == 3'(LKP_DEPTH - 1) ? '0 : lf_head + 3'd1;
       end
-      lf_count   <= lf_count + {2'd0, lkp_valid} - {2'd0, lf_pop};
+      lf_count   <= lf_count + {2'd0, lkp_valid_q} - {2'd0, lf_pop};
       lkp_credit <= lf_pop;
     end
   end
 
-  // The gate enables see lkp_valid straight from the port, which is a
-  // lighter load than the write enables of every FIFO bit.
   for (genvar i = 0; i < LKP_DEPTH; i++) begin : g_lookup_slot
     logic slot_clk;
 
     hca_clock_gate u_gate (
       .clk     (clk),
-      .en      (lkp_valid && lf_tail == 3'(i)),
+      .en      (lkp_valid_q && lf_tail == 3'(i)),
       .test_en (scan_en),
       .gclk    (slot_clk)
     );
@@ -854,10 +881,10 @@ module hca_tag_bank
     logic [CID_W-1:0]   slot_id;
 
     always_ff @(posedge slot_clk) begin
-      slot_op   <= lkp_op;
-      slot_addr <= lkp_addr;
-      slot_core <= lkp_core;
-      slot_id   <= lkp_id;
+      slot_op   <= lkp_op_q;
+      slot_addr <= lkp_addr_q;
+      slot_core <= lkp_core_q;
+      slot_id   <= lkp_id_q;
     end
 
     assign lf_op[i]   = slot_op;
@@ -904,7 +931,7 @@ module hca_tag_bank
   // RESPONSE AND ARRAY CREDITS
   // ---------------------------------------------------------------------
   logic [2:0] rsp_count [4];
-  logic [2:0] da_count;
+  logic [3:0] da_count;
   logic       l1_load;
   logic [1:0] l1_load_core;
   logic       inst_take;
@@ -919,7 +946,7 @@ module hca_tag_bank
     for (int c = 0; c < 4; c++) begin
       rsp_avail[c] = rsp_count[c] > {2'd0, inst_take && inst_take_core == 2'(c)};
     end
-    da_avail = da_count > {2'd0, inst_take};
+    da_avail = da_count > {3'd0, inst_take};
   end
 
   always_ff @(posedge clk) begin
@@ -927,7 +954,7 @@ module hca_tag_bank
       for (int c = 0; c < 4; c++) begin
         rsp_count[c] <= OUT_CREDITS;
       end
-      da_count <= OUT_CREDITS;
+      da_count <= DA_CREDITS;
     end else begin
       for (int c = 0; c < 4; c++) begin
         rsp_count[c] <= rsp_count[c]
@@ -936,8 +963,8 @@ module hca_tag_bank
                         - {2'd0, l1_load && l1_load_core == 2'(c)}
                         - {2'd0, inst_take && inst_take_core == 2'(c)};
       end
-      da_count <= da_count + {2'd0, da_credit_q} + {2'd0, l3_release_da}
-                  - {2'd0, l1_load} - {2'd0, inst_take};
+      da_count <= da_count + {3'd0, da_credit_q} + {3'd0, l3_release_da}
+                  - {3'd0, l1_load} - {3'd0, inst_take};
     end
   end
 
@@ -1081,6 +1108,29 @@ module hca_tag_bank
   assign wq_pop         = take_queue;
   assign inst_take      = take_install;
   assign inst_take_core = inst_core;
+
+  // WRITE AGE LIMIT
+  // Below the high-water mark a snoop every cycle would hold a single write
+  // back for good. Once a ready write has waited WRITE_WAIT_LIMIT cycles the
+  // next non-priority snoop is retried without a read and the slot goes to
+  // the write. A write needs two slots with a cycle between them, so 4 keeps
+  // it within 11 cycles, under the 15-cycle replay wait of the lookups it
+  // holds back, and retries at most one snoop in five.
+  logic                                  write_ready;
+  logic [$clog2(WRITE_WAIT_LIMIT+1)-1:0] write_wait;
+
+  assign write_ready = eng_st == ES_HOLD || (eng_st == ES_IDLE && (cand_queue || cand_install));
+  assign write_late  = write_wait == $bits(write_wait)'(WRITE_WAIT_LIMIT);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      write_wait <= '0;
+    end else if (!write_ready || slot_engine) begin
+      write_wait <= '0;
+    end else if (!write_late) begin
+      write_wait <= write_wait + 1'b1;
+    end
+  end
 
   // ---------------------------------------------------------------------
   // TAG SRAMS
@@ -1334,6 +1384,7 @@ module hca_tag_bank
       l2_line_eq[e] = me_active[e] && l2_set_eq[e] &&
                       me_line[e][BADDR_W-1:SET_W] == p2_addr[BADDR_W-1:SET_W];
     end
+    // ways held by misses and by state changes not yet written
     l2_reserved = '0;
     l2_pending  = '0;
     for (int w = 0; w < WAYS; w++) begin
@@ -1387,6 +1438,9 @@ module hca_tag_bank
   end
 
   // victim: invalid way first, then a way without its replacement mark
+  // A way with a miss entry or with a state change not yet written is never
+  // taken, because the change would land on the new line. A hit on such a
+  // way is replayed for the same reason.
   always_comb begin
     l2_found_invalid = 1'b0;
     l2_way_invalid   = '0;
@@ -1755,8 +1809,8 @@ module hca_tag_bank
   // One credit is kept for interventions. Misses can sit in the bus
   // interface's input queue until a transaction-table entry frees, and
   // without the reserve two agents could each wait on the other's
-  // intervention. A reop is queued behind those misses in the bus
-  // interface, so it gets no share of the reserve either.
+  // intervention. The bus interface takes a reop straight into its table,
+  // like an intervention, so a reop may use the reserve too.
   logic [MSG_DEPTH-1:0] mq_valid;
   logic [MSG_DEPTH-1:0] mq_castout;
   logic [1:0]           mq_op    [MSG_DEPTH];
@@ -1789,7 +1843,7 @@ module hca_tag_bank
   assign bq_free      = bq_count != 0;
   assign bq_send_co   = bq_free && mq_valid[mq_head] && mq_castout[mq_head];
   assign bq_send_iv   = bq_free && !bq_send_co && iv_send_any;
-  assign bq_send_reop = !bq_send_co && !iv_send_any && reop_valid && bq_count > BQ_RESERVE;
+  assign bq_send_reop = !bq_send_co && !iv_send_any && reop_valid && bq_count != 3'd0;
   assign bq_send_miss = !bq_send_co && !iv_send_any && !reop_valid && mq_valid[mq_head] &&
                         !mq_castout[mq_head] &&
                         bq_count > BQ_RESERVE + (head_pair ? 3'd1 : 3'd0);
@@ -1869,7 +1923,7 @@ module hca_tag_bank
     if (bq_send_iv) begin
       bq_kind  <= BQ_INTERVENTION;
       bq_op    <= FOP_READ;
-      bq_addr  <= iv_line[iv_send_index];
+      bq_addr  <= {TAG_W'(0), iv_set[iv_send_index]};
       bq_way   <= iv_way[iv_send_index];
       bq_entry <= '0;
       bq_tid   <= iv_tid[iv_send_index];
@@ -1914,8 +1968,10 @@ module hca_tag_bank
     end else begin
       for (int e = 0; e < MISS_DEPTH; e++) begin
         // A foreign invalidation of a line whose upgrade is not on the bus
-        // marks the copy lost at the partial response already, because
-        // reissuing the upgrade as an RFO is always safe.
+        // marks the copy lost when it is answered, not at its combined
+        // response. The own upgrade snoop can be decided before that response
+        // arrives, and retrying it into an RFO is correct whichever response
+        // comes, while a null answer would be wrong if the line is lost.
         if (s2_foreign_change && s2_line_eq[e] && !s2_flight[e]) begin
           me_lost[e] <= 1'b1;
         end
@@ -2048,8 +2104,8 @@ module hca_tag_bank
       assert (!s2_push_iv || !iv_valid[iv_alloc_index]);
       assert (iv_free <= 4'(IV_SLOTS));
       // credits
-      assert (!lkp_valid || lf_count < 3'(LKP_DEPTH));
-      assert (bq_count <= OUT_CREDITS && da_count <= OUT_CREDITS);
+      assert (!lkp_valid_q || lf_count < 3'(LKP_DEPTH));
+      assert (bq_count <= OUT_CREDITS && da_count <= DA_CREDITS);
       // allocation from a free entry, install from a ready one
       assert (!(p3_lookup && l3_alloc) || me_free[l3_free_entry]);
       assert (!take_install || me_state[inst_entry] == MS_READY);

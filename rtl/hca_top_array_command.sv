@@ -37,7 +37,7 @@ module hca_top_array_command
 
   hca_top_fifo #(
     .WIDTH (READ_W),
-    .DEPTH (4)
+    .DEPTH (8)
   ) u_fifo (
     .clk        (clk),
     .rst_n      (rst_n),
