@@ -1,0 +1,90 @@
+# OWN CHECKS
+# What the sign-off command does not measure: scan shift, reset X, SLVT share, the IR-drop split
+# between levels and flat timing. checks-fail shows each one failing on its bad input.
+
+CHECK_BANK := hca_tag_bank
+CHECK_BUS_IF := hca_bus_if
+CHECK_REVB_TOP := hca_top_revb
+CHECK_REVB_BUS_IF := hca_bus_if_revb
+CHECK_CASES := build/checks/cases
+
+.PHONY: checks checks-early checks-fail check-scan-shift check-scan-shift-early check-reset-x check-slvt \
+  check-slvt-early check-ir-split check-flat-timing
+
+checks: check-scan-shift check-reset-x check-slvt check-ir-split check-flat-timing
+checks-early: check-reset-x check-scan-shift-early check-slvt-early
+
+# SCAN SHIFT
+# Each partition alone, then each revision of the top with its partitions flat, so that the top's
+# wiring of the partition chains is flushed too.
+check-scan-shift:
+	tclsh flow/check/check_scan_shift.tcl hca_tag_bank build/hca_tag_bank/6_final.odb build/hca_tag_bank/scan_chains.txt
+	tclsh flow/check/check_scan_shift.tcl hca_bus_if build/hca_bus_if/6_final.odb build/hca_bus_if/scan_chains.txt
+	tclsh flow/check/check_scan_shift.tcl hca_bus_if build/hca_bus_if_revb/6_final.odb build/hca_bus_if_revb/scan_chains.txt
+	flow/check/check_scan_shift_top.sh build/hca_top/6_final.odb build/hca_top/scan_chains.txt \
+	  build/hca_tag_bank/6_final.v build/hca_tag_bank/scan_chains.txt build/hca_bus_if/6_final.v build/hca_bus_if/scan_chains.txt
+	flow/check/check_scan_shift_top.sh build/hca_top_revb/6_final.odb build/hca_top_revb/scan_chains.txt \
+	  build/hca_tag_bank/6_final.v build/hca_tag_bank/scan_chains.txt build/hca_bus_if_revb/6_final.v build/hca_bus_if_revb/scan_chains.txt
+
+# Before routing: the placed partitions, and the top's own chains with ports-only partitions
+check-scan-shift-early:
+	tclsh flow/check/check_scan_shift.tcl hca_tag_bank build/hca_tag_bank/3_place.odb build/hca_tag_bank/scan_chains.txt
+	tclsh flow/check/check_scan_shift.tcl hca_bus_if build/hca_bus_if/3_place.odb build/hca_bus_if/scan_chains.txt
+	tclsh flow/check/check_scan_shift.tcl hca_top build/hca_top/3_place.odb build/hca_top/scan_chains.txt \
+	  build/hca_top/1_partition_ports.v
+
+# RESET X
+# Revision B shares revision A's netlists, so one run per level covers both.
+check-reset-x:
+	tclsh flow/check/check_reset_x.tcl hca_tag_bank build/hca_tag_bank/1_synth.v
+	tclsh flow/check/check_reset_x.tcl hca_bus_if build/hca_bus_if/1_synth.v
+	tclsh flow/check/check_reset_x.tcl hca_top build/hca_top/1_synth.v build/hca_tag_bank/1_synth.v build/hca_bus_if/1_synth.v
+
+# SLVT SHARE
+check-slvt:
+	DATABASES="build/hca_tag_bank/6_final.odb build/hca_bus_if/6_final.odb build/hca_top/6_final.odb \
+	  build/hca_bus_if_revb/6_final.odb build/hca_top_revb/6_final.odb" \
+	  openroad -no_init -no_splash -exit flow/check/check_slvt.tcl
+
+check-slvt-early:
+	DATABASES="build/hca_tag_bank/3_place.odb build/hca_bus_if/3_place.odb build/hca_top/3_place.odb" \
+	  openroad -no_init -no_splash -exit flow/check/check_slvt.tcl
+
+# IR DROP SPLIT
+check-ir-split:
+	tclsh flow/check/check_ir_split.tcl hca_top $(CHECK_BANK) $(CHECK_BUS_IF)
+	tclsh flow/check/check_ir_split.tcl $(CHECK_REVB_TOP) $(CHECK_BANK) $(CHECK_REVB_BUS_IF)
+
+# FLAT TIMING
+check-flat-timing:
+	flow/check/check_flat_timing.sh hca_top $(CHECK_BANK) $(CHECK_BUS_IF)
+	flow/check/check_flat_timing.sh $(CHECK_REVB_TOP) $(CHECK_BANK) $(CHECK_REVB_BUS_IF)
+
+# FAILING CASES
+# Each check must fail on its bad input, and each rule here passes only if it does.
+checks-fail:
+	mkdir -p $(CHECK_CASES)
+	SOURCE=build/hca_tag_bank/3_place.odb TARGET=$(CHECK_CASES)/hca_tag_bank_place.v \
+	  openroad -no_init -no_splash -exit tests/cases/checks/flat_trial_netlist.tcl >$(CHECK_CASES)/netlist.log
+	sed -f tests/cases/checks/scan_shift_cut.sed $(CHECK_CASES)/hca_tag_bank_place.v >$(CHECK_CASES)/hca_tag_bank_cut.v
+	! tclsh flow/check/check_scan_shift.tcl hca_tag_bank $(CHECK_CASES)/hca_tag_bank_cut.v \
+	  build/hca_tag_bank/scan_chains.txt >$(CHECK_CASES)/scan_shift.log
+	grep '^FAIL scan chain' $(CHECK_CASES)/scan_shift.log
+	sed -f tests/cases/checks/reset_x_cut.sed build/hca_tag_bank/1_synth.v >$(CHECK_CASES)/hca_tag_bank_reset_cut.v
+	! tclsh flow/check/check_reset_x.tcl hca_tag_bank $(CHECK_CASES)/hca_tag_bank_reset_cut.v >$(CHECK_CASES)/reset_x.log
+	grep '^FAIL online unknown' $(CHECK_CASES)/reset_x.log
+	SOURCE=build/hca_tag_bank/3_place.odb TARGET=$(CHECK_CASES)/hca_tag_bank_slvt.odb \
+	  openroad -no_init -no_splash -exit tests/cases/checks/slvt_swap.tcl >$(CHECK_CASES)/slvt_swap.log
+	! DATABASES=$(CHECK_CASES)/hca_tag_bank_slvt.odb openroad -no_init -no_splash -exit flow/check/check_slvt.tcl \
+	  >$(CHECK_CASES)/slvt.log
+	grep '^FAIL SLVT share hca_tag_bank' $(CHECK_CASES)/slvt.log
+	! SIGNOFF_DIR=tests/cases/checks/ir_split tclsh flow/check/check_ir_split.tcl hca_top hca_tag_bank hca_bus_if \
+	  >$(CHECK_CASES)/ir_split.log
+	grep '^FAIL IR drop hca_tag_bank with hca_top' $(CHECK_CASES)/ir_split.log
+	for level in hca_tag_bank hca_bus_if hca_top; do \
+	  SOURCE=build/$$level/3_place.odb TARGET=$(CHECK_CASES)/flat/$$level/layout/final.v \
+	    openroad -no_init -no_splash -exit tests/cases/checks/flat_trial_netlist.tcl >$(CHECK_CASES)/flat_$$level.log || exit 1; \
+	done
+	! SIGNOFF_DIR=$(CHECK_CASES)/flat flow/check/check_flat_timing.sh hca_top hca_tag_bank hca_bus_if >$(CHECK_CASES)/flat.log
+	grep '^PASS flat timing hca_top func SS: 4 instances of hca_tag_bank' $(CHECK_CASES)/flat.log
+	grep '^FAIL flat timing hca_top func SS: .*SS.spef is missing' $(CHECK_CASES)/flat.log

@@ -1,0 +1,31 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route.odb
+
+# OUTPUTS
+# Extraction drops the router's patches, so the database and the DEF are written first.
+write_def $build/6_final.def
+write_verilog $build/6_final.v
+save_stage 6_final
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/6_final.spef
+
+# The kit has one set of extraction rules, and each corner reads the parasitics on its own, or the
+# fast corner's hold would be read with the slow corner's.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+# REPORT
+set report [open $build/6_final.rpt w]
+set area [area_summary]
+puts $report [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
+puts $report [format "hold WNS %.1f ps, TNS %.1f ps (fast)" [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
+puts $report [format "utilization %.1f%%, cells %d" [dict get $area utilization] [dict get $area count]]
+close $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $build/6_final_setup.rpt
+report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/6_final_hold.rpt

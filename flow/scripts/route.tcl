@@ -1,0 +1,39 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 4_cts.odb
+set block [ord::get_db_block]
+
+# LAYERS
+# Partitions route on M2 to M6, and the clock stays on M4 and above.
+set_routing_layers -signal M2-M6 -clock M4-M6
+set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_ADJUSTMENT)
+
+# GLOBAL ROUTE
+global_route -congestion_report_file $build/5_congestion.rpt
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
+repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $build/5_congestion_repair.rpt
+
+# FILL
+# Each threshold's rows take fill of their own implant.
+set fillers {}
+foreach vt {L R SL} {
+  foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${cell}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+global_connect
+check_placement -verbose
+
+save_stage 5_1_grt
+
+# DETAILED ROUTE
+detailed_route -output_drc $build/5_route_drc.rpt -verbose 1
+
+save_stage 5_route

@@ -1,0 +1,95 @@
+yosys -import
+
+set top $::env(LEVEL)
+set out $::env(SYNTH_DIR)
+set period $::env(SYNTH_PERIOD)
+
+# LIBERTY AT THE SLOW CORNER
+set libs {}
+foreach vt $::env(SYNTH_VT) {
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    lappend libs $::env(LIB_DIR)/asap7sc7p5t_${group}_${vt}_SS_nldm_$date.lib.gz
+  }
+  lappend libs $::env(LIB_DIR)/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+set flop_lib [lindex $libs 4]
+
+foreach lib $libs {
+  read_liberty -overwrite -setattr liberty_cell -lib $lib
+}
+foreach macro $::env(MACROS) {
+  read_liberty -overwrite -setattr liberty_cell -lib $::env(LIB_DIR)/$macro.lib
+}
+
+# ELABORATION
+read_slang --top $top --keep-hierarchy --ignore-assertions {*}$::env(SYNTH_FILES)
+setattr -unset init
+hierarchy -check -top $top
+
+# Modules named in SYNTH_KEEP stay as they are so that placement can see them.
+foreach module $::env(SYNTH_KEEP) {
+  setattr -mod -set keep_hierarchy 1 $module
+}
+
+# GENERIC SYNTHESIS
+synth -top $top -flatten -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
+opt -purge
+stat
+
+# Registers are named after the signal they drive before mapping renames them.
+yosys rename -wire -suffix _reg t:\$_*DFF*
+
+# FLOP MAPPING
+set dont_use {}
+foreach cell $::env(DONT_USE) {
+  lappend dont_use -dont_use $cell
+}
+dfflibmap -liberty $flop_lib {*}$dont_use
+opt
+
+# LOGIC MAPPING
+setundef -zero
+set constr $out/abc.constr
+set file [open $constr w]
+puts $file "set_driving_cell $::env(SYNTH_DRIVER)"
+puts $file "set_load $::env(SYNTH_LOAD)"
+close $file
+
+set lib_args {}
+foreach lib $libs {
+  lappend lib_args -liberty $lib
+}
+abc -script $::env(FLOW_HOME)/scripts/abc_area.script {*}$lib_args {*}$dont_use -constr $constr -D $period
+
+# NETLIST CLEAN-UP
+splitnets
+opt_clean -purge
+hilomap -hicell {*}$::env(SYNTH_TIEHI) -locell {*}$::env(SYNTH_TIELO)
+insbuf -buf {*}$::env(SYNTH_BUFFER)
+check -assert -mapped
+
+# REPORTS
+tee -o $out/1_synth_stat.txt stat {*}$lib_args
+tee -o $out/1_synth_check.txt check
+write_verilog -noattr -noexpr -nohex -nodec $out/1_synth.v
+
+# Cells and threshold mix, from the statistics above
+set cells 0
+set slvt 0
+set flops 0
+set file [open $out/1_synth_stat.txt]
+foreach line [split [read $file] \n] {
+  if {[regexp {^\s+(\d+)\s+\S+\s+(\S+_ASAP7_75t_(\w+))$} $line -> count cell vt]} {
+    incr cells $count
+    if {$vt eq "SL"} {
+      incr slvt $count
+    }
+    if {[string match DFF* $cell]} {
+      incr flops $count
+    }
+  }
+}
+close $file
+set file [open $out/1_synth_summary.txt w]
+puts $file [format "%s: %d cells, %d flops, SLVT %d (%.1f%%)" $top $cells $flops $slvt [expr {100.0 * $slvt / max($cells, 1)}]]
+close $file

@@ -1,0 +1,179 @@
+# TOP LEVEL
+# Revision A is built in build/hca_top and revision B in build/hca_top_revb,
+# both from the one netlist of revision A.
+include flow/common.cfg
+
+TOP := hca_top
+TOP_A := build/hca_top
+TOP_B := build/hca_top_revb
+TOP_SDC := flow/sdc/hca_top.sdc
+TOP_PINS := flow/top_pins.tcl
+TOP_COMMON := flow/common.tcl flow/scripts/partitions_top.tcl
+# Every run of the top takes four cores of its own.
+TOP_CPUS ?= 11-14
+TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 4
+
+# SETTINGS BY STAGE
+TOP_SCAN_MAX_LENGTH := 400
+TOP_SCAN_DENSITY := 0.55
+TOP_PLACE_DENSITY := 0.55
+TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+TOP_CTS_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CTS_HOLD_MARGIN := 10
+
+TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv
+TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))
+TOP_PARTITION_MACROS := fakeram_256x128 fakeram7_64x256
+
+# PARTITION VIEWS
+# The hardened partitions' abstracts and timing views are used where they
+# exist. Until then the top works from placeholders of the planned outlines.
+TOP_BANK_VIEWS ?= build/hca_tag_bank/views
+TOP_BUS_IF_VIEWS_A ?= build/hca_bus_if/views
+TOP_BUS_IF_VIEWS_B ?= build/hca_bus_if_revb/views
+TOP_BANK_OUTLINE := 72:176
+TOP_BUS_IF_OUTLINE_A := 110:186
+TOP_BUS_IF_OUTLINE_B := 96.8:186
+
+top_view = $(or $(wildcard $(1)/$(2)$(3)),$(4)/stub/$(2)$(5))
+top_lefs = $(call top_view,$(TOP_BANK_VIEWS),hca_tag_bank,.lef,$(TOP_A),.lef) \
+  $(call top_view,$(2),hca_bus_if,.lef,$(1),.lef)
+top_libs = $(call top_view,$(TOP_BANK_VIEWS),hca_tag_bank,_$(3).lib,$(TOP_A),_$(3).lib) \
+  $(call top_view,$(2),hca_bus_if,_$(3).lib,$(1),_$(3).lib)
+top_views = $(call top_lefs,$(1),$(2)) $(foreach corner,$(CORNERS),$(call top_libs,$(1),$(2),$(corner)))
+
+# Settings shared with the partitions' scripts through flow/common.tcl
+top_env = LEVEL=$(TOP) BUILD_DIR=$(1) REVISION=$(3) NETLIST=$(TOP_A)/1_synth.v SDC_FILE=$(TOP_SDC) PINS_TCL=$(TOP_PINS) \
+  SIGNOFF_MODE=func MACROS= THREADS=4 CORNERS="$(CORNERS)" DONT_USE="$(DONT_USE)" \
+  $(foreach v,$(call top_settings_of,SCAN_ PLACE_ CTS_),$(v)="$($(v))") \
+  PARTITION_LEFS="$(call top_lefs,$(1),$(2))" \
+  PARTITION_LIBS_slow="$(call top_libs,$(1),$(2),slow)" \
+  PARTITION_LIBS_fast="$(call top_libs,$(1),$(2),fast)"
+top_settings_of = $(sort $(filter $(foreach stage,$(1),TOP_$(stage)%),$(.VARIABLES)))
+
+# CONTENT STAMPS
+# A stamp holds the hashes of a stage's inputs and its settings, and is
+# rewritten only when they change, so a stage reruns on a change of content
+# and never on a date alone.
+define top_stamp
+	$(shell mkdir -p $(@D))$(file >$@.new,$(2) CORNERS=$(CORNERS) DONT_USE=$(DONT_USE))
+	@sha256sum $(1) >>$@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
+endef
+top_stage_settings = $(foreach v,$(call top_settings_of,$(1)),$(v)=$($(v)))
+
+define top_openroad
+	@echo "== $(TOP) $(REVISION_OF_$(1)) $(2)"
+	@$(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) \
+	  $(TOP_OPENROAD) flow/scripts/$(2).tcl >$(1)/$(2).log 2>&1 || { tail -n 30 $(1)/$(2).log; exit 1; }
+endef
+REVISION_OF_$(TOP_A) := A
+REVISION_OF_$(TOP_B) := B
+
+.PHONY: top top-revb top-synth top-floorplan top-scan top-pdn top-place top-cts top-image top-pins-check clean-top
+top: $(TOP_A)/4_cts.odb $(TOP_A)/floorplan.png
+top-revb: $(TOP_B)/4_cts.odb $(TOP_B)/floorplan.png top-pins-check
+top-synth: $(TOP_A)/1_synth.v
+top-floorplan: $(TOP_A)/2_1_floorplan.odb $(TOP_B)/2_1_floorplan.odb
+top-scan: $(TOP_A)/2_2_scan.odb $(TOP_B)/2_2_scan.odb
+top-pdn: $(TOP_A)/2_3_pdn.odb $(TOP_B)/2_3_pdn.odb
+top-place: $(TOP_A)/3_place.odb $(TOP_B)/3_place.odb
+top-cts: $(TOP_A)/4_cts.odb $(TOP_B)/4_cts.odb
+top-image: $(TOP_A)/floorplan.png $(TOP_B)/floorplan.png
+
+# SYNTHESIS
+TOP_SYNTH_VIEWS = $(wildcard $(TOP_BANK_VIEWS)/hca_tag_bank_slow.lib $(TOP_BUS_IF_VIEWS_A)/hca_bus_if_slow.lib)
+TOP_SYNTH_SETTINGS = SYNTH_PERIOD=$(SYNTH_PERIOD) SYNTH_VT="$(SYNTH_VT)" SYNTH_DRIVER=$(SYNTH_DRIVER) \
+  SYNTH_LOAD=$(SYNTH_LOAD) SYNTH_TIEHI="$(SYNTH_TIEHI)" SYNTH_TIELO="$(SYNTH_TIELO)" SYNTH_BUFFER="$(SYNTH_BUFFER)"
+
+$(TOP_A)/1_synth.sha: FORCE
+	$(call top_stamp,$(TOP_SYNTH_FILES) $(TOP_PARTITION_FILES) $(TOP_SYNTH_VIEWS) flow/scripts/synth_top.tcl,$(TOP_SYNTH_SETTINGS))
+
+$(TOP_A)/1_synth.v: $(TOP_A)/1_synth.sha
+	@echo "== $(TOP) synth"
+	@LEVEL=$(TOP) BUILD_DIR=$(@D) $(TOP_SYNTH_SETTINGS) DONT_USE="$(DONT_USE)" \
+	  SYNTH_FILES="$(TOP_SYNTH_FILES)" SYNTH_PARTITIONS="$(PARTITIONS)" \
+	  SYNTH_PARTITION_FILES="$(TOP_PARTITION_FILES)" SYNTH_PARTITION_MACROS="$(TOP_PARTITION_MACROS)" \
+	  SYNTH_PARTITION_LIBS="$(TOP_SYNTH_VIEWS)" \
+	  TMPDIR=/tmp taskset -c $(TOP_CPUS) $(YOSYS) -l $(@D)/synth.log -c flow/scripts/synth_top.tcl >/dev/null \
+	  || { tail -n 30 $(@D)/synth.log; exit 1; }
+	@grep -A3 "Number of cells" $(@D)/1_synth_stat.txt | head -n 4 || true
+
+# PLACEHOLDER VIEWS
+$(TOP_A)/stub/views.sha: $(TOP_A)/1_synth.v FORCE
+	$(call top_stamp,$(TOP_A)/1_partition_ports.v flow/scripts/stub_views_top.tcl,$(TOP_BANK_OUTLINE) $(TOP_BUS_IF_OUTLINE_A))
+
+$(TOP_B)/stub/views.sha: $(TOP_A)/1_synth.v FORCE
+	$(call top_stamp,$(TOP_A)/1_partition_ports.v flow/scripts/stub_views_top.tcl,$(TOP_BUS_IF_OUTLINE_B))
+
+$(TOP_A)/stub/hca_bus_if.lef: $(TOP_A)/stub/views.sha
+	tclsh flow/scripts/stub_views_top.tcl $(TOP_A)/1_partition_ports.v $(@D) \
+	  hca_tag_bank:$(TOP_BANK_OUTLINE) hca_bus_if:$(TOP_BUS_IF_OUTLINE_A)
+
+$(TOP_B)/stub/hca_bus_if.lef: $(TOP_B)/stub/views.sha
+	tclsh flow/scripts/stub_views_top.tcl $(TOP_A)/1_partition_ports.v $(@D) \
+	  hca_bus_if:$(TOP_BUS_IF_OUTLINE_B)
+
+$(TOP_A)/stub/hca_tag_bank.lef $(foreach corner,slow fast,$(TOP_A)/stub/hca_tag_bank_$(corner).lib $(TOP_A)/stub/hca_bus_if_$(corner).lib): $(TOP_A)/stub/hca_bus_if.lef ;
+$(TOP_B)/stub/hca_bus_if_slow.lib $(TOP_B)/stub/hca_bus_if_fast.lib: $(TOP_B)/stub/hca_bus_if.lef ;
+
+# STAGES BY REVISION
+# Each stage's stamp covers its input database, the partition views, its
+# scripts and the settings of its prefix.
+define top_stages
+$(1)/2_1_floorplan.sha: $(TOP_A)/1_synth.v $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) FORCE
+	$$(call top_stamp,$(TOP_A)/1_synth.v $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) $(TOP_PINS) flow/scripts/floorplan_top.tcl $(TOP_COMMON),REVISION=$(REVISION_OF_$(1)))
+
+$(1)/2_1_floorplan.odb: $(1)/2_1_floorplan.sha
+	$$(call top_openroad,$(1),floorplan_top)
+	@grep "^top_pins:" $(1)/floorplan_top.log
+
+$(1)/2_2_scan.sha: $(1)/2_1_floorplan.odb FORCE
+	$$(call top_stamp,$(1)/2_1_floorplan.odb flow/scripts/scan_top.tcl $(TOP_COMMON),$$(call top_stage_settings,SCAN_))
+
+$(1)/2_2_scan.odb: $(1)/2_2_scan.sha
+	$$(call top_openroad,$(1),scan_top)
+	@grep "^scan_top:" $(1)/scan_top.log
+
+$(1)/2_3_pdn.sha: $(1)/2_2_scan.odb FORCE
+	$$(call top_stamp,$(1)/2_2_scan.odb flow/scripts/pdn_top.tcl $(TOP_COMMON),)
+
+$(1)/2_3_pdn.odb: $(1)/2_3_pdn.sha
+	$$(call top_openroad,$(1),pdn_top)
+
+$(1)/3_place.sha: $(1)/2_3_pdn.odb FORCE
+	$$(call top_stamp,$(1)/2_3_pdn.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) flow/scripts/place_top.tcl $(TOP_COMMON),$$(call top_stage_settings,PLACE_))
+
+$(1)/3_place.odb: $(1)/3_place.sha
+	$$(call top_openroad,$(1),place_top)
+	@cat $(1)/3_place.rpt
+
+$(1)/4_cts.sha: $(1)/3_place.odb FORCE
+	$$(call top_stamp,$(1)/3_place.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) flow/scripts/cts_top.tcl $(TOP_COMMON),$$(call top_stage_settings,CTS_))
+
+$(1)/4_cts.odb: $(1)/4_cts.sha
+	$$(call top_openroad,$(1),cts_top)
+	@cat $(1)/4_cts.rpt
+
+$(1)/floorplan.sha: $(1)/3_place.odb FORCE
+	$$(call top_stamp,$(1)/3_place.odb flow/scripts/image_top.tcl,)
+
+$(1)/floorplan.png: $(1)/floorplan.sha
+	@echo "== $(TOP) $(REVISION_OF_$(1)) image"
+	@BUILD_DIR=$(1) QT_QPA_PLATFORM=offscreen taskset -c $(TOP_CPUS) openroad -no_init -no_splash -gui -exit \
+	  flow/scripts/image_top.tcl >$(1)/image_top.log 2>&1 || { tail -n 30 $(1)/image_top.log; exit 1; }
+endef
+$(eval $(call top_stages,$(TOP_A)))
+$(eval $(call top_stages,$(TOP_B)))
+
+# REVISION CHECK
+# North, south and west pins keep their coordinates in revision B, and east
+# pins keep their order and heights.
+top-pins-check: $(TOP_A)/2_1_floorplan.odb $(TOP_B)/2_1_floorplan.odb
+	tclsh flow/scripts/pins_check_top.tcl $(TOP_A)/pins.txt $(TOP_B)/pins.txt
+
+clean-top:
+	rm -rf $(TOP_A) $(TOP_B)
