@@ -88,3 +88,13 @@ checks-fail:
 	! SIGNOFF_DIR=$(CHECK_CASES)/flat flow/check/check_flat_timing.sh hca_top hca_tag_bank hca_bus_if >$(CHECK_CASES)/flat.log
 	grep '^PASS flat timing hca_top func SS: 4 instances of hca_tag_bank' $(CHECK_CASES)/flat.log
 	grep '^FAIL flat timing hca_top func SS: .*SS.spef is missing' $(CHECK_CASES)/flat.log
+	tests/cases/checks/settings_bad.sh $(CHECK_CASES)/settings
+	! tclsh flow/check/check_settings.tcl $(CHECK_CASES)/settings >$(CHECK_CASES)/settings.log
+	grep '^FAIL top/north_span' $(CHECK_CASES)/settings.log
+	grep '^FAIL partitions/layers' $(CHECK_CASES)/settings.log
+	SOURCE=build/hca_tag_bank/3_place.odb TARGET=$(CHECK_CASES)/hca_tag_bank_turned.odb \
+	  openroad -no_init -no_splash -exit tests/cases/checks/macro_turn.tcl >$(CHECK_CASES)/macro_turn.log
+	! LEVEL=hca_tag_bank ODB=$(CHECK_CASES)/hca_tag_bank_turned.odb TOP_LAYER=M6 CHAINS=build/hca_tag_bank/scan_chains.txt \
+	  SCAN_CHAINS=$(call scan_chains_of,hca_tag_bank) openroad -no_init -no_splash -exit flow/check/check_floorplan.tcl \
+	  >$(CHECK_CASES)/floorplan.log
+	grep '^FAIL macros/' $(CHECK_CASES)/floorplan.log

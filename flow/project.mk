@@ -53,3 +53,6 @@ ci:
 	$(SIGNOFF) signoff/hca_top.toml --early build/hca_top/1_synth.v --out $(CI)/hca_top.early
 	$(MAKE) check-settings
 -include flow/checks.mk
+
+check-settings:
+	tclsh flow/check/check_settings.tcl
