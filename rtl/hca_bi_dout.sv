@@ -12,8 +12,8 @@ module hca_bi_dout
   input  logic [4:0]               co_cleared_tag,
   input  logic [31:0]              co_drain_ready,
   input  logic [31:0][LINE_W-1:0]  co_addr,
-  input  logic [31:0][WAY_W-1:0]   co_way,
-  input  logic [31:0][ENTRY_W-1:0] co_entry,
+  input  logic [31:0][4:0]         co_link,
+  input  logic [31:0][WAY_W-1:0]   read_way,
   output logic                     co_read_valid,
   output logic [4:0]               co_read_tag,
   output logic                     co_stored_valid,
@@ -45,8 +45,8 @@ module hca_bi_dout
   output logic                     dout_beat,
   output logic [BEAT_W-1:0]        dout_data,
 
+  input  logic [ENTRY_W-1:0]       co_left_index,   // entry of the leaving castout's miss
   output logic [1:0]               co_left_bank,
-  output logic [ENTRY_W-1:0]       co_left_index,
   output logic [3:0]               co_left_valid,
   output logic [3:0][ENTRY_W-1:0]  co_left_entry
 );
@@ -78,6 +78,8 @@ module hca_bi_dout
   logic [3:0]                     iv_pick;
   logic [1:0]                     iv_pick_index;
   logic [9:0]                     co_pick_addr;
+  logic [4:0]                     co_pick_link;
+  logic [31:0]                    co_pick_read;
   logic [WAY_W-1:0]               co_pick_way;
   logic                           take_iv;
   logic                           take_co;
@@ -125,7 +127,6 @@ module hca_bi_dout
   logic                           left_straight;
   logic [31:0]                    left_onehot;
   logic [1:0]                     left_bank;
-  logic [ENTRY_W-1:0]             left_entry;
 
   function automatic logic [4:0] encode32(input logic [31:0] onehot);
     encode32 = '0;
@@ -234,10 +235,16 @@ module hca_bi_dout
     co_pick_onehot = '0;
     co_pick_onehot[co_pick_index] = 1'b1;
     co_pick_addr = '0;
-    co_pick_way = '0;
+    co_pick_link = '0;
     for (int i = 0; i < 32; i++) begin
       co_pick_addr = co_pick_addr | ({10{co_pick_onehot[i]}} & co_addr[i][9:0]);
-      co_pick_way = co_pick_way | ({WAY_W{co_pick_onehot[i]}} & co_way[i]);
+      co_pick_link = co_pick_link | ({5{co_pick_onehot[i]}} & co_link[i]);
+    end
+    co_pick_read = '0;
+    co_pick_read[co_pick_link] = 1'b1;
+    co_pick_way = '0;
+    for (int r = 0; r < 32; r++) begin
+      co_pick_way = co_pick_way | ({WAY_W{co_pick_read[r]}} & read_way[r]);
     end
   end
 
@@ -413,15 +420,12 @@ module hca_bi_dout
     left_onehot = '0;
     left_onehot[co_left_tag] = 1'b1;
     left_bank = '0;
-    left_entry = '0;
     for (int i = 0; i < 32; i++) begin
       left_bank = left_bank | ({2{left_onehot[i]}} & co_addr[i][1:0]);
-      left_entry = left_entry | ({ENTRY_W{left_onehot[i]}} & co_entry[i]);
     end
   end
 
   assign co_left_bank = left_bank;
-  assign co_left_index = left_entry;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -431,7 +435,7 @@ module hca_bi_dout
       for (int b = 0; b < 4; b++) begin
         co_left_valid[b] <= co_left_event && left_bank == 2'(b);
         if (co_left_event && left_bank == 2'(b)) begin
-          co_left_entry[b] <= left_entry;
+          co_left_entry[b] <= co_left_index;
         end
       end
     end

@@ -27,7 +27,10 @@ module hca_bi_inq
   output logic               bq_credit
 );
 
-  localparam int DEPTH = 4;
+  // The bank sends a miss only while it keeps one of its four credits back
+  // for interventions and reops, which bypass this queue, so no more than
+  // three misses and castouts are ever outstanding.
+  localparam int DEPTH = 3;
   localparam int WORD_W = 2 + 2 + BADDR_W + WAY_W + ENTRY_W + 1;
 
   logic [DEPTH-1:0][WORD_W-1:0] store;

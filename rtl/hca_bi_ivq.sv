@@ -17,9 +17,9 @@ module hca_bi_ivq
   output logic [WAY_W-1:0] head_way,
   output logic [TID_W-1:0] head_tid,
 
-  input  logic [SET_W-1:0] check_set,
-  input  logic [WAY_W-1:0] check_way,
-  output logic             check_hit,
+  // UNREAD SLOTS FOR THE FILL CHECK
+  output logic [11:0]                     unread_valid,
+  output logic [11:0][SET_W+WAY_W-1:0]    unread_line,
 
   output logic             iv_credit
 );
@@ -31,7 +31,6 @@ module hca_bi_ivq
   logic [SLOTS-1:0][WORD_W-1:0] slot_word;
   logic [SLOTS-1:0]             write_slot;  // one-hot
   logic [SLOTS-1:0]             read_slot;   // one-hot
-  logic [SLOTS-1:0]             slot_match;
   logic [WORD_W-1:0]            head_word;
 
   // HEAD SELECT
@@ -45,14 +44,14 @@ module hca_bi_ivq
   assign head_valid = |(slot_valid & read_slot);
   assign {head_set, head_way, head_tid} = head_word;
 
-  // UNREAD SLOT COMPARE
+  // UNREAD SLOTS
+  assign unread_valid = slot_valid;
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      slot_match[i] = slot_valid[i] && slot_word[i][WORD_W-1:TID_W] == {check_set, check_way};
+      unread_line[i] = slot_word[i][WORD_W-1:TID_W];
     end
   end
-
-  assign check_hit = |slot_match;
 
   // SLOT CONTENTS
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot

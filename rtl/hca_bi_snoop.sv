@@ -27,8 +27,7 @@ module hca_bi_snoop
 
   // PRIORITY-BLOCK TABLE FOR THE REQUEST HOLD
   output logic [7:0][LINE_W-1:0]   block_addr,
-  output logic [7:0]               block_record,
-  output logic [7:0]               block_active    // retried, not yet completed
+  output logic [7:0]               block_hold      // retried, not yet completed, after this cycle's cresp
 );
 
   localparam int AGENTS = 8;
@@ -44,6 +43,7 @@ module hca_bi_snoop
   // Priority-block table, one entry per agent id, own included
   logic [AGENTS-1:0][FTAG_W-1:0]   block_tag;
   logic [AGENTS-1:0]               block_pending;  // priority snoop awaiting its cresp
+  logic [AGENTS-1:0]               block_active;
   logic [AGENTS-1:0]               block_now;      // after this cycle's cresp
   logic [AGENTS-1:0][3:0]          block_age;      // ticks since the last priority snoop
   logic [AGENTS-1:0]               block_expired;
@@ -78,7 +78,7 @@ module hca_bi_snoop
     end
   end
 
-  assign block_record = record;
+  assign block_hold = block_now;
 
   for (genvar a = 0; a < AGENTS; a++) begin : g_block
     logic entry_clk;

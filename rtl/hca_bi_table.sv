@@ -21,10 +21,8 @@ module hca_bi_table
   input  logic [3:0][ENTRY_W-1:0]       reop_entry,
 
   // PRIORITY-BLOCK TABLE
-  input  logic [LINE_W-1:0]             snp_addr,
   input  logic [7:0][LINE_W-1:0]        block_addr,
-  input  logic [7:0]                    block_record,
-  input  logic [7:0]                    block_active,
+  input  logic [7:0]                    block_hold,
 
   // COMBINED RESPONSE INPUT REGISTER
   input  logic                          cresp_valid,
@@ -54,8 +52,7 @@ module hca_bi_table
 
   // CASTOUT ENTRIES
   output logic [31:0][LINE_W-1:0]       co_addr,
-  output logic [31:0][WAY_W-1:0]        co_way,
-  output logic [31:0][ENTRY_W-1:0]      co_entry,
+  output logic [31:0][4:0]              co_link,     // read tag of the castout's miss
   output logic [31:0]                   co_valid,
   output logic [31:0]                   co_drain_ready,
   output logic                          co_cleared_valid,
@@ -67,7 +64,8 @@ module hca_bi_table
   input  logic                          co_drain_valid,
   input  logic [4:0]                    co_drain_tag,
   input  logic                          co_left_valid,
-  input  logic [4:0]                    co_left_tag
+  input  logic [4:0]                    co_left_tag,
+  output logic [ENTRY_W-1:0]            co_left_entry
 );
 
   // ENTRY STATES
@@ -141,6 +139,19 @@ module hca_bi_table
   logic [31:0]                      new_co_slot;
   logic [4:0]                       new_read_tag;
   logic [63:0]                      alloc_select;
+
+  // REOP QUEUES (two per bank)
+  logic [3:0][1:0][ENTRY_W-1:0]     reop_slot;
+  logic [3:0][1:0]                  reop_count;
+  logic [3:0][1:0]                  reop_waiting;  // with this cycle's arrival
+  logic [3:0][ENTRY_W-1:0]          reop_head;
+  logic [3:0]                       reop_pending;
+  logic [3:0]                       reop_urgent;
+  logic [3:0]                       reop_request;
+  logic                             reop_serve_valid;
+  logic [3:0]                       reop_serve;
+  logic [1:0]                       reop_bank;
+  logic [ENTRY_W-1:0]               reop_index;
   logic [31:0]                      reop_hit;
   logic [31:0]                      co_left_onehot;
   logic [31:0]                      co_read_onehot;
@@ -177,13 +188,6 @@ module hca_bi_table
   logic                             upgrade_done;
   logic                             fill_freed;
 
-  // REQUEST HOLD
-  logic [31:0][7:0]                 block_match;  // read line equals block entry line
-  logic                             alloc_snoop_match;
-  logic [7:0]                       alloc_block_match;
-  logic [31:0]                      snoop_read_match;
-  logic [31:0]                      read_held;
-
   // SCHEDULER
   logic [2:0]                       credit_count;
   logic                             token_valid;
@@ -197,12 +201,29 @@ module hca_bi_table
   logic [31:0]                      read_grant;
   logic                             co_grant_valid;
   logic [31:0]                      co_grant;
-  logic                             issue;
-  logic                             issue_castout;
+  logic                             pick;
+  logic                             pick_castout;
   logic [63:0]                      grant;
   logic [5:0]                       grant_tag;
   logic [LINE_W-1:0]                grant_addr;
   logic [1:0]                       grant_op;
+  logic                             grant_prio;
+
+  // ISSUE STAGE
+  logic                             stage_valid;
+  logic [5:0]                       stage_tag;
+  logic [LINE_W-1:0]                stage_addr;
+  logic [1:0]                       stage_op;
+  logic                             stage_prio;
+  logic [7:0]                       stage_match;
+  logic                             stage_held;
+  logic                             stage_issue;
+  logic                             stage_cancel;
+  logic                             stage_free;
+  logic                             stage_reop;
+  logic                             pick_reop;
+  logic [1:0]                       issue_op;
+  logic [63:0]                      cancel_onehot;
 
   // ENTRY VIEWS
   always_comb begin
@@ -276,14 +297,62 @@ module hca_bi_table
   assign co_drain_onehot = decode32(co_drain_tag) & {32{co_drain_valid}};
   assign fill_onehot = decode32(fill_complete_tag) & {32{fill_complete_valid}};
 
-  // REOPS, STRAIGHT FROM THE INPUT REGISTERS
+  // REOPS
+  // Reops are applied one a cycle, an arriving one at once when its bank has
+  // none waiting. Each comes from an own snoop, at most one a cycle, and a
+  // bank makes its next one only after the last has left, so at most four
+  // wait here in a cycle, arrivals included. A bank with two goes first and
+  // so never needs a third slot.
+  always_comb begin
+    for (int b = 0; b < 4; b++) begin
+      reop_waiting[b] = reop_count[b] + 2'(reop_valid[b]);
+      reop_pending[b] = reop_waiting[b] != 2'd0;
+      reop_urgent[b] = reop_waiting[b] == 2'd2;
+      reop_head[b] = (reop_count[b] == 2'd0) ? reop_entry[b] : reop_slot[b][0];
+    end
+  end
+
+  assign reop_request = (|reop_urgent) ? reop_urgent : reop_pending;
+
+  hca_bi_arbiter #(.WIDTH(4)) u_reop_arbiter (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .request     (reop_request),
+    .advance     (1'b1),
+    .grant_valid (reop_serve_valid),
+    .grant       (reop_serve)
+  );
+
+  assign reop_bank = {reop_serve[3] || reop_serve[2], reop_serve[3] || reop_serve[1]};
+  assign reop_index = reop_head[reop_bank];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      reop_count <= '0;
+    end else begin
+      for (int b = 0; b < 4; b++) begin
+        reop_count[b] <= reop_count[b] + 2'(reop_valid[b]) - 2'(reop_serve[b]);
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 4; b++) begin
+      if (reop_serve[b] && reop_count[b] == 2'd2) begin
+        reop_slot[b][0] <= reop_slot[b][1];
+      end else if (reop_valid[b] && reop_count[b] == 2'(reop_serve[b])) begin
+        reop_slot[b][0] <= reop_entry[b];
+      end
+      if (reop_valid[b]) begin
+        reop_slot[b][1] <= reop_entry[b];
+      end
+    end
+  end
+
   always_comb begin
     for (int r = 0; r < 32; r++) begin
-      reop_hit[r] = 1'b0;
-      for (int b = 0; b < 4; b++) begin
-        reop_hit[r] = reop_hit[r] || (reop_valid[b] && read_addr[r][1:0] == 2'(b) && read_entry[r] == reop_entry[b]);
-      end
-      reop_hit[r] = reop_hit[r] && !read_free[r];
+      reop_hit[r] = reop_serve_valid && read_addr[r][1:0] == reop_bank && read_entry[r] == reop_index
+                    && !read_free[r];
     end
   end
 
@@ -310,7 +379,7 @@ module hca_bi_table
     if (!rst_n) begin
       lead_valid <= '0;
     end else begin
-      lead_valid <= {lead_valid[CASTOUT_LEAD-3:0], issue_castout};
+      lead_valid <= {lead_valid[CASTOUT_LEAD-3:0], pick_castout};
     end
   end
 
@@ -330,6 +399,10 @@ module hca_bi_table
     end
     co_pending_clear = decode32(read_tag) & {32{co_read_valid}};
     co_active_clear = decode32(left_tag) & {32{co_left_valid}};
+    co_left_entry = '0;
+    for (int r = 0; r < 32; r++) begin
+      co_left_entry = co_left_entry | ({ENTRY_W{co_active_clear[r]}} & read_entry[r]);
+    end
     wait_issue_clear = decode32(lead_tag[CASTOUT_LEAD-2]) & {32{lead_valid[CASTOUT_LEAD-2]}};
   end
 
@@ -413,36 +486,6 @@ module hca_bi_table
     end
   end
 
-  // REQUEST HOLD
-  // A non-priority read to a line in the priority-block table waits in
-  // ST_READY until the entry clears. Issued anyway, it would collect retries
-  // and reach priority itself, and then retry the request that the entry
-  // protects. Matches are kept per read and block entry, written when either
-  // side is written, so that the scheduler sees a registered hold.
-  assign alloc_snoop_match = (alloc_line == snp_addr);
-
-  always_comb begin
-    for (int a = 0; a < 8; a++) begin
-      alloc_block_match[a] = block_record[a] ? alloc_snoop_match : (alloc_line == block_addr[a]);
-    end
-    for (int r = 0; r < 32; r++) begin
-      snoop_read_match[r] = (read_addr[r] == snp_addr);
-      read_held[r] = |(block_match[r] & block_active);
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    for (int r = 0; r < 32; r++) begin
-      for (int a = 0; a < 8; a++) begin
-        if (alloc_select[r]) begin
-          block_match[r][a] <= alloc_block_match[a];
-        end else if (block_record[a]) begin
-          block_match[r][a] <= snoop_read_match[r];
-        end
-      end
-    end
-  end
-
   // SCHEDULER
   always_comb begin
     token_onehot = '0;
@@ -451,8 +494,7 @@ module hca_bi_table
       prio_ok[i] = !prio_bit[i] || !token_valid || token_onehot[i];
     end
     for (int i = 0; i < 32; i++) begin
-      read_ready[i] = state[i] == ST_READY && prio_ok[i] && !read_co_wait_issue[i]
-                      && !(read_held[i] && !prio_bit[i]);
+      read_ready[i] = state[i] == ST_READY && prio_ok[i] && !read_co_wait_issue[i];
       co_ready[i] = state[32 + i] == ST_READY && prio_ok[32 + i];
     end
   end
@@ -461,7 +503,7 @@ module hca_bi_table
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (read_ready),
-    .advance     (issue && !co_grant_valid),
+    .advance     (pick && !co_grant_valid),
     .grant_valid (read_grant_valid),
     .grant       (read_grant)
   );
@@ -470,45 +512,106 @@ module hca_bi_table
     .clk         (clk),
     .rst_n       (rst_n),
     .request     (co_ready),
-    .advance     (issue_castout),
+    .advance     (pick_castout),
     .grant_valid (co_grant_valid),
     .grant       (co_grant)
   );
 
+  // PICK
   // Castouts go first, so that the victim is read before its fill arrives.
-  // A credit returned this cycle is spent at once, to keep the credit loop
-  // at four cycles.
-  assign issue = (credit_count != 3'd0 || req_credit) && (read_grant_valid || co_grant_valid);
-  assign issue_castout = issue && co_grant_valid;
-  assign grant = co_grant_valid ? {co_grant & {32{issue}}, 32'd0} : {32'd0, read_grant & {32{issue}}};
-  assign grant_tag = {issue_castout, co_grant_valid ? encode32(co_grant) : encode32(read_grant)};
+  assign pick = stage_free && (read_grant_valid || co_grant_valid);
+  assign pick_castout = pick && co_grant_valid;
+  assign grant = co_grant_valid ? {co_grant & {32{pick}}, 32'd0} : {32'd0, read_grant & {32{pick}}};
+  assign grant_tag = {co_grant_valid, co_grant_valid ? encode32(co_grant) : encode32(read_grant)};
 
-  // Address and op of the granted entry, selected with the one-hot grant
+  // Address, op and priority of the picked entry, from the ungated grants
   always_comb begin
     grant_addr = '0;
-    grant_op = issue_castout ? FOP_CASTOUT : FOP_READ;
+    grant_op = co_grant_valid ? FOP_CASTOUT : FOP_READ;
+    grant_prio = 1'b0;
     for (int i = 0; i < 32; i++) begin
-      grant_addr = grant_addr | ({LINE_W{grant[i]}} & read_addr[i])
-                              | ({LINE_W{grant[32 + i]}} & co_addr[i]);
-      grant_op = grant_op | ({2{grant[i]}} & read_op[i]);
+      if (co_grant_valid) begin
+        grant_addr = grant_addr | ({LINE_W{co_grant[i]}} & co_addr[i]);
+        grant_prio = grant_prio | (co_grant[i] && prio_bit[32 + i]);
+      end else begin
+        grant_addr = grant_addr | ({LINE_W{read_grant[i]}} & read_addr[i]);
+        grant_op = grant_op | ({2{read_grant[i]}} & read_op[i]);
+        grant_prio = grant_prio | (read_grant[i] && prio_bit[i]);
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      credit_count <= REQ_CREDITS;
       token_valid <= 1'b0;
       token_tag <= '0;
     end else begin
-      credit_count <= credit_count - 3'(issue) + 3'(req_credit);
       // One priority request at a time, kept through its retries
-      if (|(grant & prio_bit)) begin
+      if (pick && grant_prio) begin
         token_valid <= 1'b1;
         token_tag <= grant_tag;
       end else if (own_cresp && !cresp_retry && token_valid && token_tag == cresp_tag) begin
         token_valid <= 1'b0;
       end
     end
+  end
+
+  // ISSUE STAGE
+  // The picked request is checked against the priority-block table here. A
+  // non-priority read to a held line goes back to ST_READY without a retry
+  // and is picked again later. Castouts and priority requests are not held.
+  always_comb begin
+    for (int a = 0; a < 8; a++) begin
+      stage_match[a] = block_addr[a] == stage_addr;
+    end
+  end
+
+  assign stage_held = !stage_tag[5] && !stage_prio && |(stage_match & block_hold);
+
+  // A credit returned this cycle is spent at once, to keep the credit loop
+  // at four cycles.
+  assign stage_issue = stage_valid && !stage_held && (credit_count != 3'd0 || req_credit);
+  assign stage_cancel = stage_valid && stage_held;
+  assign stage_free = !stage_valid || stage_issue || stage_cancel;
+
+  always_comb begin
+    cancel_onehot = '0;
+    cancel_onehot[stage_tag] = stage_cancel;
+  end
+
+  // A reop that reaches the entry as it is picked or while it waits here
+  // still turns it into an RFO.
+  assign pick_reop = !co_grant_valid && |(read_grant & reop_hit) && grant_op == FOP_UPGRADE;
+  assign stage_reop = !stage_tag[5] && reop_hit[stage_tag[4:0]] && stage_op == FOP_UPGRADE;
+  assign issue_op = stage_reop ? FOP_RFO : stage_op;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      stage_valid <= 1'b0;
+      credit_count <= REQ_CREDITS;
+    end else begin
+      stage_valid <= pick || !stage_free;
+      credit_count <= credit_count - 3'(stage_issue) + 3'(req_credit);
+    end
+  end
+
+  logic stage_clk;
+
+  hca_clock_gate u_stage_gate (
+    .clk     (clk),
+    .en      (pick),
+    .test_en (scan_en),
+    .gclk    (stage_clk)
+  );
+
+  always_ff @(posedge stage_clk) begin
+    stage_tag <= grant_tag;
+    stage_addr <= grant_addr;
+    stage_prio <= grant_prio;
+  end
+
+  always_ff @(posedge clk) begin
+    stage_op <= pick ? (pick_reop ? FOP_RFO : grant_op) : issue_op;
   end
 
   // REQUEST OUTPUT REGISTERS
@@ -519,9 +622,9 @@ module hca_bi_table
       evt_prio <= 1'b0;
       evt_req_retry <= 1'b0;
     end else begin
-      req_valid <= issue;
-      evt_req <= issue;
-      evt_prio <= |(grant & prio_bit);
+      req_valid <= stage_issue;
+      evt_req <= stage_issue;
+      evt_prio <= stage_issue && stage_prio;
       evt_req_retry <= own_cresp && cresp_retry;
     end
   end
@@ -530,7 +633,7 @@ module hca_bi_table
 
   hca_clock_gate u_request_gate (
     .clk     (clk),
-    .en      (issue || !rst_n),
+    .en      (stage_issue || !rst_n),
     .test_en (scan_en),
     .gclk    (request_clk)
   );
@@ -542,10 +645,10 @@ module hca_bi_table
       req_tid <= '0;
       req_prio <= 1'b0;
     end else begin
-      req_op <= grant_op;
-      req_addr <= grant_addr;
-      req_tid <= {cfg_agent_id, grant_tag};
-      req_prio <= |(grant & prio_bit);
+      req_op <= issue_op;
+      req_addr <= stage_addr;
+      req_tid <= {cfg_agent_id, stage_tag};
+      req_prio <= stage_prio;
     end
   end
 
@@ -575,7 +678,9 @@ module hca_bi_table
             end
           end
           ST_ISSUED: begin
-            if (cresp_hit[i]) begin
+            if (cancel_onehot[i]) begin
+              state[i] <= ST_READY;
+            end else if (cresp_hit[i]) begin
               if (cresp_retry) begin
                 state[i] <= ST_BACKOFF;
               end else if (i >= 32) begin
@@ -695,6 +800,9 @@ module hca_bi_table
     assign read_entry[r] = entry_index;
   end
 
+  // A castout shares its miss's entry, and its victim way is the install
+  // way, so both are read from the linked read entry, which stays allocated
+  // until the castout has left.
   for (genvar c = 0; c < 32; c++) begin : g_castout
     logic entry_clk;
 
@@ -706,20 +814,14 @@ module hca_bi_table
     );
 
     logic [LINE_W-1:0]  entry_addr;
-    logic [WAY_W-1:0]   entry_way;
-    logic [ENTRY_W-1:0] entry_index;
     logic [4:0]         entry_link_tag;
 
     always_ff @(posedge entry_clk) begin
       entry_addr <= alloc_line;
-      entry_way <= alloc_way;
-      entry_index <= alloc_entry;
       entry_link_tag <= read_link_tag;
     end
 
     assign co_addr[c] = entry_addr;
-    assign co_way[c] = entry_way;
-    assign co_entry[c] = entry_index;
     assign co_link_tag[c] = entry_link_tag;
   end
 
@@ -734,6 +836,8 @@ module hca_bi_table
     end
   end
 
+  assign co_link = co_link_tag;
+
   // CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
@@ -742,6 +846,9 @@ module hca_bi_table
       assert (read_free_count <= 6'd32);
       assert (co_free_count <= 6'd32);
       assert (!(fill_complete_valid && !fill_freed));
+      for (int b = 0; b < 4; b++) begin
+        assert (!(reop_valid[b] && reop_count[b] == 2'd2));
+      end
     end
   end
 

@@ -171,7 +171,9 @@ module hca_bus_if
   logic [3:0][WAY_W-1:0]    iv_head_way;
   logic [3:0][TID_W-1:0]    iv_head_tid;
   logic [3:0]               iv_pop;
-  logic [3:0]               iv_check_hit;
+  logic [3:0][11:0]         unread_valid;
+  logic [3:0][11:0][SET_W+WAY_W-1:0] unread_line;
+  logic                     check_hit;
   logic [1:0]               check_bank;
   logic [SET_W-1:0]         check_set;
   logic [WAY_W-1:0]         check_way;
@@ -210,29 +212,37 @@ module hca_bus_if
     );
 
     hca_bi_ivq u_interventions (
-      .clk        (clk),
-      .rst_n      (reset_n),
-      .scan_en    (scan_en),
-      .push       (intervention_push[b]),
-      .push_set   (bq_addr_q[b][SET_W-1:0]),
-      .push_way   (bq_way_q[b]),
-      .push_tid   (bq_tid_q[b]),
-      .pop        (iv_pop[b]),
-      .head_valid (iv_head_valid[b]),
-      .head_set   (iv_head_set[b]),
-      .head_way   (iv_head_way[b]),
-      .head_tid   (iv_head_tid[b]),
-      .check_set  (check_set),
-      .check_way  (check_way),
-      .check_hit  (iv_check_hit[b]),
-      .iv_credit  (iv_credit[b])
+      .clk          (clk),
+      .rst_n        (reset_n),
+      .scan_en      (scan_en),
+      .push         (intervention_push[b]),
+      .push_set     (bq_addr_q[b][SET_W-1:0]),
+      .push_way     (bq_way_q[b]),
+      .push_tid     (bq_tid_q[b]),
+      .pop          (iv_pop[b]),
+      .head_valid   (iv_head_valid[b]),
+      .head_set     (iv_head_set[b]),
+      .head_way     (iv_head_way[b]),
+      .head_tid     (iv_head_tid[b]),
+      .unread_valid (unread_valid[b]),
+      .unread_line  (unread_line[b]),
+      .iv_credit    (iv_credit[b])
     );
+  end
+
+  // UNREAD INTERVENTION CHECK
+  // The slots of the checked bank are selected first, so that one set of
+  // compares serves all four banks.
+  always_comb begin
+    check_hit = 1'b0;
+    for (int i = 0; i < 12; i++) begin
+      check_hit = check_hit || (unread_valid[check_bank][i] && unread_line[check_bank][i] == {check_set, check_way});
+    end
   end
 
   // TRANSACTION TABLE
   logic [7:0][LINE_W-1:0]   block_addr;
-  logic [7:0]               block_record;
-  logic [7:0]               block_active;
+  logic [7:0]               block_hold;
   logic [31:0][LINE_W-1:0]  read_addr;
   logic [31:0][WAY_W-1:0]   read_way;
   logic [31:0][ENTRY_W-1:0] read_entry;
@@ -244,8 +254,7 @@ module hca_bus_if
   logic [1:0]               left_fill_bank;
   logic [ENTRY_W-1:0]       left_fill_entry;
   logic [31:0][LINE_W-1:0]  co_addr;
-  logic [31:0][WAY_W-1:0]   co_way;
-  logic [31:0][ENTRY_W-1:0] co_entry;
+  logic [31:0][4:0]         co_link;
   logic [31:0]              co_valid;
   logic [31:0]              co_drain_ready;
   logic                     co_cleared_valid;
@@ -275,10 +284,8 @@ module hca_bus_if
     .head_pop            (head_pop),
     .reop_valid          (reop_push),
     .reop_entry          (bq_entry_q),
-    .snp_addr            (snp_addr_q),
     .block_addr          (block_addr),
-    .block_record        (block_record),
-    .block_active        (block_active),
+    .block_hold          (block_hold),
     .cresp_valid         (cresp_valid_q),
     .cresp_resp          (cresp_resp_q),
     .cresp_tid           (cresp_tid_q),
@@ -300,8 +307,7 @@ module hca_bus_if
     .fill_defer          (fill_defer),
     .left_fill_valid     (left_fill_valid),
     .co_addr             (co_addr),
-    .co_way              (co_way),
-    .co_entry            (co_entry),
+    .co_link             (co_link),
     .co_valid            (co_valid),
     .co_drain_ready      (co_drain_ready),
     .co_cleared_valid    (co_cleared_valid),
@@ -313,7 +319,8 @@ module hca_bus_if
     .co_drain_valid      (co_drain_valid),
     .co_drain_tag        (co_drain_tag),
     .co_left_valid       (co_left_event),
-    .co_left_tag         (co_left_tag)
+    .co_left_tag         (co_left_tag),
+    .co_left_entry       (left_fill_entry)
   );
 
   // SNOOP ANSWERS
@@ -336,8 +343,7 @@ module hca_bus_if
     .presp_valid  (presp_valid),
     .presp_resp   (presp_resp),
     .block_addr   (block_addr),
-    .block_record (block_record),
-    .block_active (block_active)
+    .block_hold   (block_hold)
   );
 
   // FILL PATH
@@ -370,7 +376,7 @@ module hca_bus_if
     .check_bank          (check_bank),
     .check_set           (check_set),
     .check_way           (check_way),
-    .check_hit           (iv_check_hit[check_bank]),
+    .check_hit           (check_hit),
     .cmd_valid           (fill_cmd_valid),
     .cmd_bank            (fill_cmd_bank),
     .cmd_set             (fill_cmd_set),
@@ -401,8 +407,8 @@ module hca_bus_if
     .co_cleared_tag  (co_cleared_tag),
     .co_drain_ready  (co_drain_ready),
     .co_addr         (co_addr),
-    .co_way          (co_way),
-    .co_entry        (co_entry),
+    .co_link         (co_link),
+    .read_way        (read_way),
     .co_read_valid   (co_read_valid),
     .co_read_tag     (co_read_tag),
     .co_stored_valid (co_stored_valid),
@@ -428,8 +434,8 @@ module hca_bus_if
     .dout_tid        (dout_tid),
     .dout_beat       (dout_beat),
     .dout_data       (dout_data),
-    .co_left_bank    (left_fill_bank),
     .co_left_index   (left_fill_entry),
+    .co_left_bank    (left_fill_bank),
     .co_left_valid   (co_left_valid),
     .co_left_entry   (co_left_entries)
   );
