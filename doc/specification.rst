@@ -638,7 +638,10 @@ blocked. The bus interface keeps this in its priority-block table:
      - held back unless it is a priority request
 
 The last row keeps every other agent from issuing a non-priority request to
-the line until the entry clears. Without it, an agent that keeps being retried
+the line until the entry clears. The bus interface checks it in an issue stage
+between the scheduler's pick and ``fab_req_*``: the picked request's line is
+compared with the eight entries as they stand after that cycle's combined
+response, and a held request goes back to ready without counting a retry. Without it, an agent that keeps being retried
 by the table reaches the priority bit itself, and its priority request then
 retries A's again.
 

@@ -1,0 +1,170 @@
+Runs
+====
+
+One row for each flow run that decided something. WNS and TNS are setup at
+the slow corner (SS, 5% derates, 40 ps uncertainty), hold is at the fast
+corner (ideal clocks before the tree). Utilization counts cells, taps and
+macros over the core. Each figure comes from the stage report named in the
+row (``build/LEVEL/STAGE.rpt``), written by the flow's own scripts, not by
+the sign-off command. Rows marked with a record have a short note beside this
+table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - level
+     - design state
+     - stage
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - area, utilization
+     - record
+   * - P1
+     - hca_tag_bank
+     - first RTL, 64 x 176 um
+     - place
+     - -8.2
+     - -229
+     - -6.3
+     - not run
+     - not run
+     - 38,584 cells, 75.1%
+     - sizes_and_floorplan
+   * - P2
+     - hca_bus_if
+     - first RTL, 118 x 126 um
+     - place
+     - -354.1
+     - -437,569
+     - 14.5
+     - not run
+     - not run
+     - 60,504 cells, 79.2%
+     - sizes_and_floorplan
+   * - P3
+     - hca_tag_bank
+     - MISS_DEPTH 16, clock gates, 64 x 176 um
+     - place
+     - 2.9
+     - 0
+     - -8.6
+     - not run
+     - not run
+     - 22,665 cells, 56.7%
+     - sizes_and_floorplan
+   * - P4
+     - hca_bus_if
+     - 237 clock gates, 118 x 126 um
+     - place
+     - -558.2
+     - -741,501
+     - 2.2
+     - not run
+     - not run
+     - 39,619 cells, 66.0%
+     - bus_if_config_inputs
+   * - P5
+     - hca_tag_bank
+     - 64 x 176 um
+     - cts
+     - -87.6
+     - -395
+     - 10.0
+     - not run
+     - not run
+     - 25,669 cells, 52.7%
+     - bank_lookup_gate
+   * - P6
+     - hca_tag_bank
+     - 72 x 176 um
+     - place
+     - 4.0
+     - 0
+     - -8.3
+     - not run
+     - not run
+     - 22,692 cells, 50.3%
+     -
+   * - P7
+     - hca_bus_if
+     - configuration inputs registered, 110 x 186 um
+     - place
+     - -0.1
+     - -0.1
+     - 11.1
+     - not run
+     - not run
+     - 39,683 cells, 48.0%
+     - bus_if_config_inputs
+   * - P8
+     - hca_bus_if
+     - priority hold by match table, reops in parallel
+     - place
+     - 2.8
+     - 0
+     - 3.2
+     - not run
+     - not run
+     - 46,463 cells, 51.7%
+     - sizes_and_floorplan
+   * - P9
+     - hca_tag_bank
+     - lookups registered at the port
+     - cts
+     - 46.1
+     - 0
+     - 10.0
+     - not run
+     - not run
+     - 24,576 cells, 51.2%
+     - bank_lookup_gate
+   * - P10
+     - hca_tag_bank
+     - as P9
+     - route, final
+     - 43.8
+     - 0
+     - 3.8
+     - none
+     - 0 (router)
+     - 24,578 cells, 51.2%
+     -
+   * - P11
+     - hca_top A
+     - placeholder partition views
+     - place
+     - -111.7
+     - -36,600
+     - -0.3
+     - not run
+     - not run
+     - 23,894 own cells
+     - top_clock_tree
+   * - P12
+     - hca_top A
+     - placeholder partition views
+     - cts
+     - -132.8
+     - -93,700
+     - -320
+     - not run
+     - not run
+     - 
+     - top_clock_tree
+   * - P13
+     - hca_top B
+     - placeholder partition views
+     - cts
+     - -51.6
+     - -30,800
+     - -290
+     - not run
+     - not run
+     -
+     - top_clock_tree
+
+Bench runs that decided something are in ``hit_phase_throughput.rst``.
