@@ -213,6 +213,7 @@ module hca_tag_bank
   logic [MISS_DEPTH-1:0] me_vdirty;
   logic [MISS_DEPTH-1:0] me_coleft;
   logic [MISS_DEPTH-1:0] me_lost;
+  logic [MISS_DEPTH-1:0] me_reop;    // BQ_REOP owed
   logic [MISS_DEPTH-1:0] me_filled;
   logic [MISS_DEPTH-1:0] me_active;
   logic [MISS_DEPTH-1:0] me_flight;
@@ -384,7 +385,6 @@ module hca_tag_bank
   // ---------------------------------------------------------------------
   logic                   s2_valid;
   logic [1:0]             s2_op;
-  logic [TAG_W-1:0]       s2_tag;
   logic [SET_W-1:0]       s2_set;
   logic [TID_W-1:0]       s2_tid;
   logic                   s2_prio;
@@ -420,7 +420,6 @@ module hca_tag_bank
 
   always_ff @(posedge clk) begin
     s2_op           <= s1_op;
-    s2_tag          <= s1_addr[BADDR_W-1:SET_W];
     s2_set          <= s1_set;
     s2_tid          <= s1_tid;
     s2_prio         <= s1_prio;
@@ -490,7 +489,6 @@ module hca_tag_bank
   logic [3:0]             iv_free;
   logic [3:0]             iv_alloc_index;
   logic                   s2_crn_now;
-  logic                   reop_valid;
 
   assign s2_crn_now = cr_valid_q && !cr_retry && s2_crn_write && s2_crn_set_eq;
 
@@ -558,7 +556,7 @@ module hca_tag_bank
   assign s2_own_match = s2_valid && s2_own && s2_online && s2_op != FOP_CASTOUT && |s2_line_eq;
   assign s2_own_retry = s2_own_match && s2_op == FOP_UPGRADE &&
                         (me_lost[s2_own_entry] || me_op[s2_own_entry] == FOP_RFO);
-  assign s2_reop      = s2_own_retry && me_op[s2_own_entry] == FOP_UPGRADE && !reop_valid;
+  assign s2_reop      = s2_own_retry && me_op[s2_own_entry] == FOP_UPGRADE;
 
   // partial response and event registers
   always_ff @(posedge clk) begin
@@ -1030,6 +1028,11 @@ module hca_tag_bank
   logic [1:0]          inst_mesi;
   logic                pick_any;
   logic [INDEX_W-1:0]  pick_entry;
+  logic                reop_any;
+  logic [INDEX_W-1:0]  reop_entry;
+  logic                reop_loaded;  // the inst registers hold an owed reop
+  logic [INDEX_W-1:0]  read_entry;
+  logic                bq_send_reop;
   logic                hint_valid;
   logic [SET_W-1:0]    hint_set;
   logic [WAYS-1:0]     hint_mask;
@@ -1056,22 +1059,39 @@ module hca_tag_bank
     end
   end
 
+  always_comb begin
+    reop_any   = 1'b0;
+    reop_entry = '0;
+    for (int e = MISS_DEPTH - 1; e >= 0; e--) begin
+      if (me_reop[e]) begin
+        reop_any   = 1'b1;
+        reop_entry = INDEX_W'(e);
+      end
+    end
+  end
+
+  // An owed reop borrows the install registers to read out its line, so
+  // installs wait for the few cycles that reops are owed.
+  assign read_entry = reop_any ? reop_entry : pick_entry;
+
   always_ff @(posedge clk) begin
     if (!rst_q) begin
-      inst_valid <= 1'b0;
+      inst_valid  <= 1'b0;
+      reop_loaded <= 1'b0;
     end else begin
-      inst_valid <= pick_any && !take_install;
+      inst_valid  <= pick_any && !take_install && !reop_any;
+      reop_loaded <= reop_any && !bq_send_reop;
     end
   end
 
   always_ff @(posedge clk) begin
-    inst_entry <= pick_entry;
-    inst_set   <= me_line[pick_entry][SET_W-1:0];
-    inst_way   <= me_way[pick_entry];
-    inst_tag   <= me_line[pick_entry][BADDR_W-1:SET_W];
-    inst_core  <= me_core[pick_entry];
-    inst_id    <= me_id[pick_entry];
-    inst_mesi  <= me_mesi[pick_entry];
+    inst_entry <= read_entry;
+    inst_set   <= me_line[read_entry][SET_W-1:0];
+    inst_way   <= me_way[read_entry];
+    inst_tag   <= me_line[read_entry][BADDR_W-1:SET_W];
+    inst_core  <= me_core[read_entry];
+    inst_id    <= me_id[read_entry];
+    inst_mesi  <= me_mesi[read_entry];
   end
 
   // An upgrade that lost its copy installs into the way whose invalidation
@@ -1811,6 +1831,12 @@ module hca_tag_bank
   // without the reserve two agents could each wait on the other's
   // intervention. The bus interface takes a reop straight into its table,
   // like an intervention, so a reop may use the reserve too.
+  //
+  // Every lost upgrade owes one BQ_REOP, flagged in its entry. Reops go
+  // ahead of interventions so that they reach the bus interface before the
+  // retried request is reissued. A reop is read out through the install
+  // registers, which also spaces them at least two cycles apart, as the
+  // bus interface keeps only two waiting reops per bank.
   logic [MSG_DEPTH-1:0] mq_valid;
   logic [MSG_DEPTH-1:0] mq_castout;
   logic [1:0]           mq_op    [MSG_DEPTH];
@@ -1823,14 +1849,10 @@ module hca_tag_bank
   logic                 mq_push_miss;
   logic                 mq_push_co;
   logic [1:0]           mq_co_slot;
-  logic [BADDR_W-1:0]   reop_line;
-  logic [WAY_W-1:0]     reop_way;
-  logic [ENTRY_W-1:0]   reop_entry;
   logic [2:0]           bq_count;
   logic                 bq_free;
   logic                 bq_send;
   logic                 bq_send_co;
-  logic                 bq_send_reop;
   logic                 bq_send_miss;
   logic                 head_pair;
 
@@ -1842,9 +1864,9 @@ module hca_tag_bank
 
   assign bq_free      = bq_count != 0;
   assign bq_send_co   = bq_free && mq_valid[mq_head] && mq_castout[mq_head];
-  assign bq_send_iv   = bq_free && !bq_send_co && iv_send_any;
-  assign bq_send_reop = !bq_send_co && !iv_send_any && reop_valid && bq_count != 3'd0;
-  assign bq_send_miss = !bq_send_co && !iv_send_any && !reop_valid && mq_valid[mq_head] &&
+  assign bq_send_reop = bq_free && !bq_send_co && reop_loaded;
+  assign bq_send_iv   = bq_free && !bq_send_co && !bq_send_reop && iv_send_any;
+  assign bq_send_miss = !bq_send_co && !bq_send_reop && !iv_send_any && mq_valid[mq_head] &&
                         !mq_castout[mq_head] &&
                         bq_count > BQ_RESERVE + (head_pair ? 3'd1 : 3'd0);
   assign bq_send      = bq_send_co || bq_send_iv || bq_send_reop || bq_send_miss;
@@ -1890,25 +1912,6 @@ module hca_tag_bank
     end
   end
 
-  // reissue of a lost upgrade as RFO
-  always_ff @(posedge clk) begin
-    if (!rst_q) begin
-      reop_valid <= 1'b0;
-    end else if (s2_reop) begin
-      reop_valid <= 1'b1;
-    end else if (bq_send_reop) begin
-      reop_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (s2_reop) begin
-      reop_line  <= {s2_tag, s2_set};
-      reop_way   <= me_way[s2_own_entry];
-      reop_entry <= ENTRY_W'(s2_own_entry);
-    end
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_q) begin
       bq_count <= OUT_CREDITS;
@@ -1920,20 +1923,20 @@ module hca_tag_bank
   end
 
   always_ff @(posedge clk) begin
-    if (bq_send_iv) begin
+    if (bq_send_reop) begin
+      bq_kind  <= BQ_REOP;
+      bq_op    <= FOP_RFO;
+      bq_addr  <= {inst_tag, inst_set};
+      bq_way   <= inst_way;
+      bq_entry <= ENTRY_W'(inst_entry);
+      bq_tid   <= '0;
+    end else if (bq_send_iv) begin
       bq_kind  <= BQ_INTERVENTION;
       bq_op    <= FOP_READ;
       bq_addr  <= {TAG_W'(0), iv_set[iv_send_index]};
       bq_way   <= iv_way[iv_send_index];
       bq_entry <= '0;
       bq_tid   <= iv_tid[iv_send_index];
-    end else if (bq_send_reop) begin
-      bq_kind  <= BQ_REOP;
-      bq_op    <= FOP_RFO;
-      bq_addr  <= reop_line;
-      bq_way   <= reop_way;
-      bq_entry <= reop_entry;
-      bq_tid   <= '0;
     end else begin
       bq_kind  <= mq_castout[mq_head] ? BQ_CASTOUT : BQ_MISS;
       bq_op    <= mq_op[mq_head];
@@ -1959,6 +1962,7 @@ module hca_tag_bank
     if (!rst_q) begin
       me_coleft    <= '0;
       me_lost      <= '0;
+      me_reop      <= '0;
       me_filled    <= '0;
       for (int e = 0; e < MISS_DEPTH; e++) begin
         me_state[e] <= MS_FREE;
@@ -1991,11 +1995,17 @@ module hca_tag_bank
       end
 
       // own snoop puts the entry on the bus
-      if (s2_own_match) begin
+      // A lost upgrade answered retry stays waiting, so it retries no snoop
+      // of its line, priority or not.
+      if (s2_own_match && !s2_own_retry) begin
         me_state[s2_own_entry] <= MS_FLIGHT;
-        if (s2_reop) begin
-          me_op[s2_own_entry] <= FOP_RFO;
-        end
+      end
+      if (s2_reop) begin
+        me_op[s2_own_entry]   <= FOP_RFO;
+        me_reop[s2_own_entry] <= 1'b1;
+      end
+      if (bq_send_reop) begin
+        me_reop[inst_entry] <= 1'b0;
       end
 
       // combined response of an own request
@@ -2109,6 +2119,8 @@ module hca_tag_bank
       // allocation from a free entry, install from a ready one
       assert (!(p3_lookup && l3_alloc) || me_free[l3_free_entry]);
       assert (!take_install || me_state[inst_entry] == MS_READY);
+      // a reop leaves once, for an owed entry
+      assert (!bq_send_reop || me_reop[inst_entry]);
       // no state change of an installing way is still waiting for its response
       for (int i = 0; i < SNOOP_DEPTH; i++) begin
         assert (!(take_install && sf_valid[i] && sf_write[i] && sf_set[i] == inst_set && sf_way[i] == inst_way));
