@@ -196,8 +196,8 @@ few of pipeline, and the agent then raises ``fab_online`` and the core
 rst_n high to the first edge with ``fab_online`` high at 320 cycles.
 
 A core reset clears all core-domain state: every tag becomes invalid, every
-miss, castout, intervention and backoff is dropped, the event counters become
-0 and the backoff LFSR returns to its seed. Modified lines are lost, which is
+miss, castout, intervention, backoff and priority-block entry is dropped, and
+the event counters become 0. Modified lines are lost, which is
 why the cluster flushes the agent before a core reset in normal use. The
 configuration registers keep their values and the AXI port stays usable, with
 STATUS showing the reset and the clear.
@@ -327,15 +327,19 @@ bit. A modified victim is sent out by a castout, requested on the fabric
 together with the miss. A clean victim leaves silently.
 
 The agent answers its own snoop null without reading the tags. The exception
-is an own UPGRADE whose line is no longer valid when its snoop is decided,
-that is, an invalidating snoop of the line got a combined response other than
-retry at edge s+1 or earlier. It is answered retry, so the whole transaction
-is retried, and it is reissued as an RFO. While an invalidating snoop of the
-line still waits for its combined response, either answer is correct. An
-invalidating snoop whose combined response is retry leaves the line valid,
-and the UPGRADE is then answered null. An UPGRADE that loses its line while it
-waits in backoff can be reissued as UPGRADE (and then retried by its own
-answer) or directly as RFO.
+is an own UPGRADE that has lost its copy. An UPGRADE loses its copy when a
+foreign RFO or UPGRADE snoop of its line is answered other than retry by this
+agent while the UPGRADE is not in flight (see In flight), whatever that
+snoop's combined response. A snoop that this agent answers retry cannot take
+the line, but the agent may still count it, so the next own snoop of the
+UPGRADE may then be answered either way. Its own snoop is then answered retry, so the whole transaction is
+retried and the retry counts toward the eight below, and its next issue is an
+RFO. A lost UPGRADE answered retry is not in flight, so it retries no snoop.
+An UPGRADE whose copy is lost while it backs off, after its own snoop, can be
+reissued as UPGRADE (and then retried by its own answer) or directly as RFO.
+Note that a foreign invalidating snoop sampled while the core request waits in
+the agent, before the UPGRADE is requested, may or may not count, because the
+bank allocates the miss at a time the ports do not show.
 
 Backoff and priority
 ~~~~~~~~~~~~~~~~~~~~
@@ -345,15 +349,42 @@ agent draws a delay uniformly from a window of W = 2^min(B+n,10) cycles, where
 B is BACKOFF[3:0], and presents the request again. ``fab_req_valid`` is first
 high again at an edge between c+1 and c+W+8. A reissue that finds other own
 requests on ``fab_req`` may follow them, but the port is never idle for 8
-cycles in a row after c+W+8 while the request still waits. The draw comes from a 16-bit LFSR
-(x^16 + x^14 + x^13 + x^11 + 1, seeded by the core reset with 0xACE1 XOR the agent id). Castouts and
-upgrades reissued as RFO follow the same rule.
+cycles in a row after c+W+8 while the request still waits. The draw is
+pseudo-random, and its generator and seed are internal. Castouts and upgrades
+reissued as RFO follow the same rule. The one exception is the hold of the
+priority-block table below: a request held there is presented within 8 cycles
+of the later of c+W and the edge at which the last entry holding its line
+cleared.
 
 After the eighth retry every further issue of that request has
 ``fab_req_prio`` high. The agent has at most one own priority request
 outstanding, from its first priority issue until a combined response other
 than retry. A second request that reaches its eighth retry in that time waits
 and is issued with the priority bit after the first completes.
+
+The agent keeps a priority-block table with one entry per agent, its own
+included:
+
+* A retry combined response for a priority READ, RFO or UPGRADE of agent A,
+  sampled at edge c, sets A's entry to that line and tid from edge c on. A
+  priority CASTOUT sets nothing.
+* A combined response other than retry for the same tid clears it.
+* The entry of another agent also clears when no priority snoop of that agent
+  has been sampled for a while. With p the edge of the last one, the entry
+  holds at every edge up to p+4,096 and has cleared at every edge after
+  p+4,608. This frees the line of a requester that has gone offline, whose
+  requests the fabric drops. The own entry clears only by its combined
+  response or a core reset.
+
+While an entry holds a line, non-priority snoops of the line from agents
+other than A are answered retry (see below), and the agent presents no
+non-priority READ, RFO or UPGRADE of its own to that line. At the port this
+means that such a request never first appears on ``fab_req`` after an edge
+at or after c+6 at which ``fab_req_valid`` was low. A request handed to the
+port earlier may still go out once the requests ahead of it are accepted,
+because up to four own requests queue for ``fab_req_ready``. Own castouts are never held,
+since the entry would otherwise keep the castout and the priority request
+that it retries waiting on each other.
 
 In flight
 ~~~~~~~~~
@@ -364,6 +395,7 @@ The retry rules depend on which own entries are in flight.
   is done, or until a retry combined response sends it to backoff. While it
   waits for ``fab_req_ready``, waits for its own snoop, or backs off, it is not
   in flight, and it is ordered after every snoop delivered before its own.
+  A lost UPGRADE answered retry at its own snoop is not in flight either.
 * A castout is in flight from the miss that chose its victim until its last
   data beat has left on ``fab_dout``.
 
@@ -383,12 +415,14 @@ A foreign snoop is answered retry, priority or not, when its line:
 
 A non-priority snoop is answered retry also when:
 
-* another agent's priority request to the line got a retry combined response
-  and has not yet had one other than retry (this holds for READ, RFO and
-  UPGRADE snoops, not for CASTOUT),
+* the priority-block entry of another agent than the snoop's holds the line
+  (this holds for READ, RFO and UPGRADE snoops, not for CASTOUT),
 * the line is modified here and no intervention slot is free,
 * the bank's tag write queue is past its high-water mark, or its pending-snoop
-  queue is full.
+  queue is full,
+* a ready tag write of the bank has waited 4 cycles (the write age limit).
+  The bank then answers the next non-priority snoop retry without reading its
+  tags and gives that snoop's slot to the write, as for the high-water mark.
 
 Otherwise the answer comes from the line's state, taken after every tag write
 already queued, including a store's E to M and the state changes of earlier
@@ -489,7 +523,7 @@ offset name            access    fields                                       re
                                  last error (RO)
 0x014  STATUS          RO        [0] fab_online, [1] tag clear in progress
 0x020  CNT_SNOOP       counter   foreign snoops received                      0
-0x024  CNT_SNOOP_RETRY counter   foreign snoops answered retry by a tag bank  0
+0x024  CNT_SNOOP_RETRY counter   retry partial responses on fab_presp         0
 0x028  CNT_LOOKUP      counter   core requests accepted with a legal op       0
 0x02C  CNT_HIT         counter   responses CST_HIT                            0
 0x030  CNT_MISS        counter   miss entries allocated (READ, RFO, UPGRADE)  0
@@ -502,11 +536,12 @@ offset name            access    fields                                       re
 The counters are 32 bits, wrap, count only while CTRL[1] is set, and belong to
 the core domain, so a core reset clears them. A write to a counter clears it,
 whatever its data and strobes. A counter event in the same cycle as the clear
-may be kept or lost. CNT_SNOOP_RETRY counts the retries given by the tag banks
-and leaves out those that only the bus interface gave (castout buffer,
-transaction table or priority rule), so it is at most the number of retry
-answers. STATUS[1] is high from the rise of rst_n
-until the tag clear ends.
+may be kept or lost. CNT_SNOOP_RETRY counts the merged partial responses
+that are retry, whichever unit gave them, the lost UPGRADE's answer to its
+own snoop included. With counting enabled and no snoop between its sampling
+and its partial response, it equals the number of retry answers on
+``fab_presp`` since it was last cleared. STATUS[1] is high from the rise of
+rst_n until the tag clear ends.
 
 The AXI slave accepts one write and one read at a time. Write address and data
 may come in either order or together. The response follows both, and a read's
@@ -537,7 +572,8 @@ Snoop and own miss
     the miss is in flight, is answered retry. One sampled before the own snoop,
     or while the miss waits for the fabric or backs off, is answered from the
     tags, and the miss is then ordered after it. The agent never retries its
-    own snoop, except the lost UPGRADE above.
+    own snoop, except the lost UPGRADE above, and a lost UPGRADE retries no
+    snoop.
 
 Snoop and castout
     A snoop to a line with a castout in flight is answered retry, priority or
@@ -558,6 +594,19 @@ Combined response and retry decision
     The rule "sampled at s+1 or earlier" above decides every case, including
     the combined response that retires an in-flight miss, the one that sets or
     clears the priority rule, and one that writes a snoop's state change.
+
+Own request and priority-block entry
+    A non-priority READ, RFO or UPGRADE to a line that an entry holds waits
+    until the entry clears, by the combined response or the timeout, and is
+    then presented within 8 cycles, or within c+W+8 if that is later. A
+    priority request and a castout are not held.
+
+Own UPGRADE and invalidating snoop
+    A foreign RFO or UPGRADE answered while the UPGRADE is in flight is
+    retried and takes nothing. One answered other than retry while the
+    UPGRADE waits, backs off, or was itself answered retry as lost makes the
+    next own snoop of the UPGRADE retry, whatever the foreign snoop's
+    combined response.
 
 Core lookup and snoop
     A core lookup and a snoop to one line are ordered by the bank, and the

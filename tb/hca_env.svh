@@ -35,6 +35,7 @@ class hca_env;
   bit          last_valid;
   bit          last_req_valid;
   int          last_req_busy;
+  int          last_req_idle;
   logic [1:0]  last_req_op;
   logic [37:0] last_req_addr;
   logic [8:0]  last_req_tid;
@@ -84,6 +85,7 @@ class hca_env;
     last_valid = 0;
     last_req_valid = 0;
     last_req_busy = -100;
+    last_req_idle = -100;
     last_req_op = 0;
     last_req_addr = 0;
     last_req_tid = 0;
@@ -427,7 +429,7 @@ class hca_env;
       rec.other = RESP_NULL;
     else if (entry.foreign_until >= k)
       rec.other = RESP_RETRY;
-    else if (!txn.prio && entry.prio_block != 0)
+    else if (!txn.prio && txn.op != FOP_CASTOUT && model.line_held(txn.addr, model.agent, k) != 0)
       rec.other = RESP_RETRY;
     else if (entry.ext == MESI_M)
       rec.other = RESP_MODIFIED;
@@ -462,6 +464,11 @@ class hca_env;
     else
       rec.other = RESP_NULL;
     request.rec = rec;
+    if (request.prio) begin
+      if (model.block_valid[request.agent] && model.block_tid[request.agent] != rec.tid)
+        model.block_unsure[request.agent] = 1;
+      model.prio_seen[request.agent] = k;
+    end
     entry.last_foreign = k;
     if (request.op inside {FOP_RFO, FOP_UPGRADE})
       entry.last_invalidation = k;
@@ -493,10 +500,13 @@ class hca_env;
         return;
       txn = model.txns[int'(rec.tid[5:0])];
       txn.cresp_edge = k;
+      update_block(rec, k);
       if (rec.cresp == RESP_RETRY) begin
         txn.phase = TX_BACKOFF;
         txn.retries++;
         txn.retry_edge = k;
+        // BACKOFF as it stands at the retry decides the window
+        txn.retry_window = model.window(txn.retries);
         txn.valid_edge = -1;
         if (model.counters_on)
           model.cnt_req_retry++;
@@ -532,18 +542,12 @@ class hca_env;
 
     if (rec.iv_slot && rec.cresp == RESP_RETRY)
       model.iv_slots[line_bank(rec.addr)]--;
-    if (rec.prio) begin
-      int agent;
-      agent = int'(rec.tid[8:6]);
-      foreach (model.lines[a])
-        if (model.lines[a].prio_block[agent] && (rec.cresp != RESP_RETRY || a != rec.addr))
-          model.lines[a].prio_block[agent] = 0;
-      if (rec.cresp == RESP_RETRY)
-        entry.prio_block[agent] = 1;
-    end
+    update_block(rec, k);
     if (rec.cresp == RESP_RETRY)
       return;
     if (rec.observed && rec.presp != RESP_RETRY) begin
+      if (rec.new_state == MESI_I && entry.state != MESI_I)
+        entry.invalid_since = k;
       entry.state = rec.new_state;
       if (rec.presp == RESP_MODIFIED) begin
         iv_rec iv;
@@ -565,6 +569,27 @@ class hca_env;
       end
       default: entry.ext = MESI_M;
     endcase
+  endfunction
+
+  // A retried priority READ, RFO or UPGRADE takes its agent's entry, and a
+  // combined response other than retry for the same tid clears it.
+  function void update_block(snoop_rec rec, int k);
+    int agent;
+    agent = int'(rec.tid[8:6]);
+    if (rec.cresp == RESP_RETRY && rec.prio && rec.op != FOP_CASTOUT) begin
+      model.block_valid[agent] = 1;
+      model.block_unsure[agent] = 0;
+      model.block_addr[agent] = rec.addr;
+      model.block_tid[agent] = rec.tid;
+      model.block_set[agent] = k;
+      if (verbose)
+        $display("  %0d priority-block entry %0d set, line %h tid %h", k, agent, rec.addr, rec.tid);
+    end
+    else if (rec.cresp != RESP_RETRY && model.block_valid[agent] && model.block_tid[agent] == rec.tid) begin
+      model.block_valid[agent] = 0;
+      if (verbose)
+        $display("  %0d priority-block entry %0d cleared", k, agent);
+    end
   endfunction
 
   function void queue_fill(int tid, line_rec entry, int first);
@@ -593,6 +618,8 @@ class hca_env;
       if (!o.req_valid || o.req_op != last_req_op || o.req_addr != last_req_addr || o.req_tid != last_req_tid || o.req_prio != last_req_prio)
         fail("fab_req changed before it was accepted");
     end
+    if (o.req_valid && !(last_valid && last_req_valid && !last_ready))
+      request_presented(k, o);
     if (o.req_valid)
       request_seen(k, o);
     if (o.req_valid && i.req_ready)
@@ -601,6 +628,8 @@ class hca_env;
     last_req_valid = o.req_valid;
     if (o.req_valid)
       last_req_busy = k;
+    else
+      last_req_idle = k;
     last_req_op = o.req_op;
     last_req_addr = o.req_addr;
     last_req_tid = o.req_tid;
@@ -621,6 +650,7 @@ class hca_env;
     entry.core_pending++;
     entry.core_unresolved++;
     entry.core_op = request.op;
+    entry.core_accept = k;
     if (request.op <= COP_RFO && model.counters_on)
       model.cnt_lookup++;
     if (verbose)
@@ -735,11 +765,19 @@ class hca_env;
       if (txn.phase == TX_BACKOFF && txn.valid_edge < 0) begin
         txn.valid_edge = k;
         backoff_delay.push_back(k - txn.retry_edge);
-        backoff_window.push_back(model.window(txn.retries));
+        backoff_window.push_back(txn.retry_window);
         if (k - txn.retry_edge < 1)
           fail($sformatf("tid %0h reissued %0d cycles after its retry", o.req_tid, k - txn.retry_edge));
       end
     end
+  endfunction
+
+  // A non-priority READ, RFO or UPGRADE never goes out to a held line. Up
+  // to four own requests can queue for fab_req_ready, so only a request
+  // that appears after the port was idle under the hold is judged.
+  function void request_presented(int k, dut_out_t o);
+    if (o.req_op != FOP_CASTOUT && !o.req_prio && model.line_held(o.req_addr, -1, last_req_idle - 2) == 2 && model.line_held(o.req_addr, -1, k) == 2)
+      fail($sformatf("%s of line %h issued at %0d while a priority-block entry holds the line (port idle at %0d)", fop_name(o.req_op), o.req_addr, k, last_req_idle));
   endfunction
 
   function void request_accepted(int k, dut_out_t o);
@@ -789,7 +827,9 @@ class hca_env;
       txn = new(tag, o.req_op, o.req_addr);
       txn.issues = 1;
       txn.forced_retries = entry.forced_retries;
-      txn.fill_delay = 1 + range(0, fabric.fill_delay_max);
+      txn.fill_delay = 1 + range(fabric.fill_delay_min, fabric.fill_delay_max);
+      if (o.req_op == FOP_UPGRADE && entry.last_invalidation >= entry.core_accept - 4)
+        txn.copy_lost = 1;
       entry.forced_retries = 0;
       model.txns[tag] = txn;
       if (o.req_op == FOP_CASTOUT) begin
@@ -856,14 +896,22 @@ class hca_env;
           fail($sformatf("snoop %s%s line %h tid %h at %0d answered %s (%s, allowed %b)", rec.prio ? "priority " : "", fop_name(rec.op), rec.addr, rec.tid, rec.stamp, resp_name(o.presp_resp), rec.reason, rec.allowed));
         if (verbose)
           $display("  %0d presp %s for %s%s line %h tid %h (%s)", k, resp_name(o.presp_resp), rec.own ? "own " : "", fop_name(rec.op), rec.addr, rec.tid, rec.reason);
-        if (rec.own && rec.op == FOP_UPGRADE && o.presp_resp == RESP_RETRY && model.txns.exists(int'(rec.tid[5:0])))
-          model.txns[int'(rec.tid[5:0])].upgrade_lost = 1;
+        if (rec.own && rec.op == FOP_UPGRADE && model.txns.exists(int'(rec.tid[5:0]))) begin
+          model.txns[int'(rec.tid[5:0])].upgrade_lost = o.presp_resp == RESP_RETRY;
+          model.txns[int'(rec.tid[5:0])].answer_known = 1;
+        end
+        if (rec.upgrade != null && o.presp_resp != RESP_RETRY && !(rec.upgrade.phase == TX_INFLIGHT && rec.upgrade.snoop_edge > rec.stamp))
+          rec.upgrade.copy_lost = 2;
         if (rec.alt_valid && o.presp_resp == rec.alt_answer && o.presp_resp != rec.answer) begin
           entry.state = entry.alt_state;
           rec.new_state = rec.alt_new_state;
         end
-        if (o.presp_resp == RESP_RETRY) begin
+        if (o.presp_resp == RESP_RETRY && model.counters_on) begin
           model.cnt_retry_all++;
+          if (!rec.own)
+            model.cnt_retry_foreign++;
+          if (rec.castout_check || rec.reason == "priority request pending")
+            model.cnt_retry_table++;
         end
         if (!rec.own) begin
           if (measuring(1))
@@ -1065,6 +1113,8 @@ class hca_env;
     if (model.occupant.exists(location) && model.occupant[location] != addr && model.line(model.occupant[location]).way == location % 8) begin
       line_rec victim;
       victim = model.line(model.occupant[location]);
+      if (victim.state != MESI_I && !victim.relaxed)
+        check_invalid_first(b, int'(o.da_set[b]), addr, victim.addr);
       if (victim.reads_owed > 0)
         fail($sformatf("fill of line %h overwrites line %h before its castout or intervention read", addr, victim.addr));
       else if (victim.state == MESI_M && victim.castout_tid < 0)
@@ -1078,6 +1128,40 @@ class hca_env;
     entry.resident = 1;
     entry.way = location % 8;
     fill_beat(0, o.da_wdata);
+  endfunction
+
+  // A miss takes an invalid way when there is one. Ways never written since
+  // the tag clear are invalid, and so are ways whose line was invalidated
+  // well before the miss's core request. Each other miss in the set may hold
+  // one of them as its install way, so a valid victim is wrong only while
+  // more such ways remain than other misses in the set.
+  function void check_invalid_first(int b, int set, logic [37:0] addr, logic [37:0] victim);
+    int unwritten;
+    int others;
+    unwritten = 0;
+    for (int w = 0; w < 8; w++) begin
+      int location;
+      location = model.location(b, set, w);
+      if (!model.occupant.exists(location))
+        unwritten++;
+      else begin
+        line_rec held;
+        held = model.line(model.occupant[location]);
+        if (held.way == w && held.state == MESI_I && held.own == null && held.castout_tid < 0 && held.core_unresolved == 0 && held.invalid_since < model.line(addr).core_accept - 40)
+          unwritten++;
+      end
+    end
+    others = 0;
+    foreach (model.lines[a]) begin
+      line_rec other;
+      other = model.lines[a];
+      if (a == addr || line_bank(a) != b || line_set(a) != set)
+        continue;
+      if ((other.own != null && other.own.op != FOP_CASTOUT) || (other.core_unresolved > 0 && other.state == MESI_I))
+        others++;
+    end
+    if (unwritten > others)
+      fail($sformatf("fill of line %h evicts valid line %h while %0d ways of the set were never written (%0d other misses)", addr, victim, unwritten, others));
   endfunction
 
   function void fill_beat(int beat, logic [255:0] data);
@@ -1154,14 +1238,24 @@ class hca_env;
           cores[c].release_id(request);
         end
       end
+    model.expire_blocks(k);
     foreach (model.txns[t]) begin
       own_txn txn;
+      int due;
       txn = model.txns[t];
+      // A non-priority READ, RFO or UPGRADE to a line that a priority-block
+      // entry holds waits for the entry to clear, and its bound runs from
+      // then.
+      if (txn.op != FOP_CASTOUT && txn.retries < 8 && model.line_held(txn.addr, -1, k) != 0)
+        txn.hold_until = k;
+      due = txn.retry_edge + txn.retry_window;
+      if (due < txn.hold_until)
+        due = txn.hold_until;
       // A reissue may queue behind other own requests, so the bound is
       // judged once the request port has been idle for 8 cycles. A request
       // past eight retries may also wait for the own priority request.
-      if (txn.phase == TX_BACKOFF && txn.valid_edge < 0 && k - last_req_busy > 8 && k - txn.retry_edge > model.window(txn.retries) + 8 && !(txn.retries >= 8 && (model.own_prio_busy(t) || k <= model.prio_release + 8))) begin
-        fail($sformatf("tid %0d not reissued %0d cycles after retry %0d", t, k - txn.retry_edge, txn.retries));
+      if (txn.phase == TX_BACKOFF && txn.valid_edge < 0 && k - last_req_busy > 8 && k - due > 8 && !(txn.retries >= 8 && (model.own_prio_busy(t) || k <= model.prio_release + 8))) begin
+        fail($sformatf("tid %0d %s line %h not reissued %0d cycles after retry %0d (due %0d)", t, fop_name(txn.op), txn.addr, k - txn.retry_edge, txn.retries, due));
         txn.valid_edge = k;
       end
     end

@@ -74,6 +74,7 @@ class hca_fabric_agent;
   bit          hold_own;
   int          own_delay_min;
   int          own_delay_max;
+  int          fill_delay_min;
   int          fill_delay_max;
   int          fill_gap_percent;
   int          foreign_tag [8];
@@ -84,6 +85,7 @@ class hca_fabric_agent;
     hold_own = 0;
     own_delay_min = 2;
     own_delay_max = 2;
+    fill_delay_min = 0;
     fill_delay_max = 0;
     fill_gap_percent = 0;
     for (int a = 0; a < 8; a++)

@@ -16,9 +16,10 @@ class line_rec;
   int           core_unresolved;
   int           last_foreign;
   int           last_invalidation;
+  int           core_accept;
+  int           invalid_since;
   int           foreign_until;
   logic [8:0]   foreign_tid;
-  bit [7:0]     prio_block;
   bit           watch;
   logic [1:0]   alt_state;
   bit           relaxed;
@@ -44,9 +45,10 @@ class line_rec;
     core_unresolved = 0;
     last_foreign = -1000;
     last_invalidation = -1000;
+    core_accept = -1000;
+    invalid_since = -1000;
     foreign_until = -1000;
     foreign_tid = '1;
-    prio_block = 0;
     watch = 0;
     alt_state = MESI_I;
     relaxed = 0;
@@ -79,6 +81,10 @@ class own_txn;
   int           forced_retries;
   int           fill_delay;
   bit           upgrade_lost;
+  int           copy_lost;
+  bit           answer_known;
+  int           hold_until;
+  int           retry_window;
 
   function new(int transaction_id, logic [1:0] request_op, logic [37:0] line_addr);
     tid = transaction_id;
@@ -100,6 +106,10 @@ class own_txn;
     forced_retries = 0;
     fill_delay = 1;
     upgrade_lost = 0;
+    copy_lost = 0;
+    answer_known = 0;
+    hold_until = -1000;
+    retry_window = 0;
   endfunction
 endclass
 
@@ -127,6 +137,7 @@ class snoop_rec;
   logic [1:0]  alt_answer;
   logic [1:0]  alt_new_state;
   bit          iv_slot;
+  own_txn      upgrade;
   string       reason;
 
   function new();
@@ -152,6 +163,7 @@ class snoop_rec;
     alt_answer = RESP_NULL;
     alt_new_state = MESI_I;
     iv_slot = 0;
+    upgrade = null;
     reason = "";
   endfunction
 endclass
@@ -185,6 +197,14 @@ class hca_ref_model;
   bit          counters_on;
   int          prio_release;
 
+  // priority-block table, one entry per agent
+  bit          block_valid [8];
+  bit          block_unsure [8];
+  logic [37:0] block_addr [8];
+  logic [8:0]  block_tid [8];
+  int          block_set [8];
+  int          prio_seen [8];
+
   // expected event counters
   longint      cnt_snoop;
   longint      cnt_lookup;
@@ -194,6 +214,8 @@ class hca_ref_model;
   longint      cnt_req_retry;
   longint      cnt_prio;
   longint      cnt_retry_all;
+  longint      cnt_retry_foreign;
+  longint      cnt_retry_table;
 
   function new();
     agent = 0;
@@ -202,7 +224,19 @@ class hca_ref_model;
     prio_release = -1000;
     for (int b = 0; b < 4; b++)
       iv_slots[b] = 0;
+    clear_blocks();
     clear_counters();
+  endfunction
+
+  function void clear_blocks();
+    for (int a = 0; a < 8; a++) begin
+      block_valid[a] = 0;
+      block_unsure[a] = 0;
+      block_addr[a] = 0;
+      block_tid[a] = 0;
+      block_set[a] = -1000;
+      prio_seen[a] = -100000;
+    end
   endfunction
 
   function void clear_counters();
@@ -214,6 +248,8 @@ class hca_ref_model;
     cnt_req_retry = 0;
     cnt_prio = 0;
     cnt_retry_all = 0;
+    cnt_retry_foreign = 0;
+    cnt_retry_table = 0;
   endfunction
 
   // Core reset: the agent forgets every line, the outside keeps its copies.
@@ -229,7 +265,6 @@ class hca_ref_model;
       lines[a].core_pending = 0;
       lines[a].core_unresolved = 0;
       lines[a].foreign_until = -1000;
-      lines[a].prio_block = 0;
       lines[a].read_valid = 0;
       lines[a].castout_read_early = 0;
     end
@@ -238,6 +273,7 @@ class hca_ref_model;
     occupant.delete();
     for (int b = 0; b < 4; b++)
       iv_slots[b] = 0;
+    clear_blocks();
     clear_counters();
   endfunction
 
@@ -257,6 +293,43 @@ class hca_ref_model;
     if (exponent > 10)
       exponent = 10;
     return 1 << exponent;
+  endfunction
+
+  // PRIORITY-BLOCK STATE
+  // 2: the entry surely holds the line at edge k, 1: it may (just set, or
+  // in its timeout window), 0: it does not. Another agent's entry clears
+  // 4,097 to 4,608 cycles after that agent's last priority snoop, and the
+  // margin covers the agent's pipeline on both sides.
+  function int block_state(int a, logic [37:0] addr, int k);
+    int age;
+    if (!block_valid[a] || block_addr[a] != addr)
+      return 0;
+    if (k < block_set[a] + 4)
+      return 1;
+    if (a == agent)
+      return 2;
+    age = k - prio_seen[a];
+    if (age > 4608 + 8)
+      return 0;
+    if (age > 4097 - 8 || block_unsure[a])
+      return 1;
+    return 2;
+  endfunction
+
+  function int line_held(logic [37:0] addr, int except_agent, int k);
+    int held;
+    held = 0;
+    for (int a = 0; a < 8; a++)
+      if (a != except_agent && block_state(a, addr, k) > held)
+        held = block_state(a, addr, k);
+    return held;
+  endfunction
+
+  // entries past their timeout are gone
+  function void expire_blocks(int k);
+    for (int a = 0; a < 8; a++)
+      if (block_valid[a] && a != agent && k - prio_seen[a] > 4608 + 8)
+        block_valid[a] = 0;
   endfunction
 
   function bit own_prio_busy(int except_tid);
@@ -284,13 +357,18 @@ class hca_ref_model;
       sn.allowed = 4'b0001;
       sn.answer = RESP_NULL;
       sn.reason = "own snoop";
-      if (own != null && own.op == FOP_UPGRADE && entry.state == MESI_I) begin
+      if (own != null && own.op == FOP_UPGRADE && (entry.state == MESI_I || own.copy_lost == 2)) begin
         sn.allowed = 4'b1000;
-        sn.reason = "own upgrade lost its line";
+        sn.reason = "own upgrade lost its copy";
       end
-      else if (own != null && own.op == FOP_UPGRADE && entry.last_invalidation > sn.stamp - 11) begin
+      else if (own != null && own.op == FOP_UPGRADE && own.copy_lost == 1) begin
         sn.allowed = 4'b1001;
-        sn.reason = "own upgrade behind a pending invalidation";
+        sn.reason = "own upgrade may have lost its copy";
+      end
+      if (own != null) begin
+        own.answer_known = sn.allowed != 4'b1001;
+        own.upgrade_lost = sn.allowed == 4'b1000;
+        own.copy_lost = 0;
       end
       return;
     end
@@ -303,7 +381,15 @@ class hca_ref_model;
     if (entry.own != null) begin
       own = entry.own;
       if (!(sn.op == FOP_CASTOUT && sn.prio)) begin
-        if (own.phase inside {TX_INFLIGHT, TX_DATA} && own.snoop_edge < sn.stamp) begin
+        // A lost upgrade answered retry at its own snoop is not in flight.
+        if (own.phase == TX_INFLIGHT && own.snoop_edge < sn.stamp && own.upgrade_lost) begin
+          sn.reason = "own upgrade lost, not in flight";
+        end
+        else if (own.phase == TX_INFLIGHT && own.snoop_edge < sn.stamp && !own.answer_known) begin
+          may_retry = 1;
+          sn.reason = "own upgrade in flight unless lost";
+        end
+        else if (own.phase inside {TX_INFLIGHT, TX_DATA} && own.snoop_edge < sn.stamp) begin
           must_retry = 1;
           sn.reason = "own miss in flight";
           sn.retry_known = 1;
@@ -328,9 +414,15 @@ class hca_ref_model;
       end
       state = MESI_I;
     end
-    if (!sn.prio && sn.op != FOP_CASTOUT && (entry.prio_block & ~(8'b1 << requester)) != 0) begin
-      must_retry = 1;
-      sn.reason = "priority request pending";
+    if (!sn.prio && sn.op != FOP_CASTOUT) begin
+      case (line_held(sn.addr, requester, sn.stamp + 1))
+        2: begin
+          must_retry = 1;
+          sn.reason = "priority request pending";
+        end
+        1: sn.reason = "priority entry setting or timing out";
+        default: ;
+      endcase
     end
     sn.answer = snoop_answer(state, sn.op);
     sn.new_state = snoop_new_state(state, sn.op);
@@ -345,6 +437,27 @@ class hca_ref_model;
       sn.alt_answer = snoop_answer(entry.alt_state, sn.op);
       sn.alt_new_state = snoop_new_state(entry.alt_state, sn.op);
       sn.allowed = sn.allowed | (4'b1 << sn.alt_answer) | 4'b1000;
+    end
+    // An own upgrade that is not in flight loses its copy to an invalidating
+    // snoop that this agent does not answer retry, and may lose it to one
+    // that it does. Where the answer may be either, it is settled at the
+    // partial response.
+    sn.upgrade = null;
+    if (sn.op inside {FOP_RFO, FOP_UPGRADE} && entry.own != null && entry.own.op == FOP_UPGRADE) begin
+      own = entry.own;
+      if (own.phase == TX_INFLIGHT && own.snoop_edge < sn.stamp && !own.answer_known) begin
+        if (own.copy_lost == 0)
+          own.copy_lost = 1;
+      end
+      else if (!(own.phase == TX_INFLIGHT && own.snoop_edge < sn.stamp && !own.upgrade_lost)) begin
+        if (!sn.allowed[RESP_RETRY])
+          own.copy_lost = 2;
+        else begin
+          if (own.copy_lost == 0)
+            own.copy_lost = 1;
+          sn.upgrade = own;
+        end
+      end
     end
   endfunction
 endclass

@@ -14,6 +14,7 @@ module hca_tb;
   logic        axi_rose_late = 0;
   int          strobe_mode = 0;
   int          strobe_count = 0;
+  logic [31:0] strobe_random = 32'h2545_F491;
   int          cycle = 0;
   int          max_cycles = 200000;
   string       test_name;
@@ -365,7 +366,13 @@ module hca_tb;
     // pattern changes
     case (strobe_mode)
       0: clk_axi_en = strobe_count % 2 == 0 && !clk_axi_en;
-      default: clk_axi_en = ((strobe_count % 7 == 0) || (strobe_count % 7 == 3)) && !clk_axi_en;
+      1: clk_axi_en = ((strobe_count % 7 == 0) || (strobe_count % 7 == 3)) && !clk_axi_en;
+      default: begin
+        strobe_random = strobe_random ^ (strobe_random << 13);
+        strobe_random = strobe_random ^ (strobe_random >> 17);
+        strobe_random = strobe_random ^ (strobe_random << 5);
+        clk_axi_en = strobe_random % 3 != 0 && !clk_axi_en;
+      end
     endcase
 
     if (cycle >= max_cycles) begin
@@ -549,8 +556,8 @@ module hca_tb;
     reg_expect(12'h038, env.model.cnt_req_retry, {when, " CNT_REQ_RETRY"});
     reg_expect(12'h03C, env.model.cnt_prio, {when, " CNT_PRIO"});
     reg_read(12'h024, data);
-    if (data > env.model.cnt_retry_all)
-      bench_error($sformatf("%s CNT_SNOOP_RETRY %0d above the %0d retry answers given", when, data, env.model.cnt_retry_all));
+    if (data != env.model.cnt_retry_all)
+      bench_error($sformatf("%s CNT_SNOOP_RETRY reads %0d, %0d retry partial responses were given (%0d to foreign snoops)", when, data, env.model.cnt_retry_all, env.model.cnt_retry_foreign));
     reg_expect(12'h010, 0, {when, " PARITY"});
   endtask
 

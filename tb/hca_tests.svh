@@ -1,6 +1,7 @@
   // RANDOM TRAFFIC
   logic [37:0] pool [$];
   foreign_req  prio_open [8];
+  int          prio_wait [8];
 
   function automatic int foreign_id(int n);
     int agent;
@@ -78,10 +79,16 @@
   task automatic follow_priority();
     for (int a = 0; a < 8; a++)
       if (prio_open[a] != null && prio_open[a].rec != null && prio_open[a].rec.cresp_done) begin
-        if (prio_open[a].rec.cresp == RESP_RETRY)
-          prio_open[a] = env.reissue(prio_open[a], cycle + 4 + int'(env.rnd() % 24), -1);
-        else
+        // A retried requester comes back after a while, but not to a line
+        // that may just have become a victim here.
+        if (prio_open[a].rec.cresp != RESP_RETRY)
           prio_open[a] = null;
+        else if (prio_wait[a] < 0)
+          prio_wait[a] = cycle + 4 + int'(env.rnd() % 24);
+        else if (cycle >= prio_wait[a] && !victim_risk(prio_open[a].addr)) begin
+          prio_open[a] = env.reissue(prio_open[a], cycle + 1, -1);
+          prio_wait[a] = -1;
+        end
       end
   endtask
 
@@ -153,8 +160,10 @@
   endtask
 
   function automatic void clear_priority();
-    for (int a = 0; a < 8; a++)
+    for (int a = 0; a < 8; a++) begin
       prio_open[a] = null;
+      prio_wait[a] = -1;
+    end
   endfunction
 
   // RESET VALUES
@@ -387,6 +396,66 @@
     check_counters("after random traffic");
   endtask
 
+  // A retried castout is reissued while another agent's priority request,
+  // which the castout itself retries, holds the line.
+  task automatic case_castout_not_held();
+    logic [37:0] addr;
+    foreign_req  prio_request;
+    core_req     miss;
+    for (int w = 0; w < 8; w++)
+      void'(env.cores[w % 4].push(COP_RFO, make_line(2, 12, 'h180 + w)));
+    wait_quiet(4000);
+    for (int w = 0; w < 8; w++)
+      env.model.line(make_line(2, 12, 'h180 + w)).forced_retries = 2;
+    prio_request = env.snoop_after(AT_CASTOUT_REQUEST, '1, 3, FOP_RFO, '1, 4, 1, RESP_NULL);
+    core_do(0, COP_READ, make_line(2, 12, 'h18F), miss);
+    while (prio_request.rec == null || !prio_request.rec.cresp_done)
+      @(stepped);
+    if (prio_request.rec.presp != RESP_RETRY)
+      bench_error("priority RFO of a line with a castout in flight not retried");
+    while (prio_request.rec.cresp == RESP_RETRY) begin
+      prio_request = env.reissue(prio_request, cycle + 20, -1);
+      wait_snoop(prio_request);
+    end
+    for (int w = 0; w < 8; w++)
+      env.model.line(make_line(2, 12, 'h180 + w)).forced_retries = 0;
+    wait_quiet(4000);
+  endtask
+
+  // Entries of a requester that has gone offline time out 4,097 to 4,608
+  // cycles after its last priority snoop, for snoops and own requests alike.
+  task automatic case_offline_requester();
+    logic [37:0] shared_line;
+    logic [37:0] absent_line;
+    foreign_req  request;
+    foreign_req  absent_request;
+    foreign_req  probes [$];
+    core_req     miss_pushed;
+    core_req     miss;
+    int          last;
+    int          issued;
+    shared_line = make_line(3, 14, 'h190);
+    absent_line = make_line(0, 14, 'h191);
+    preload(1, shared_line, MESI_S);
+    request = snoop_next(1, FOP_RFO, shared_line, 3, 1, RESP_RETRY);
+    absent_request = snoop_next(2, FOP_READ, absent_line, 5, 1, RESP_RETRY);
+    wait_snoop(absent_request);
+    last = request.rec.stamp;
+    miss_pushed = core_start(2, COP_READ, absent_line);
+    probes.push_back(snoop_next(2000, FOP_READ, shared_line, 4, 0, RESP_NULL));
+    probes.push_back(snoop_next(last + 4096 - 8 - cycle, FOP_READ, shared_line, 6, 0, RESP_NULL));
+    probes.push_back(snoop_next(last + 4608 + 12 - cycle, FOP_READ, shared_line, 7, 0, RESP_NULL));
+    while (env.model.line(absent_line).own == null)
+      @(stepped);
+    issued = cycle - absent_request.rec.stamp;
+    if (issued < 4096 - 8 || issued > 4608 + 40)
+      bench_error($sformatf("READ held by a timed-out entry issued %0d cycles after the last priority snoop", issued));
+    core_finish(miss_pushed, miss);
+    expect_presp(probes[0], RESP_RETRY, "READ 2,000 cycles after the last priority snoop");
+    expect_presp(probes[1], RESP_RETRY, "READ 4,088 cycles after the last priority snoop");
+    expect_presp(probes[2], RESP_SHARED, "READ after the priority entry timed out");
+  endtask
+
   // PRIORITY AFTER EIGHT RETRIES
   task automatic test_priority();
     logic [37:0] first;
@@ -435,6 +504,8 @@
     $display("backoff: %0d retries, %0d cycles waited of %0d in the windows", env.backoff_delay.size(), sum_delay, sum_window);
     if (sum_delay * 16 < sum_window)
       bench_error("backoff delays do not spread over their windows");
+    if (sum_delay * 5 > sum_window * 4)
+      bench_error("backoff delays crowd the top of their windows");
 
     // another agent's retried priority request blocks non-priority ones
     configure(1, 2, 3);
@@ -466,6 +537,11 @@
     expect_presp(request, RESP_NULL, "READ after the priority request completed");
     wait_quiet(5000);
     check_counters("after the priority cases");
+
+    case_castout_not_held();
+    case_offline_requester();
+    wait_quiet(5000);
+    check_counters("after the priority-block timeout");
   endtask
 
   // SNOOP STREAM TO ONE BANK
@@ -575,23 +651,56 @@
     wait_quiet(5000);
     for (int a = 12'h020; a <= 12'h03C; a += 4)
       reg_expect(a[11:0], 0, "counter while disabled");
+    // More lines than ways, so castouts and victims meet the snoops, and
+    // priority requests, so that the retries on fab_presp come from every
+    // unit that gives them. CNT_SNOOP_RETRY must match them exactly.
     configure(2, 2, 3);
-    random_traffic(300, 50, 40, 0, 10);
+    make_pool(2, 44, 12);
+    random_traffic(1500, 50, 50, 10, 15);
     wait_quiet(5000);
+    $display("registers: %0d retry partial responses, %0d to foreign snoops, %0d on castout or priority-block lines", env.model.cnt_retry_all, env.model.cnt_retry_foreign, env.model.cnt_retry_table);
+    if (env.model.cnt_retry_foreign < 20 || env.model.cnt_retry_table < 5)
+      bench_error("traffic gave too few retries of each kind to judge CNT_SNOOP_RETRY");
     check_counters("counters enabled");
     for (int a = 12'h020; a <= 12'h03C; a += 4)
       reg_write(a[11:0], 32'h0);
     env.model.clear_counters();
     reg_expect(12'h020, 0, "CNT_SNOOP after a clear");
 
+    // reads and writes at the same time, on every strobe pattern
+    for (int mode = 0; mode < 3; mode++) begin
+      strobe_mode = mode;
+      fork
+        for (int n = 0; n < 24; n++) begin
+          logic [31:0] value;
+          logic [1:0]  read_resp;
+          bit          read_aborted;
+          axi.read(n % 3 == 0 ? 12'h004 : 12'h00C, value, read_resp, read_aborted);
+          if (read_aborted || read_resp != 2'b00 || (n % 3 == 0 && value != 2))
+            bench_error($sformatf("read %0d beside writes gave %h (%b)", n, value, read_resp));
+        end
+        for (int n = 0; n < 24; n++) begin
+          logic [1:0] write_resp;
+          bit         write_aborted;
+          axi.write(12'h00C, 2 + n % 2, 4'hF, write_resp, write_aborted);
+          if (write_aborted || write_resp != 2'b00)
+            bench_error($sformatf("write %0d beside reads answered %b", n, write_resp));
+        end
+      join
+    end
+    strobe_mode = 0;
+    reg_write(12'h00C, 2);
+
     // irregular divider strobe with traffic and register reads together
-    strobe_mode = 1;
+    strobe_mode = 1 + seed % 2;
     env.model.backoff_base = 3;
     fork
       random_traffic(1200, 50, 40, 5, 10);
       begin
         for (int n = 0; n < 40; n++) begin
+          logic [31:0] count;
           reg_expect(12'h004, 2, "AGENT with an irregular strobe");
+          reg_read(12'h020 + 12'(4 * (n % 8)), count);
           reg_write(12'h00C, 2 + n % 2);
           reg_expect(12'h00C, 2 + n % 2, "BACKOFF with an irregular strobe");
         end
@@ -606,6 +715,7 @@
   endtask
 
   task automatic run_test(string name);
+    clear_priority();
     power_on();
     check_reset_values();
     case (name)

@@ -179,7 +179,7 @@
 
   // DR-5 and review case 1: the victim is retried until its data has left,
   // then answered null; its fill waits for the castout read.
-  task automatic case_victim(int bank, int set, int castout_retries);
+  task automatic case_victim(int bank, int set, int castout_retries, int fill_delay);
     logic [37:0] addr;
     logic [37:0] victim;
     foreign_req during [$];
@@ -192,7 +192,8 @@
     for (int w = 0; w < 8; w++)
       env.model.line(make_line(bank, set, 'h90 + w)).forced_retries = castout_retries;
     addr = make_line(bank, set, 'h9F);
-    env.fabric.fill_delay_max = 0;
+    env.fabric.fill_delay_min = fill_delay;
+    env.fabric.fill_delay_max = fill_delay;
     for (int n = 0; n < 6; n++)
       during.push_back(env.snoop_after(AT_CASTOUT_REQUEST, '1, 3 + 4 * n, FOP_READ, '1, foreign_id(n), 0, RESP_NULL));
     after.push_back(env.snoop_after(AT_CASTOUT_LEFT, '1, 6, FOP_READ, '1, foreign_id(5), 1, RESP_NULL));
@@ -213,26 +214,58 @@
       bench_error("read of the victim did not miss after the install");
     for (int w = 0; w < 8; w++)
       env.model.line(make_line(bank, set, 'h90 + w)).forced_retries = 0;
+    env.fabric.fill_delay_min = 0;
+    env.fabric.fill_delay_max = 0;
     wait_quiet(4000);
   endtask
 
-  // Review case 3: an own upgrade that lost its line before its own snoop.
-  task automatic case_lost_upgrade();
+  // A miss takes the way that a remote RFO invalidated, not a valid one.
+  task automatic case_invalid_first(int bank, int set);
+    logic [37:0] addr;
+    line_rec     gone;
+    int          gone_way;
+    foreign_req  request;
+    core_req     miss;
+    for (int w = 0; w < 8; w++)
+      void'(env.cores[w % 4].push(COP_READ, make_line(bank, set, 'hD0 + w)));
+    wait_quiet(4000);
+    gone = env.model.line(make_line(bank, set, 'hD3));
+    request = snoop_next(1, FOP_RFO, gone.addr, foreign_id(bank), 0, RESP_NULL);
+    expect_presp(request, RESP_SHARED, "remote RFO of an exclusive line");
+    gone_way = gone.way;
+    cycles(40);
+    addr = make_line(bank, set, 'hDF);
+    core_do(bank, COP_READ, addr, miss);
+    if (env.model.line(addr).way != gone_way)
+      bench_error($sformatf("miss in bank %0d set %0d took way %0d, not the invalid way %0d", bank, set, env.model.line(addr).way, gone_way));
+    wait_quiet(4000);
+  endtask
+
+  // Review case 3: an own upgrade that lost its copy before its own snoop,
+  // to a remote RFO that completes or is retried. The lost upgrade is not in
+  // flight, so a priority READ just after its own snoop is answered from
+  // the tags.
+  task automatic case_lost_upgrade(int set, int remote_cresp);
     logic [37:0] addr;
     foreign_req request;
+    foreign_req check;
     core_req store;
     core_req store_pushed;
-    addr = make_line(3, 70, 'hA0);
+    addr = make_line(3, set, 'hA0);
     preload(0, addr, MESI_S);
     env.fabric.hold_own = 1;
     store_pushed = core_start(0, COP_RFO, addr);
     while (env.model.line(addr).own == null)
       @(stepped);
-    request = snoop_next(1, FOP_RFO, addr, 6, 0, RESP_NULL);
+    request = snoop_next(1, FOP_RFO, addr, 6, 0, remote_cresp);
     expect_presp(request, RESP_SHARED, "remote RFO of the shared line");
+    check = env.snoop_after(AT_OWN_SNOOP, addr, 2, FOP_READ, addr, 2, 1, RESP_NULL);
     cycles(2);
     env.fabric.hold_own = 0;
     core_finish(store_pushed, store);
+    wait_snoop(check);
+    if (check.rec.presp == RESP_RETRY)
+      bench_error("priority READ retried by an upgrade that lost its copy");
     if (store.status != CST_FILL || store.state != MESI_M)
       bench_error("upgrade that lost its line did not end in M");
     wait_quiet(3000);
@@ -292,9 +325,14 @@
       case_row_writes(10 + d, d);
     for (int d = -3; d <= 9; d++)
       case_store_and_snoop(20 + d + 3, d, d % 2 == 0 ? FOP_READ : FOP_RFO);
-    case_victim(2, 40, 0);
-    case_victim(3, 41, 3);
-    case_lost_upgrade();
+    case_victim(0, 42, 0, 60);
+    case_victim(1, 43, 2, 60);
+    case_victim(2, 40, 0, 0);
+    case_victim(3, 41, 3, 0);
+    for (int b = 0; b < 4; b++)
+      case_invalid_first(b, 50 + b);
+    case_lost_upgrade(70, RESP_NULL);
+    case_lost_upgrade(71, RESP_RETRY);
     case_intervention_slots();
     wait_quiet(4000);
     check_counters("after the directed cases");
