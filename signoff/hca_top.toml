@@ -28,14 +28,14 @@ model = ["rtl/models/fakeram7_64x256.sv"]
 name = "hca_tag_bank"
 lef = "build/hca_tag_bank/views/hca_tag_bank.lef"
 gds = "build/hca_tag_bank/6_final.gds"
-lib = { slow = "build/hca_tag_bank/views/hca_tag_bank_slow.lib", fast = "build/hca_tag_bank/views/hca_tag_bank_fast.lib" }
+lib = { slow = "build/hca_tag_bank/views/hca_tag_bank_slow.lib", typical = "build/hca_tag_bank/views/hca_tag_bank_typical.lib", fast = "build/hca_tag_bank/views/hca_tag_bank_fast.lib" }
 report = "build/signoff/hca_tag_bank/report.json"
 
 [[macro]]
 name = "hca_bus_if"
 lef = "build/hca_bus_if/views/hca_bus_if.lef"
 gds = "build/hca_bus_if/6_final.gds"
-lib = { slow = "build/hca_bus_if/views/hca_bus_if_slow.lib", fast = "build/hca_bus_if/views/hca_bus_if_fast.lib" }
+lib = { slow = "build/hca_bus_if/views/hca_bus_if_slow.lib", typical = "build/hca_bus_if/views/hca_bus_if_typical.lib", fast = "build/hca_bus_if/views/hca_bus_if_fast.lib" }
 report = "build/signoff/hca_bus_if/report.json"
 
 # The core reset comes from the cluster's reset pipeline and the phase strobe
