@@ -63,6 +63,7 @@ global_connect
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
+save_stage 4_cts
 
 # REPORT
 set report [open $build/4_cts.rpt w]
@@ -74,5 +75,3 @@ close $report
 report_clock_skew > $build/4_cts_skew.rpt
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $build/4_cts_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/4_cts_hold.rpt
-
-save_stage 4_cts

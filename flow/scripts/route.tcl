@@ -2,7 +2,6 @@ source flow/common.tcl
 
 set ::clock_tree_built 1
 load_stage 4_cts.odb
-set block [ord::get_db_block]
 
 # LAYERS
 # Partitions route on M2 to M6, and the clock stays on M4 and above.
@@ -12,7 +11,7 @@ set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_ADJUSTMENT)
 # GLOBAL ROUTE
 global_route -congestion_report_file $build/5_congestion.rpt
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN)
 repair_timing -setup -setup_margin $::env(ROUTE_SETUP_MARGIN)
 repair_timing -hold -hold_margin $::env(ROUTE_HOLD_MARGIN)
 global_route -start_incremental
