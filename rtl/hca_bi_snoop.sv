@@ -139,8 +139,9 @@ module hca_bi_snoop
     for (int c = 0; c < 32; c++) begin
       stage_co_match[c] <= co_valid[c] && co_addr[c] == snp_addr;
     end
+    // An entry does not retry its own agent's snoops
     for (int a = 0; a < AGENTS; a++) begin
-      stage_block_match[a] <= block_addr[a] == snp_addr;
+      stage_block_match[a] <= block_addr[a] == snp_addr && snp_tid[8:6] != 3'(a);
     end
     stage_foreign <= !snp_own;
     stage_prio <= snp_prio;
