@@ -37,13 +37,24 @@ check-constraints-hca_tag_bank check-constraints-hca_bus_if: check-constraints-%
 
 # CONTINUOUS INTEGRATION
 # The function checks at every level, the flow through placement of the tag bank with its checks,
-# and the early sign-off of every level on what CI built.
+# and the early sign-off of every level on what CI built. The four parts run side by side.
 CI := build/ci
+.PHONY: ci-top ci-bank ci-bus-if ci-flow
 ci:
 	@mkdir -p $(CI)
-	$(SIGNOFF) signoff/hca_top.toml --only lock,design,bench,mutants --out $(CI)/hca_top
-	$(SIGNOFF) signoff/hca_tag_bank.toml --only lock,design,mutants --out $(CI)/hca_tag_bank
-	$(SIGNOFF) signoff/hca_bus_if.toml --only lock,design,mutants --out $(CI)/hca_bus_if
+	$(MAKE) -j4 --no-print-directory ci-top ci-bank ci-bus-if ci-flow
+
+ci-top:
+	$(SIGNOFF) signoff/hca_top.toml --only lock,design,bench,coverage,mutants --out $(CI)/hca_top
+
+ci-bank:
+	$(SIGNOFF) signoff/hca_tag_bank.toml --only lock,design,coverage,mutants --out $(CI)/hca_tag_bank
+
+ci-bus-if:
+	$(SIGNOFF) signoff/hca_bus_if.toml --only lock,design,coverage,mutants --out $(CI)/hca_bus_if
+
+ci-flow:
+	$(MAKE) check-settings
 	$(MAKE) hca_tag_bank-place
 	$(MAKE) check-constraints-hca_tag_bank
 	$(MAKE) check-floorplan-hca_tag_bank
@@ -51,8 +62,6 @@ ci:
 	$(MAKE) hca_bus_if-synth top-synth
 	$(SIGNOFF) signoff/hca_bus_if.toml --early build/hca_bus_if/1_synth.v --out $(CI)/hca_bus_if.early
 	$(SIGNOFF) signoff/hca_top.toml --early build/hca_top/1_synth.v --out $(CI)/hca_top.early
-	$(MAKE) check-settings
--include flow/checks.mk
 
 check-settings:
 	tclsh flow/check/check_settings.tcl
