@@ -14,12 +14,22 @@ TOP_CPUS ?= 11-14
 TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 4
 
 # SETTINGS BY STAGE
+# The flow leaves scan_en free so that shift paths get hold repair (see the SDC).
+TOP_SCAN_ENABLE := free
 TOP_SCAN_MAX_LENGTH := 400
 TOP_SCAN_DENSITY := 0.55
 TOP_PLACE_DENSITY := 0.55
+TOP_PLACE_EAST_SHARE := 0.3
 TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CTS_TAP_BUFFER := BUFx12f_ASAP7_75t_L
+TOP_CTS_TRUNK_PITCH := 75
+TOP_CTS_PROMOTE_MARGIN := 60
+TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 TOP_CTS_HOLD_MARGIN := 10
+TOP_ROUTE_ADJUSTMENT := 0.25
+TOP_ROUTE_CONGESTION_ITERATIONS := 10
+TOP_ROUTE_HOLD_MARGIN := 5
 
 TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))
@@ -45,7 +55,7 @@ top_views = $(call top_lefs,$(1),$(2)) $(foreach corner,$(CORNERS),$(call top_li
 # Settings shared with the partitions' scripts through flow/common.tcl
 top_env = LEVEL=$(TOP) BUILD_DIR=$(1) REVISION=$(3) NETLIST=$(TOP_A)/1_synth.v SDC_FILE=$(TOP_SDC) PINS_TCL=$(TOP_PINS) \
   SIGNOFF_MODE=func MACROS= THREADS=4 CORNERS="$(CORNERS)" DONT_USE="$(DONT_USE)" \
-  $(foreach v,$(call top_settings_of,SCAN_ PLACE_ CTS_),$(v)="$($(v))") \
+  $(foreach v,$(call top_settings_of,SCAN_ PLACE_ CTS_ ROUTE_),$(v)="$($(v))") \
   PARTITION_LEFS="$(call top_lefs,$(1),$(2))" \
   PARTITION_LIBS_slow="$(call top_libs,$(1),$(2),slow)" \
   PARTITION_LIBS_fast="$(call top_libs,$(1),$(2),fast)"
@@ -70,7 +80,7 @@ endef
 REVISION_OF_$(TOP_A) := A
 REVISION_OF_$(TOP_B) := B
 
-.PHONY: top top-revb top-synth top-floorplan top-scan top-pdn top-place top-cts top-image top-pins-check clean-top
+.PHONY: top top-revb top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-image top-pins-check clean-top
 top: $(TOP_A)/4_cts.odb $(TOP_A)/floorplan.png
 top-revb: $(TOP_B)/4_cts.odb $(TOP_B)/floorplan.png top-pins-check
 top-synth: $(TOP_A)/1_synth.v
@@ -79,6 +89,8 @@ top-scan: $(TOP_A)/2_2_scan.odb $(TOP_B)/2_2_scan.odb
 top-pdn: $(TOP_A)/2_3_pdn.odb $(TOP_B)/2_3_pdn.odb
 top-place: $(TOP_A)/3_place.odb $(TOP_B)/3_place.odb
 top-cts: $(TOP_A)/4_cts.odb $(TOP_B)/4_cts.odb
+top-grt: $(TOP_A)/5_1_grt.odb $(TOP_B)/5_1_grt.odb
+top-route: $(TOP_A)/5_route.odb
 top-image: $(TOP_A)/floorplan.png $(TOP_B)/floorplan.png
 
 # SYNTHESIS
@@ -157,6 +169,21 @@ $(1)/4_cts.sha: $(1)/3_place.odb FORCE
 $(1)/4_cts.odb: $(1)/4_cts.sha
 	$$(call top_openroad,$(1),cts_top)
 	@cat $(1)/4_cts.rpt
+
+$(1)/5_1_grt.sha: $(1)/4_cts.odb FORCE
+	$$(call top_stamp,$(1)/4_cts.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) flow/scripts/grt_top.tcl $(TOP_COMMON),$$(call top_stage_settings,ROUTE_))
+
+$(1)/5_1_grt.odb: $(1)/5_1_grt.sha
+	$$(call top_openroad,$(1),grt_top)
+	@grep -h "Total\|overflow" $(1)/grt_top.log | tail -n 4
+	@cat $(1)/5_1_grt.rpt
+
+$(1)/5_route.sha: $(1)/5_1_grt.odb FORCE
+	$$(call top_stamp,$(1)/5_1_grt.odb flow/scripts/route_top.tcl $(TOP_COMMON),)
+
+$(1)/5_route.odb: $(1)/5_route.sha
+	$$(call top_openroad,$(1),route_top)
 
 $(1)/floorplan.sha: $(1)/3_place.odb FORCE
 	$$(call top_stamp,$(1)/3_place.odb flow/scripts/image_top.tcl,)

@@ -7,18 +7,15 @@ set die_right [ord::dbu_to_microns [[$block getDieArea] xMax]]
 set east_band_left [expr {$die_right - 10.0}]
 
 # PARTITION CLOCKS
-# The trunk will bring each partition its clock earlier than the top's
-# registers by the partition's own insertion, so the ideal clock starts that
-# much early at its pin.
+# A view's arcs count from its clock pin through its own tree. With an ideal
+# clock the timer takes the view's clock tree path off them, so the
+# partitions' registers and the top's share one ideal edge, as the trunk
+# will balance them, and no latency is set at the partition pins.
 set partitions {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend partitions $inst
   }
-}
-foreach inst $partitions {
-  set insertion [partition_insertion [[$inst getMaster] getName] slow]
-  set_clock_latency [expr {-$insertion}] [get_pins [$inst getName]/clk]
 }
 
 # PORT BUFFERS
@@ -28,45 +25,17 @@ buffer_ports
 # GLOBAL PLACEMENT
 global_placement -timing_driven -density $::env(TOP_PLACE_DENSITY)
 
-# DATA-ARRAY COMMANDS
-# The command mux, its port registers and the logic that feeds only them go
-# into the east band, beside the bus interface, where the data-array pins are.
+# DATA-ARRAY PORT REGISTERS
+# The data-array port registers go into the east band, beside the bus
+# interface, where the data-array pins are. The command queues and the mux
+# stay where the placer puts them. The only ways from the banks to the east
+# band run through the south band or the north band's strip above the bus
+# interface, and a queue's entries would take many times the wires of its
+# selected command there.
 set members {}
 foreach inst [$block getInsts] {
-  if {[regexp {^(g_array|da_|dr_)} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
+  if {[regexp {^(da_|dr_)} [$inst getName]] && [$inst findITerm CLK] ne "NULL"} {
     dict set members $inst 1
-  }
-}
-set added 1
-while {$added} {
-  set added 0
-  foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[dict exists $members $inst] || ![is_logic $master] || [$inst findITerm CLK] ne "NULL"} {
-      continue
-    }
-    set loads 0
-    set outside 0
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} {
-        continue
-      }
-      if {[llength [[$iterm getNet] getBTerms]]} {
-        incr outside
-      }
-      foreach load [[$iterm getNet] getITerms] {
-        if {[$load isInputSignal]} {
-          incr loads
-          if {![dict exists $members [$load getInst]]} {
-            incr outside
-          }
-        }
-      }
-    }
-    if {$loads && !$outside} {
-      dict set members $inst 1
-      set added 1
-    }
   }
 }
 foreach inst $partitions {
@@ -75,20 +44,32 @@ foreach inst $partitions {
   }
 }
 # Each keeps its height beside the bus interface and takes a place across the
-# band in turn, which leaves the legalizer little to move.
+# band in turn, which leaves the legalizer little to move. The band also holds
+# the data-array port buffers, so the cells nearest to it move first, until
+# they fill a set share of its area, and the rest stay where they were placed.
 set band_left [ord::microns_to_dbu $east_band_left]
 set band_width [expr {[[$block getDieArea] xMax] - $band_left - [ord::microns_to_dbu 1.5]}]
+set band_area [expr {double($band_width) * ([$bus_if_box yMax] - [$bus_if_box yMin])}]
+set budget [expr {$::env(TOP_PLACE_EAST_SHARE) * $band_area}]
+set ordered [lsort -integer -decreasing -index 1 [lmap inst [dict keys $members] {list $inst [lindex [$inst getLocation] 0]}]]
+set used 0.0
 set index 0
-foreach inst [dict keys $members] {
+foreach entry $ordered {
+  set inst [lindex $entry 0]
+  set master [$inst getMaster]
+  set used [expr {$used + double([$master getWidth]) * [$master getHeight]}]
+  if {$used > $budget} {
+    break
+  }
   lassign [$inst getLocation] x y
-  set y [expr {min(max($y, [$bus_if_box yMin]), [$bus_if_box yMax] - [[$inst getMaster] getHeight])}]
+  set y [expr {min(max($y, [$bus_if_box yMin]), [$bus_if_box yMax] - [$master getHeight])}]
   if {$x < $band_left} {
     set x [expr {$band_left + ($index * 7919) % $band_width}]
   }
   $inst setLocation $x $y
   incr index
 }
-puts "place_top: [dict size $members] data-array command cells moved into the east band"
+puts "place_top: $index of [dict size $members] data-array port registers moved into the east band"
 detailed_placement
 estimate_parasitics -placement
 save_stage 3_1_global
@@ -117,12 +98,6 @@ puts $report [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [worst_slack -corne
   [total_negative_slack -corner slow -max]]
 report_checks -path_delay max -scenes slow -group_path_count 10 -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $build/3_place_setup.rpt
 
-# The ideal clock can start early by one insertion only, so the fast corner's
-# hold is read with the fast views' insertion.
-foreach inst $partitions {
-  set insertion [partition_insertion [[$inst getMaster] getName] fast]
-  set_clock_latency [expr {-$insertion}] [get_pins [$inst getName]/clk]
-}
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps (fast, ideal clock)" [worst_slack -corner fast -min] \
   [total_negative_slack -corner fast -min]]
 puts $report [format "top cells %d, cell area %.1f um2, taps %.1f um2, partitions %.1f um2, core %.1f um2" \
@@ -169,7 +144,7 @@ foreach inst [$block getInsts] {
 puts $report "cells by band: $bands"
 puts $report "cells under keep-outs: $inside"
 puts $report "router registers east of 312 um: $router_east"
-puts $report "data-array command cells outside the east band: $command_out of [dict size $members]"
+puts $report "data-array port registers outside the east band: $command_out of [dict size $members]"
 close $report
 if {$inside} {
   utl::error FLW 20 "$inside cells lie under the partitions or the channels"

@@ -42,12 +42,15 @@ if {$::clock_tree_built} {
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
-# SCAN SHIFT
+# SCAN ENABLE
+# Sign-off holds scan_en high in shift, so that only the chains are timed at
+# the shift period, and low in func, so that no shift path is timed at the
+# functional one.
+set scan_enable_free [expr {[info exists ::env(TOP_SCAN_ENABLE)] && $::env(TOP_SCAN_ENABLE) eq "free"}]
 if {$mode eq "shift"} {
-  # Shift holds scan_en high, so only the chains are timed, at the shift
-  # period. The functional mode leaves it free, so that shift paths get
-  # their hold repair in the flow.
   set_case_analysis 1 [get_ports scan_en]
+} elseif {!$scan_enable_free} {
+  set_case_analysis 0 [get_ports scan_en]
 }
 
 # DRIVERS AND LOADS
@@ -121,3 +124,19 @@ set_port_budget $core_clock 625 {rst_n clk_axi_en}
 # Half the functional cycle in both modes, so that chain ends placed far from
 # the west edge still meet it if shift is ever run near the functional rate.
 set_port_budget $core_clock 625 {scan_en scan_in* scan_out*}
+
+# The flow leaves scan_en free (TOP_SCAN_ENABLE=free) in func, so that the
+# shift paths get their hold repair. scan_en then reaches every SE pin across
+# the die, and scan_in every first SI pin, within one functional cycle. Both
+# only act while scan_en is high, and scan_en switches only between shift and
+# capture, which run at the shift clock (10 ns, eight clk or four clk_axi
+# periods). Their setup is therefore taken over the shift period, and hold
+# stays at the launch edge. Sign-off holds scan_en constant in each mode, so
+# this exists in the flow only.
+if {$mode eq "func" && $scan_enable_free} {
+  set scan_starts [get_ports {scan_en scan_in*}]
+  set_multicycle_path -setup -end 8 -from $scan_starts -to [get_clocks clk]
+  set_multicycle_path -hold -end 7 -from $scan_starts -to [get_clocks clk]
+  set_multicycle_path -setup -end 4 -from $scan_starts -to [get_clocks clk_axi]
+  set_multicycle_path -hold -end 3 -from $scan_starts -to [get_clocks clk_axi]
+}
