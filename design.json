@@ -68,6 +68,7 @@
       "+test=priority",
       "+test=stride",
       "+test=directed",
+      "+test=replacement",
       "+test=registers"
     ]
   },

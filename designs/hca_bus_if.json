@@ -30,6 +30,7 @@
   "bench": {
     "top": "hca_tb",
     "files": [
+      "tb/fakeram_256x128.sv",
       "rtl/hca_sram_256x128.sv",
       "rtl/hca_tag_bank.sv",
       "rtl/hca_top_array_command.sv",
@@ -61,6 +62,7 @@
       "+test=priority",
       "+test=stride",
       "+test=directed",
+      "+test=replacement",
       "+test=registers"
     ],
     "instance": "dut.u_bus_if"

@@ -22,6 +22,7 @@
   "bench": {
     "top": "hca_tb",
     "files": [
+      "rtl/models/fakeram7_64x256.sv",
       "rtl/hca_sram_64x256.sv",
       "rtl/hca_bi_arbiter.sv",
       "rtl/hca_bi_dout.sv",
@@ -61,6 +62,7 @@
       "+test=priority",
       "+test=stride",
       "+test=directed",
+      "+test=replacement",
       "+test=registers"
     ],
     "instance": "dut.u_bank0"

@@ -712,6 +712,9 @@ class hca_env;
         if (!entry.relaxed) begin
           if (entry.own != null)
             fail($sformatf("core %0d line %h answered CST_HIT while an own miss is in progress", c, request.addr));
+          // a lookup that comes after the castout request meets a victim
+          if (entry.castout_tid >= 0 && request.accept_edge > entry.castout_request)
+            fail($sformatf("core %0d line %h hit after its castout was requested at %0d", c, request.addr, entry.castout_request));
           if (request.op == COP_READ && (entry.state == MESI_I || request.state != (entry.state == MESI_S ? MESI_S : MESI_E)))
             fail($sformatf("core %0d READ line %h hit in %s, model holds %s", c, request.addr, state_name(request.state), state_name(entry.state)));
           if (request.op == COP_RFO && (request.state != MESI_M || !(entry.state inside {MESI_E, MESI_M})))
@@ -839,6 +842,7 @@ class hca_env;
           fail($sformatf("second castout of line %h", o.req_addr));
         entry.castout_tid = tag;
         entry.castout_left = -1;
+        entry.castout_request = k;
         if (!entry.castout_read_early)
           entry.reads_owed++;
         entry.castout_read_early = 0;

@@ -726,6 +726,7 @@
       "priority": test_priority();
       "stride": test_stride();
       "directed": test_directed();
+      "replacement": test_replacement();
       "registers": test_registers();
       default: bench_error({"unknown test ", name});
     endcase

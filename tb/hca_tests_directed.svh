@@ -337,3 +337,202 @@
     wait_quiet(4000);
     check_counters("after the directed cases");
   endtask
+
+  // REPLACEMENT CASES
+
+  // Three cores miss on one set at once, so each fill must take its own
+  // never-written way.
+  task automatic case_set_burst(int set, int tag_base);
+    for (int b = 0; b < 4; b++)
+      for (int n = 0; n < 3; n++)
+        void'(env.cores[(b + n) % 4].push(COP_READ, make_line(b, set, tag_base + n)));
+    wait_quiet(4000);
+  endtask
+
+  // The invalidated way is taken even when its line was the last one hit.
+  task automatic case_invalid_after_hits(int bank, int set, int gone_count);
+    logic [37:0] addr;
+    int          gone_ways [$];
+    int          taken;
+    foreign_req  request;
+    core_req     hit;
+    core_req     miss;
+    for (int w = 0; w < 8; w++)
+      void'(env.cores[w % 4].push(COP_READ, make_line(bank, set, 'hE0 + w)));
+    wait_quiet(4000);
+    for (int w = 7; w >= 0; w--)
+      core_do(w % 4, COP_READ, make_line(bank, set, 'hE0 + w), hit);
+    for (int n = 0; n < gone_count; n++) begin
+      line_rec gone;
+      gone = env.model.line(make_line(bank, set, 'hE0 + 2 * n));
+      core_do(n % 4, COP_READ, gone.addr, hit);
+      request = snoop_next(1, FOP_RFO, gone.addr, foreign_id(n), 0, RESP_NULL);
+      expect_presp(request, RESP_SHARED, "remote RFO of an exclusive line");
+      gone_ways.push_back(gone.way);
+    end
+    cycles(40);
+    for (int n = 0; n < gone_count; n++) begin
+      addr = make_line(bank, set, 'hEF - n);
+      core_do(bank, COP_READ, addr, miss);
+      taken = env.model.line(addr).way;
+      if (!(taken inside {gone_ways}))
+        bench_error($sformatf("miss in bank %0d set %0d took way %0d, not an invalidated way", bank, set, taken));
+    end
+    wait_quiet(4000);
+  endtask
+
+  // A read of the modified victim, sent at a sweep of offsets from the
+  // miss's combined response, waits for the install and then misses.
+  task automatic case_victim_race(int bank, int set, int castout_retries, int delta);
+    logic [37:0] addr;
+    logic [37:0] victim;
+    core_req     miss;
+    core_req     miss_pushed;
+    core_req     victim_read;
+    own_txn      txn;
+    fill_set(bank, set, 'h40);
+    for (int w = 0; w < 8; w++)
+      env.model.line(make_line(bank, set, 'h40 + w)).forced_retries = castout_retries;
+    addr = make_line(bank, set, 'h4F);
+    env.fabric.fill_delay_min = 0;
+    env.fabric.fill_delay_max = 0;
+    miss_pushed = core_start(0, COP_RFO, addr);
+    victim = '1;
+    while (victim == '1) begin
+      @(stepped);
+      for (int w = 0; w < 8; w++)
+        if (env.model.line(make_line(bank, set, 'h40 + w)).castout_tid >= 0)
+          victim = make_line(bank, set, 'h40 + w);
+    end
+    txn = env.model.line(addr).own;
+    while (txn != null && txn.cresp_edge < 0)
+      @(stepped);
+    cycles(delta);
+    core_do(1 + delta % 3, COP_READ, victim, victim_read);
+    core_finish(miss_pushed, miss);
+    if (victim_read.status != CST_FILL)
+      bench_error($sformatf("read of victim %h at offset %0d answered %0d, not a miss", victim, delta, victim_read.status));
+    for (int w = 0; w < 8; w++)
+      env.model.line(make_line(bank, set, 'h40 + w)).forced_retries = 0;
+    wait_quiet(4000);
+  endtask
+
+
+  // Two misses on every set of one bank, each pair at once.
+  task automatic case_bank_sweep(int bank, int tag_base);
+    for (int set = 0; set < 256; set++) begin
+      void'(env.cores[0].push(COP_READ, make_line(bank, set, tag_base)));
+      void'(env.cores[1].push(COP_READ, make_line(bank, set, tag_base + 1)));
+    end
+    wait_quiet(8000);
+  endtask
+
+  // Ways invalidated in two sets, so the later miss of the first set cannot
+  // lean on the most recent invalidation.
+  task automatic case_invalid_two_sets(int bank, int first_set, int second_set);
+    int          sets [2];
+    int          gone_ways [2];
+    int          taken;
+    foreign_req  request;
+    core_req     hit;
+    core_req     miss;
+    sets[0] = first_set;
+    sets[1] = second_set;
+    for (int n = 0; n < 2; n++)
+      for (int w = 0; w < 8; w++)
+        void'(env.cores[w % 4].push(COP_READ, make_line(bank, sets[n], 'hF0 + w)));
+    wait_quiet(4000);
+    for (int n = 0; n < 2; n++) begin
+      line_rec gone;
+      gone = env.model.line(make_line(bank, sets[n], 'hF5 - 3 * n));
+      core_do(n, COP_READ, gone.addr, hit);
+      request = snoop_next(1, FOP_RFO, gone.addr, foreign_id(n), 0, RESP_NULL);
+      expect_presp(request, RESP_SHARED, "remote RFO of an exclusive line");
+      gone_ways[n] = gone.way;
+    end
+    cycles(40);
+    for (int n = 0; n < 2; n++) begin
+      core_do(2, COP_READ, make_line(bank, sets[n], 'hFF), miss);
+      taken = env.model.line(make_line(bank, sets[n], 'hFF)).way;
+      if (taken != gone_ways[n])
+        bench_error($sformatf("miss in bank %0d set %0d took way %0d, not the invalid way %0d", bank, sets[n], taken, gone_ways[n]));
+    end
+    wait_quiet(4000);
+  endtask
+
+  // Snoops of half the lines of a modified set in the cycles after a miss
+  // is accepted, four at most to stay within the intervention slots. The
+  // victim must be retried before its castout is requested, since a
+  // modified answer would hand out a line that is being cast out.
+  task automatic case_victim_window(int bank, int set, int rotation);
+    core_req miss;
+    core_req miss_pushed;
+    fill_set(bank, set, 'h50);
+    miss_pushed = core_start(0, COP_RFO, make_line(bank, set, 'h5F));
+    while (miss_pushed.accept_edge < 0)
+      @(stepped);
+    for (int n = 0; n < 4; n++)
+      void'(snoop_next(4 + 3 * n, FOP_READ, make_line(bank, set, 'h50 + (rotation + 2 * n) % 8), foreign_id(n), 0, RESP_NULL));
+    core_finish(miss_pushed, miss);
+    wait_quiet(4000);
+  endtask
+
+
+  // Every intervention slot of one bank taken at once: the array read path
+  // is first loaded with interventions of the other banks, then the bank
+  // gets five non-priority and seven priority modified answers in a row.
+  task automatic case_intervention_full(int bank);
+    foreign_req requests [$];
+    for (int n = 0; n < 27; n++)
+      void'(env.cores[n % 4].push(COP_RFO, make_line(n < 12 ? bank : (bank + 1 + (n - 12) % 3) % 4, 60 + n, 'hB8 + bank)));
+    wait_quiet(4000);
+    for (int n = 12; n < 27; n++)
+      requests.push_back(snoop_next(n - 11, FOP_RFO, make_line((bank + 1 + (n - 12) % 3) % 4, 60 + n, 'hB8 + bank), foreign_id(n % 5), 0, RESP_NULL));
+    for (int n = 0; n < 12; n++)
+      requests.push_back(snoop_next(16 + n, FOP_READ, make_line(bank, 60 + n, 'hB8 + bank), foreign_id(n < 5 ? n : n - 5), n >= 5, RESP_NULL));
+    foreach (requests[n])
+      wait_snoop(requests[n]);
+    wait_quiet(4000);
+  endtask
+
+  task automatic test_replacement();
+    configure(1, 2, 3);
+    case_bank_sweep(1, 'h10);
+    case_bank_sweep(2, 'h10);
+    case_set_burst(0, 'h20);
+    case_set_burst(255, 'h20);
+    for (int b = 0; b < 4; b++) begin
+      case_invalid_after_hits(b, 120 + b, 1);
+      case_invalid_after_hits(b, 124 + b, 2);
+    end
+    for (int b = 0; b < 4; b++)
+      case_invalid_two_sets(b, 110 + b, 114 + b);
+    for (int b = 0; b < 4; b++)
+      for (int r = 0; r < 8; r++)
+        case_victim_window(b, 180 + 8 * b + r, r);
+    case_intervention_full(0);
+    case_intervention_full(3);
+    case_victim(0, 130, 3, 0);
+    case_victim(1, 131, 0, 60);
+    case_victim(2, 132, 3, 60);
+    case_victim(3, 133, 0, 0);
+    for (int b = 0; b < 2; b++)
+      for (int d = 0; d < 18; d += 2) begin
+        case_victim_race(b, 140 + 20 * b + d, 0, d);
+        case_victim_race(b, 141 + 20 * b + d, 3, d + 1);
+      end
+
+    // a core reset between bursts on one set
+    case_set_burst(77, 'h30);
+    clear_priority();
+    rst_n_next = 0;
+    cycles(12);
+    rst_n_next = 1;
+    while (env.in_reset)
+      @(stepped);
+    case_bank_sweep(1, 'h18);
+    case_set_burst(77, 'h38);
+    case_set_burst(0, 'h38);
+    wait_quiet(4000);
+    check_counters("after the replacement cases");
+  endtask
