@@ -5,8 +5,9 @@ set block [ord::get_db_block]
 
 # SRAM CLOCK PINS
 # The tree builder would put the SRAMs on a macro tree of their own, clocked well apart from the flops,
-# so their clock pins leave the net here and join the register tree afterwards, on the leaf net of the
-# nearest flop that the clock reaches ungated.
+# so their clock pins leave the net here and join the register tree afterwards. Each gets a leaf buffer
+# of its own beside the pin, fed from the net above the leaf buffer of the nearest flop that the clock
+# reaches ungated. On a flop's leaf net the SRAM pin took the slew of its neighbours over 60 ps.
 set sram_clocks {}
 set ungated {}
 foreach inst [$block getInsts] {
@@ -44,13 +45,242 @@ foreach pin $sram_clocks {
       set best [[$inst findITerm CLK] getNet]
     }
   }
-  $pin connect $best
-  puts "[[$pin getInst] getName]/clk on [$best getName]"
+  set leaf_buffer [[$best getFirstOutput] getInst]
+  set parent [[$leaf_buffer findITerm A] getNet]
+  set sram [string map {. _} [[$pin getInst] getName]]
+  set name "clkbuf_$sram"
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] $name]
+  set net [odb::dbNet_create $block "clknet_$sram"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  $pin connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts "[[$pin getInst] getName]/clk on $name from [$parent getName]"
 }
 global_connect
 
 estimate_parasitics -placement
 detailed_placement
+
+# SCAN ORDER
+# Scan flops on one leaf net of the tree meet hold on their own, while a scan connection between two leaves
+# needs a hold buffer for the skew. Each chain keeps its flops and ports, and its flops are regrouped by leaf
+# net, the groups in the order of their place along the old chain. Each chain now starts and ends at the flops
+# nearest its ports, since the strips end at the south edge and the bus interface's scan ports lie on the
+# west edge.
+proc scan_source {net} {
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return [list port $net]
+    }
+    set inst [$driver getInst]
+    if {[$inst findITerm SI] ne "NULL"} {
+      return [list flop $inst]
+    }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} {
+      return [list other $inst]
+    }
+    set net [$input getNet]
+  }
+}
+
+proc port_location {port} {
+  set box [$port getBBox]
+  return [list [$box xMin] [$box yMin]]
+}
+
+proc move_to {inst point} {
+  $inst setLocation {*}$point
+  $inst setPlacementStatus PLACED
+}
+
+proc nearest {flops point} {
+  lassign $point x y
+  set best ""
+  set distance 1e30
+  foreach flop $flops {
+    lassign [$flop getLocation] fx fy
+    set d [expr {abs($fx - $x) + abs($fy - $y)}]
+    if {$d < $distance} {
+      set distance $d
+      set best $flop
+    }
+  }
+  return $best
+}
+
+proc order_by_leaf {block} {
+  set previous {}
+  set flops {}
+  foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] eq "NULL" || ![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend flops $inst
+    dict set previous $inst [scan_source [[$inst findITerm SI] getNet]]
+  }
+
+  # chains from their heads
+  set next {}
+  set heads {}
+  foreach flop $flops {
+    lassign [dict get $previous $flop] kind source
+    if {$kind eq "flop"} {
+      dict set next $source $flop
+    } else {
+      lappend heads $flop
+    }
+  }
+
+  set tails {}
+  foreach port [$block getBTerms] {
+    if {[string match scan_out* [$port getName]]} {
+      lassign [scan_source [$port getNet]] kind source
+      if {$kind eq "flop"} {
+        dict set tails $source $port
+      }
+    }
+  }
+
+  set moved 0
+  set ends {}
+  foreach head $heads {
+    set chain [list $head]
+    while {[dict exists $next [lindex $chain end]]} {
+      lappend chain [dict get $next [lindex $chain end]]
+    }
+    set head_net [[$head findITerm SI] getNet]
+    set old_last [lindex $chain end]
+
+    # the scan_out side of the old last flop: its port buffer's input, or the port itself
+    if {![dict exists $tails $old_last]} {
+      utl::warn FLW 20 "chain from [$head getName] keeps its order: its scan_out is not found"
+      continue
+    }
+    set port [dict get $tails $old_last]
+    set driver [[$port getNet] getFirstOutput]
+    if {$driver ne "NULL" && [$driver getInst] ni $chain} {
+      set tail [[$driver getInst] findITerm A]
+    } else {
+      set tail $port
+    }
+    lassign [scan_source $head_net] kind scan_in
+    set scan_in [lindex [$scan_in getBTerms] 0]
+    set first [nearest $chain [port_location $scan_in]]
+    set last [nearest [lsearch -all -inline -not -exact $chain $first] [port_location $port]]
+
+    # groups by leaf net, in the order of their mean place in the chain
+    set index 0
+    set groups {}
+    foreach flop $chain {
+      set place $index
+      set leaf [[$flop findITerm CLK] getNet]
+      if {$flop eq $first} {
+        set place -1
+      } elseif {$flop eq $last} {
+        set place [llength $chain]
+        set leaf last
+      }
+      dict lappend groups $leaf [list $place $flop]
+      incr index
+    }
+    set keyed {}
+    dict for {leaf members} $groups {
+      set members [lsort -integer -index 0 $members]
+      set sum 0
+      foreach member $members {
+        incr sum [lindex $member 0]
+      }
+      set key [expr {double($sum) / [llength $members]}]
+      if {[lindex $members 0 0] == -1} {
+        set key -1
+      } elseif {[lindex $members end 0] == [llength $chain]} {
+        set key [llength $chain]
+      }
+      lappend keyed [list $key $members]
+    }
+    set order {}
+    foreach group [lsort -real -index 0 $keyed] {
+      foreach member [lindex $group 1] {
+        lappend order [lindex $member 1]
+      }
+    }
+
+    # restitch
+    set source $head_net
+    foreach flop $order {
+      set si [$flop findITerm SI]
+      if {[$si getNet] ne $source} {
+        $si disconnect
+        $si connect $source
+        incr moved
+      }
+      set source [[$flop findITerm QN] getNet]
+    }
+    if {$source ne [$tail getNet]} {
+      $tail disconnect
+      $tail connect $source
+    }
+
+    # Placement took the port buffers to the old ends of the chain, so they go back beside their ports.
+    set net $head_net
+    while {[set driver [$net getFirstOutput]] ne "NULL"} {
+      move_to [$driver getInst] [port_location $scan_in]
+      set net [[[$driver getInst] findITerm A] getNet]
+    }
+    if {$tail ne $port} {
+      move_to [$tail getInst] [port_location $port]
+    }
+    dict set ends [$head getName] [list [[lindex $order 0] getName] [[lindex $order end] getName]]
+  }
+
+  # buffers left without loads
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL" || ([llength [$out getITerms]] == 1 && [llength [$out getBTerms]] == 0)} {
+        if {$out ne "NULL"} {
+          odb::dbNet_destroy $out
+        }
+        odb::dbInst_destroy $inst
+        incr removed
+        set again 1
+      }
+    }
+  }
+  puts "scan order: [llength $heads] chains, $moved scan inputs moved, $removed buffers removed"
+  return $ends
+}
+
+# The chain report gets the new first and last flop of each chain, whose length stays.
+proc rewrite_chain_report {file ends} {
+  set stream [open $file]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set stream [open $file w]
+  foreach line $lines {
+    set fields [split $line " "]
+    if {![string match #* $line] && [dict exists $ends [lindex $fields 5]]} {
+      set line [join [concat [lrange $fields 0 4] [dict get $ends [lindex $fields 5]]] " "]
+    }
+    puts $stream $line
+  }
+  close $stream
+}
+
+if {$::env(CTS_SCAN_ORDER)} {
+  rewrite_chain_report $build/scan_chains.txt [order_by_leaf $block]
+}
 
 # TIMING REPAIR
 # Port budgets now count from the built tree, so the constraints are read again first.

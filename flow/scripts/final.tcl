@@ -29,3 +29,6 @@ puts $report [format "utilization %.1f%%, cells %d" [dict get $area utilization]
 close $report
 report_checks -path_delay max -scenes slow -group_path_count 5 -digits 1 > $build/6_final_setup.rpt
 report_checks -path_delay min -scenes fast -group_path_count 5 -digits 1 > $build/6_final_hold.rpt
+sta::redirect_file_begin $build/6_final_electrical.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+sta::redirect_file_end
