@@ -166,5 +166,82 @@ table.
      - not run
      -
      - top_clock_tree
+   * - P14
+     - hca_tag_bank
+     - frozen RTL
+     - place
+     - 50.2
+     - 0
+     - -8.1
+     - not run
+     - not run
+     - 22,112 cells, 49.0%
+     -
+   * - P15
+     - hca_tag_bank
+     - frozen RTL, hold margin 5 ps
+     - route, final
+     - 24.6
+     - 0
+     - 1.7
+     - none
+     - 0 (router)
+     - 24,714 cells, 51.1%
+     - bank_signoff_hold
+   * - P16
+     - hca_bus_if A
+     - frozen RTL, 110 x 186 um
+     - place
+     - 2.2
+     - 0
+     - 13.1
+     - not run
+     - not run
+     - 41,196 cells, 47.9%
+     -
+   * - P17
+     - hca_bus_if A
+     - chains regrouped by clock leaf
+     - cts
+     - 0.6
+     - 0
+     - 9.8
+     - not run
+     - not run
+     - 45,853 cells, 50.7%
+     -
+   * - P18
+     - hca_bus_if B
+     - frozen RTL, 96.8 x 186 um
+     - place
+     - 1.5
+     - 0
+     - -1.3
+     - not run
+     - not run
+     - 41,349 cells, 54.5%
+     -
+   * - P19
+     - hca_top A
+     - tag bank views, placeholder bus interface, trunk and band taps
+     - cts
+     - -1.0
+     - 
+     - 0.6 (fast corner alone)
+     - not run
+     - not run
+     -
+     - top_clock_tree
+   * - P20
+     - hca_top A
+     - as P19
+     - global route
+     - -17.4
+     -
+     - -180 (clk to clk_axi, two corners loaded)
+     - 4,615
+     - not run
+     -
+     - top_clock_tree
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
