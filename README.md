@@ -92,7 +92,8 @@ checks, `signoff run --early` on every level, and the settings check.
 | `make ci` | the checks above |
 | `make model` | both Murphi models, five minutes at most each |
 | `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, final, views) |
-| `make top`, `make top-revb` | the top of revision A or B through the clock tree |
+| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route` route it |
+| `make signoff` | every level from a clean checkout, then the sign-off command on each and the project's checks; it has not been run whole, and the top has no final stage yet |
 | `make check-floorplan`, `make check-settings`, `make checks`, `make checks-fail` | the project's own checks, and each of them failing on its bad input |
 
 A stage is redone when the content of its inputs changes. `build/` can be a link
