@@ -717,20 +717,20 @@ plan's estimate.
      - from
    * - tag bank, each of four
      - 20,000 cells
-     - 22,665 cells, 3,230 um2
-     - the bank's placement run, MISS_DEPTH 16
+     - 22,432 cells synthesized, 22,112 placed (3,077 um2)
+     - synthesis and placement of the frozen RTL, MISS_DEPTH 16
    * - bus interface
      - 24,000 cells
-     - 36,902 cells, 5,340 um2
-     - synthesis, with clock gating
+     - 38,120 cells synthesized, 41,196 placed
+     - synthesis and placement of the frozen RTL
    * - top, own logic
      - 10,000 cells
-     - about 22,000 cells
-     - synthesis
+     - 23,259 cells
+     - synthesis of the frozen RTL
    * - agent
      - 114,000 cells
-     - about 149,700 cells
-     - 4 x 22,700 + 36,900 + 22,000
+     - 151,107 cells synthesized
+     - 4 x 22,432 + 38,120 + 23,259
 
 - The bank synthesized to 28,518 cells with 24 miss entries. Every entry
   adds a line and a victim compared with every snoop and lookup.

@@ -40,7 +40,7 @@ reason from a report, a review or a failing test.
 | clk insertion delay, flat | at most 595 ps | 603 to 628 ps | run P19; open |
 | clk_axi insertion delay | at most 714 ps | 575 ps | run P19 |
 | static IR drop | 1.5% per level, 3% summed | tag bank 0.29% (sign-off); others not measured | sign-off layout check of run P15 |
-| cells | about 114,000 | about 4 x 22,400 + 38,100 + 22,000 = 149,700 synthesized | synthesis of each level |
+| cells | about 114,000 | 4 x 22,432 + 38,120 + 23,259 = 151,107 synthesized | synthesis of each level, frozen RTL |
 
 ## What is closed and what is open
 
