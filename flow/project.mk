@@ -78,3 +78,4 @@ signoff:
 	$(SIGNOFF) signoff/hca_bus_if.toml
 	$(SIGNOFF) signoff/hca_top.toml
 	$(MAKE) checks
+-include flow/checks.mk
