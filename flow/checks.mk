@@ -98,3 +98,8 @@ checks-fail:
 	  SCAN_CHAINS=$(call scan_chains_of,hca_tag_bank) openroad -no_init -no_splash -exit flow/check/check_floorplan.tcl \
 	  >$(CHECK_CASES)/floorplan.log
 	grep '^FAIL macros/' $(CHECK_CASES)/floorplan.log
+	sed 's/get_ports {snp_\* cresp_\*}/get_ports {snoop_\* cresp_\*}/' flow/sdc/hca_tag_bank.sdc >$(CHECK_CASES)/hca_tag_bank_unmatched.sdc
+	! $(check_env) LEVEL=hca_tag_bank BUILD_DIR=build/hca_tag_bank SDC_FILE=$(CHECK_CASES)/hca_tag_bank_unmatched.sdc \
+	  STAGE=3_place.odb MACROS=fakeram_256x128 openroad -no_init -no_splash -exit flow/check/check_constraints.tcl \
+	  >$(CHECK_CASES)/constraints.log
+	grep '^FAIL sdc/warnings' $(CHECK_CASES)/constraints.log

@@ -1,0 +1,31 @@
+Own checks on their bad inputs
+==============================
+
+``make checks-fail`` plants one fault for each of the project's own checks and
+passes only if every check fails on it. Run on the placed partitions and the
+placed top of revision A, it passed; each check printed:
+
+.. code-block:: text
+
+   FAIL scan chain 4: scan_in[4] to scan_out[4] expected after 304 cycles, plain; no delay up to 336 cycles fits
+   FAIL online unknown in 401 cycles after reset, first at cycle 16
+   FAIL SLVT share hca_tag_bank: 22112 of 22112 cells, 100.0% (at most 32%)
+   FAIL IR drop hca_tag_bank with hca_top: 1.720% + 1.400% = 3.120% (at most 3.0%)
+   FAIL flat timing hca_top func SS: build/checks/cases/flat/hca_tag_bank/parasitics/SS.spef is missing, ...
+   FAIL top/north_span: core pins end at 390.0 um, limit 312.0
+   FAIL partitions/layers: signals to M7, clocks to M6, limit M6
+   FAIL macros/u_sram_a.u_ram: R0 at x 17.8, wanted MY on the west edge
+
+The constraint check was run by hand on an SDC whose snoop-port pattern
+matches nothing, and its rule has been added to ``checks-fail`` since:
+
+.. code-block:: text
+
+   FAIL sdc/warnings: 1 warnings while reading the SDC
+   FAIL timing/check_setup: 1 lines of findings
+
+On the real builds the same checks passed: SLVT 12.2%, 11.5% and 12.5% at
+placement, the floorplan check 10 of 10 on each partition and 19 of 19 (A) and
+20 of 20 (B) on the top, the constraint check 9 of 9 on the placed bank. The
+IR-drop split and flat timing have not run on real sign-off output, because
+no level other than the tag bank has a routed database yet.
