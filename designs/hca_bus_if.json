@@ -3,6 +3,7 @@
   "files": [
     "rtl/hca_pkg.sv",
     "rtl/hca_clock_gate.sv",
+    "rtl/hca_check_enable.sv",
     "rtl/hca_sram_64x256.sv",
     "rtl/hca_bi_arbiter.sv",
     "rtl/hca_bi_dout.sv",

@@ -3,6 +3,7 @@
   "files": [
     "rtl/hca_pkg.sv",
     "rtl/hca_clock_gate.sv",
+    "rtl/hca_check_enable.sv",
     "rtl/hca_sram_256x128.sv",
     "rtl/hca_tag_bank.sv"
   ],

@@ -31,7 +31,7 @@ TOP_ROUTE_ADJUSTMENT := 0.25
 TOP_ROUTE_CONGESTION_ITERATIONS := 10
 TOP_ROUTE_HOLD_MARGIN := 5
 
-TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv
+TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv rtl/hca_check_enable.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))
 TOP_PARTITION_MACROS := fakeram_256x128 fakeram7_64x256
 

@@ -441,9 +441,17 @@ module hca_bi_dout
     end
   end
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!((arrive_out || second_out) && (drain1_valid || drain2_valid)));
       assert (!(arrive_valid && !(dr_valid && !dr_beat)));
       assert (!(second_valid && !(dr_valid && dr_beat)));

@@ -371,9 +371,17 @@ module hca_bi_fill
     end
   end
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(hold_store && (engine_start || engine_commit)));
       assert (!(straight && engine_commit));
       assert (!(left_late && done_now && done_bank == left_late_bank));

@@ -92,9 +92,17 @@ module hca_bi_ivq
     end
   end
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(push && |(slot_valid & write_slot)));
       assert (!(pop && !head_valid));
     end

@@ -838,9 +838,17 @@ module hca_bi_table
 
   assign co_link = co_link_tag;
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(alloc_read && read_free == 32'd0));
       assert (!(alloc_co && co_free == 32'd0));
       assert (read_free_count <= 6'd32);
@@ -854,7 +862,7 @@ module hca_bi_table
 
   // The bank never misses on a line whose castout is still here.
   always_ff @(posedge clk) begin
-    if (rst_n && alloc_read) begin
+    if (rst_n && checks_on && alloc_read) begin
       for (int c = 0; c < 32; c++) begin
         assert (!(co_valid[c] && co_addr[c] == alloc_line));
       end

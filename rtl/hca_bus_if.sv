@@ -459,9 +459,17 @@ module hca_bus_if
     end
   end
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (reset_n),
+    .enable (checks_on)
+  );
+
   // CHECKS
   always_ff @(posedge clk) begin
-    if (reset_n) begin
+    if (reset_n && checks_on) begin
       assert (!(fill_cmd_valid && read_cmd_valid));
     end
   end

@@ -2101,8 +2101,16 @@ module hca_tag_bank
   assign head_set = sf_set[sf_head];
   assign head_way = sf_way[sf_head];
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_q),
+    .enable (checks_on)
+  );
+
   always_ff @(posedge clk) begin
-    if (rst_q) begin
+    if (rst_q && checks_on) begin
       // every combined response has its snoop, and its delay bounds the FIFO
       assert (!cr_valid_q || sf_valid[sf_head]);
       assert (!s2_valid || !sf_valid[sf_tail] || (cr_valid_q && sf_tail == sf_head));

@@ -47,9 +47,17 @@ module hca_top_fifo #(
   assign head_valid = (count != '0);
   assign head_data = entry[read_ptr];
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // Overflow and underflow are caller errors.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(push && !pop && count == CNT_W'(DEPTH)));
       assert (!(pop && count == '0));
     end

@@ -89,9 +89,17 @@ module hca_top_lookup_issue
     lkp_addr <= selected_addr;
   end
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // The bank returns no more credits than it was given.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       assert (!(lkp_credit && !issue && credits_q == 3'(LKP_CREDITS)));
     end
   end

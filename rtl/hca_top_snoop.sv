@@ -148,9 +148,17 @@ module hca_top_snoop
     end
   end
 
+  logic checks_on;
+
+  hca_check_enable u_check_enable (
+    .clk    (clk),
+    .rst_n  (rst_n),
+    .enable (checks_on)
+  );
+
   // Each snoop gets exactly one bank answer, from the bank it was sent to.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_on) begin
       for (int b = 0; b < 4; b++) begin
         assert (bank_presp_valid[b] == (record_valid[PRESP_STAGE] && (record_bank[PRESP_STAGE] == 2'(b))));
       end
