@@ -52,3 +52,8 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["bq_entry[4]"]
+reason = "the entry index is five bits wide for the largest miss buffer of 32, and with MISS_DEPTH 16 its top bit is always 0"

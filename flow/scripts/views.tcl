@@ -9,7 +9,7 @@ load_stage 6_final.odb $corner
 read_spef -corner $corner $build/6_final.spef
 
 file mkdir $build/views
-write_timing_model -scene $corner $build/views/${level}_$corner.lib
+write_timing_model -scene $corner -library_name ${level}_$corner -cell_name $level $build/views/${level}_$corner.lib
 if {$corner eq "slow"} {
   write_abstract_lef -bloat_occupied_layers $build/views/$level.lef
 }

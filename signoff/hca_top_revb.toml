@@ -1,0 +1,73 @@
+include = "signoff/hca_top.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/hca_top/1_synth.v"
+odb = "build/hca_top_revb/6_final.odb"
+gds = "build/hca_top_revb/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/sdc/hca_top.sdc"]
+vars = { SIGNOFF_MODE = "func" }
+
+[[mode]]
+name = "shift"
+sdc = ["flow/sdc/hca_top.sdc"]
+vars = { SIGNOFF_MODE = "shift" }
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["rtl/models/fakeram7_64x256.sv"]
+
+[[macro]]
+name = "hca_tag_bank"
+lef = "build/hca_tag_bank/views/hca_tag_bank.lef"
+gds = "build/hca_tag_bank/6_final.gds"
+lib = { slow = "build/hca_tag_bank/views/hca_tag_bank_slow.lib", typical = "build/hca_tag_bank/views/hca_tag_bank_typical.lib", fast = "build/hca_tag_bank/views/hca_tag_bank_fast.lib" }
+report = "build/signoff/hca_tag_bank/report.json"
+
+[[macro]]
+name = "hca_bus_if"
+lef = "build/hca_bus_if_revb/views/hca_bus_if.lef"
+gds = "build/hca_bus_if_revb/6_final.gds"
+lib = { slow = "build/hca_bus_if_revb/views/hca_bus_if_slow.lib", typical = "build/hca_bus_if_revb/views/hca_bus_if_typical.lib", fast = "build/hca_bus_if_revb/views/hca_bus_if_fast.lib" }
+report = "build/signoff/hca_bus_if_revb/report.json"
+
+# The core reset comes from the cluster's reset pipeline and the phase strobe
+# from the spine's divider register, both clocked at the cluster's clock root.
+# Scan ports are chained through neighbouring blocks' registers. Each gets half
+# the functional cycle, and its first register stands at the pin.
+[[timing.port]]
+name = ["rst_n", "clk_axi_en", "scan_*"]
+modes = ["func"]
+input_ns = [0.0, 0.625]
+output_ns = [0.0, 0.625]
+
+# In shift mode every port keeps its functional budget. The smallest of those,
+# the data-array ports' 440 ps, bounds them all.
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 0.44]
+output_ns = [0.0, 0.44]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in and chained after synthesis"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "registers are 32-bit words, so the byte offset within a word is not decoded"
+
+[[allow]]
+what = "unread_input"
+names = ["axi_wstrb[1]", "axi_wstrb[2]", "axi_wstrb[3]", "axi_wdata[4]", "axi_wdata[5]", "axi_wdata[6]", "axi_wdata[7]", "axi_wdata[8]", "axi_wdata[9]", "axi_wdata[10]", "axi_wdata[11]", "axi_wdata[12]", "axi_wdata[13]", "axi_wdata[14]", "axi_wdata[15]", "axi_wdata[16]", "axi_wdata[17]", "axi_wdata[18]", "axi_wdata[19]", "axi_wdata[20]", "axi_wdata[21]", "axi_wdata[22]", "axi_wdata[23]", "axi_wdata[24]", "axi_wdata[25]", "axi_wdata[26]", "axi_wdata[27]", "axi_wdata[28]", "axi_wdata[29]", "axi_wdata[30]", "axi_wdata[31]"]
+reason = "every writable field lies in the low four bits of its register, and a write to a counter clears it whatever its data"
