@@ -70,6 +70,7 @@
       "+test=stride",
       "+test=directed",
       "+test=replacement",
+      "+test=resources",
       "+test=registers"
     ]
   },

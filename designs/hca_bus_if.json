@@ -64,6 +64,7 @@
       "+test=stride",
       "+test=directed",
       "+test=replacement",
+      "+test=resources",
       "+test=registers"
     ],
     "instance": "dut.u_bus_if"

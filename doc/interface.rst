@@ -256,8 +256,9 @@ any         any        CST_ERROR I, on a tag parity error in the lookup
 
 A READ is granted S or E only. A READ that hits a modified line is granted E,
 since the dirty data stays in the data array and the agent keeps the line M.
-CST_RETRY is given only when a resource (a miss entry or a fill line) is
-exhausted. Every CST_HIT and CST_FILL response is paired with exactly one
+CST_RETRY is given only when a resource is exhausted: a miss entry, a fill
+line, or the bank's four replay slots, for a lookup that must be replayed
+while all four hold earlier lookups. Every CST_HIT and CST_FILL response is paired with exactly one
 DA_CORE_READ on the line's bank, carrying its set, way, core and id. The order
 of the response and this command is free, and both fall within 32 cycles of
 each other.

@@ -254,6 +254,9 @@ queued tag writes. A lookup that matches is replayed:
 - after the change has been written, for a match in the FIFO or the write
   queue.
 
+The bank holds four replayed lookups. A lookup that must be replayed while
+all four slots are taken is answered CST_RETRY.
+
 The compare holds until the change is written, not only until its combined
 response, because the SRAM keeps the old state in between. A lookup that read
 M there while M to S waits in the queue would let a store take the line with

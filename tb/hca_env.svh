@@ -139,7 +139,7 @@ class hca_env;
   function foreign_req snoop_at(int at_edge, logic [1:0] op, logic [37:0] addr, int agent, bit prio, int other);
     foreign_req request;
     int position;
-    request = new(op, addr, agent, fabric.new_tag(agent), prio);
+    request = new(op, addr, agent, free_tag(agent), prio);
     request.at_edge = at_edge;
     request.other = other;
     position = fabric.foreign_queue.size();
@@ -147,6 +147,38 @@ class hca_env;
       position--;
     fabric.foreign_queue.insert(position, request);
     return request;
+  endfunction
+
+  // Tags of an agent that a queued or unanswered snoop, an owed
+  // intervention or a priority-block entry still holds.
+  function bit [63:0] tags_in_use(int agent);
+    bit [63:0] busy;
+    busy = 0;
+    foreach (fabric.foreign_queue[n])
+      if (fabric.foreign_queue[n].agent == agent)
+        busy[fabric.foreign_queue[n].tag] = 1;
+    foreach (fabric.triggers[n])
+      if (!fabric.triggers[n].fired && fabric.triggers[n].request.agent == agent)
+        busy[fabric.triggers[n].request.tag] = 1;
+    foreach (fabric.pipe[n])
+      if (!fabric.pipe[n].own && int'(fabric.pipe[n].tid[8:6]) == agent)
+        busy[fabric.pipe[n].tid[5:0]] = 1;
+    foreach (model.ivs[t])
+      if (int'(t[8:6]) == agent)
+        busy[t[5:0]] = 1;
+    if (model.block_valid[agent])
+      busy[model.block_tid[agent][5:0]] = 1;
+    return busy;
+  endfunction
+
+  function int free_tag(int agent);
+    int tag;
+    tag = fabric.new_tag(agent, tags_in_use(agent));
+    if (tag < 0) begin
+      fail($sformatf("agent %0d has no free transaction tag", agent));
+      tag = 0;
+    end
+    return tag;
   endfunction
 
   function foreign_req reissue(foreign_req old, int at_edge, int other);
@@ -165,7 +197,7 @@ class hca_env;
   function foreign_req snoop_after(trigger_e kind, logic [37:0] own_line, int delta, logic [1:0] op, logic [37:0] addr, int agent, bit prio, int other);
     foreign_req request;
     trigger_rec trigger;
-    request = new(op, addr, agent, fabric.new_tag(agent), prio);
+    request = new(op, addr, agent, free_tag(agent), prio);
     request.other = other;
     trigger = new(kind, own_line, delta, request);
     fabric.triggers.push_back(trigger);
@@ -551,6 +583,11 @@ class hca_env;
       entry.state = rec.new_state;
       if (rec.presp == RESP_MODIFIED) begin
         iv_rec iv;
+        // The modified copy stays here until the change is written, and no
+        // miss takes a way whose change waits, so a castout of the line
+        // requested after the snoop means the snoop met a victim.
+        if (entry.castout_tid >= 0 && entry.castout_request >= rec.stamp)
+          fail($sformatf("snoop of line %h at %0d answered modified, but its castout was requested at %0d", rec.addr, rec.stamp, entry.castout_request));
         iv = new(rec.tid, rec.addr);
         iv.slot = rec.iv_slot;
         if (model.ivs.exists(rec.tid))

@@ -106,8 +106,15 @@ class hca_fabric_agent;
     return own_queue.size() == 0 && foreign_queue.size() == 0 && pipe.size() == 0 && fills.size() == 0 && current_fill == null;
   endfunction
 
-  function int new_tag(int agent);
-    foreign_tag[agent] = (foreign_tag[agent] + 1) % 64;
-    return foreign_tag[agent];
+  // A tag still held by a transaction of that agent is skipped, because
+  // the agent's priority-block entry and owed interventions are found by
+  // tid.
+  function int new_tag(int agent, bit [63:0] busy);
+    for (int n = 0; n < 64; n++) begin
+      foreign_tag[agent] = (foreign_tag[agent] + 1) % 64;
+      if (!busy[foreign_tag[agent]])
+        return foreign_tag[agent];
+    end
+    return -1;
   endfunction
 endclass

@@ -607,6 +607,7 @@
   endtask
 
   `include "hca_tests_directed.svh"
+  `include "hca_tests_resources.svh"
 
   // REGISTERS, PARITY STATUS AND CLOCK PHASE
   task automatic test_registers();
@@ -727,6 +728,7 @@
       "stride": test_stride();
       "directed": test_directed();
       "replacement": test_replacement();
+      "resources": test_resources();
       "registers": test_registers();
       default: bench_error({"unknown test ", name});
     endcase
