@@ -4,7 +4,7 @@ export FLOW_HOME PLATFORM_DIR
 export LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
 
 PARTITIONS := hca_tag_bank hca_bus_if
-STAGES := synth floorplan scan pdn place cts route final views image
+STAGES := synth floorplan scan pdn place cts route eco final views image
 
 OPENROAD := openroad -no_init -no_splash -exit
 YOSYS := yosys -q
@@ -53,7 +53,7 @@ export THREADS CORNERS DONT_USE
 # Every variable of a stage's prefix goes to its scripts and into its stamp.
 stage_vars = $(sort $(filter $(1)_%,$(.VARIABLES)))
 settings = $(foreach v,$(call stage_vars,$(1)),$(v)=$($(v)))
-$(foreach s,SYNTH FLOORPLAN SCAN PDN PLACE CTS ROUTE FINAL VIEWS,$(foreach v,$(call stage_vars,$(s)),$(eval export $(v))))
+$(foreach s,SYNTH FLOORPLAN SCAN PDN PLACE CTS ROUTE ECO FINAL VIEWS,$(foreach v,$(call stage_vars,$(s)),$(eval export $(v))))
 
 # CONTENT STAMPS
 # A stamp holds the hashes of a stage's inputs and its settings, and is rewritten only when they change,
@@ -116,7 +116,15 @@ $(B)/5_route.sha: $(B)/4_cts.odb FORCE
 $(B)/5_route.odb: $(B)/5_route.sha
 	$(call run_openroad,route)
 
-$(B)/6_final.sha: $(B)/5_route.odb FORCE
+$(B)/5_2_eco.sha: $(B)/5_route.odb FORCE
+	$(call stamp,$< $(SDC) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(COMMON),$(call settings,ECO))
+
+$(B)/5_2_eco.odb: $(B)/5_2_eco.sha
+	$(call run_openroad,eco)
+	$(call run_openroad,eco_apply)
+	@cat $(B)/5_2_eco.rpt
+
+$(B)/6_final.sha: $(B)/5_2_eco.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/final.tcl flow/scripts/gds.py $(COMMON),$(call settings,FINAL))
 
 $(B)/6_final.odb: $(B)/6_final.sha
@@ -145,7 +153,7 @@ image-stage:
 	  || { tail -n 30 $(B)/image.log; exit 1; }
 	@echo "== $(B)/$(IMAGE_STAGE).png"
 
-.PHONY: image-stage synth-stage floorplan-stage scan-stage pdn-stage place-stage cts-stage route-stage final-stage views-stage
+.PHONY: image-stage synth-stage floorplan-stage scan-stage pdn-stage place-stage cts-stage route-stage eco-stage final-stage views-stage
 synth-stage: $(NETLIST)
 floorplan-stage: $(B)/2_1_floorplan.odb
 scan-stage: $(B)/2_2_scan.odb
@@ -153,6 +161,7 @@ pdn-stage: $(B)/2_3_pdn.odb
 place-stage: $(B)/3_place.odb
 cts-stage: $(B)/4_cts.odb
 route-stage: $(B)/5_route.odb
+eco-stage: $(B)/5_2_eco.odb
 final-stage: $(B)/6_final.odb
 views-stage: $(B)/7_views.done
 

@@ -103,3 +103,7 @@ checks-fail:
 	  STAGE=3_place.odb MACROS=fakeram_256x128 openroad -no_init -no_splash -exit flow/check/check_constraints.tcl \
 	  >$(CHECK_CASES)/constraints.log
 	grep '^FAIL sdc/warnings' $(CHECK_CASES)/constraints.log
+	sed -f tests/cases/checks/gate_sim_invert.sed build/hca_tag_bank/6_final.v >$(CHECK_CASES)/hca_tag_bank_inverted.v
+	! tclsh flow/check/check_gate_sim.tcl $(CHECK_CASES)/gate_sim test=stride hca_tag_bank=$(CHECK_CASES)/hca_tag_bank_inverted.v \
+	  >$(CHECK_CASES)/gate_sim.log
+	grep '^FAIL gate-sim hca_tag_bank test=stride: BENCH FAIL' $(CHECK_CASES)/gate_sim.log

@@ -79,3 +79,4 @@ signoff:
 	$(SIGNOFF) signoff/hca_top.toml
 	$(MAKE) checks
 -include flow/checks.mk
+-include flow/gatesim.mk

@@ -243,5 +243,27 @@ table.
      - not run
      -
      - top_clock_tree
+   * - P21
+     - hca_tag_bank
+     - frozen RTL, hold margin 10 ps at routing
+     - final
+     - 25.2 (sign-off 41.2)
+     - 0
+     - 4.2 (sign-off 2.3)
+     - 0
+     - 0
+     - 24,779 cells, 51.2%
+     - gatesim_reset_checks
+   * - P22
+     - hca_bus_if A
+     - frozen RTL, no setup margin
+     - final
+     - -92.4
+     - -9,127
+     - 2.4
+     - 0
+     - 0
+     - 46,554 cells, 51.1%
+     - bus_if_route_setup
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.

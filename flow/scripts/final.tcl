@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 5_2_eco.odb
 
 # OUTPUTS
 # Extraction drops the router's patches, so the database and the DEF are written first.

@@ -1,0 +1,122 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route.odb
+set db [ord::get_db]
+
+# EXTRACTED PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/5_2_eco_start.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_2_eco_start.spef
+}
+set start_setup [worst_slack -corner slow -max]
+set start_hold [worst_slack -corner fast -min]
+
+# THRESHOLD SWAPS
+# The three thresholds share one footprint, so a swap moves no cell and changes no wire, and the
+# extracted parasitics stay valid. The resizer's own repair on a routed database stopped at RSZ-0074
+# or crashed in swapMaster on this kit.
+proc is_register {name} {
+  return [expr {[string match *DFF* $name] || [string match SDF* $name] || [string match ICG* $name]}]
+}
+
+# Cells of a path from its endpoint back to its launching register, which ends the list. Walking
+# backwards, a cell's output pin comes first, and it is kept with the cell.
+proc path_cells {path_end} {
+  set cells {}
+  set seen {}
+  foreach pin [[$path_end path] pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[dict exists $seen $inst]} {
+      continue
+    }
+    dict set seen $inst 1
+    lappend cells [list $inst $pin]
+    if {[is_register [[$inst getMaster] getName]] && [llength $cells] > 1} {
+      break
+    }
+  }
+  return [lrange $cells 1 end]
+}
+
+proc swap_threshold {inst from to} {
+  set name [[$inst getMaster] getName]
+  if {![regsub "_ASAP7_75t_${from}\$" $name _ASAP7_75t_$to target]} {
+    return 0
+  }
+  set master [[ord::get_db] findMaster $target]
+  if {$master eq "NULL"} {
+    return 0
+  }
+  $inst swapMaster $master
+  puts $::swap_list [list [$inst getName] $target]
+  return 1
+}
+set swap_list [open $build/5_2_eco_swaps.txt w]
+
+# Setup: logic cells on paths under the margin move to SLVT
+set setup_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_SETUP_MARGIN)] {
+    foreach cell [path_cells $path_end] {
+      set inst [lindex $cell 0]
+      if {[is_register [[$inst getMaster] getName]]} {
+        continue
+      }
+      incr count [swap_threshold $inst L SL]
+      incr count [swap_threshold $inst R SL]
+    }
+  }
+  incr setup_swaps $count
+  puts "eco: setup round $round, $count cells to SLVT, setup WNS [worst_slack -corner slow -max]"
+  if {$count == 0} {
+    break
+  }
+}
+
+# Hold: cells on paths under the margin, the launching register included, move one threshold slower
+# where their own setup slack keeps the setup margin with room to spare
+set hold_swaps 0
+for {set round 0} {$round < 10} {incr round} {
+  set count 0
+  foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
+      -slack_max $::env(ECO_HOLD_MARGIN)] {
+    foreach cell [path_cells $path_end] {
+      lassign $cell inst pin
+      if {[get_property $pin slack_max] < 100.0} {
+        continue
+      }
+      if {[swap_threshold $inst SL L] || [swap_threshold $inst L R]} {
+        incr count
+        break
+      }
+    }
+  }
+  incr hold_swaps $count
+  puts "eco: hold round $round, $count cells one threshold slower, hold WNS [worst_slack -corner fast -min]"
+  if {$count == 0} {
+    break
+  }
+}
+set swapped [expr {$setup_swaps + $hold_swaps}]
+
+close $swap_list
+set end_setup [worst_slack -corner slow -max]
+set end_hold [worst_slack -corner fast -min]
+
+# REPORT
+set report [open $build/5_2_eco.rpt w]
+puts $report [format "extracted before: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $start_setup $start_hold]
+puts $report [format "after %d setup and %d hold threshold swaps: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+  $setup_swaps $hold_swaps $end_setup [total_negative_slack -corner slow -max] $end_hold]
+lassign [slvt_share] slvt total
+puts $report [format "SLVT %d of %d cells, %.1f%%" $slvt $total [expr {100.0 * $slvt / $total}]]
+close $report
