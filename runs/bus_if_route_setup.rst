@@ -1,0 +1,60 @@
+Bus interface setup after routing
+=================================
+
+Run P22 routed revision A of the bus interface on the frozen RTL (before the
+check-enable change) with no setup margin in any stage. Detailed routing
+ended with no violation, but the final stage's extraction read a setup miss
+that global routing had not shown:
+
+.. code-block:: text
+
+   global route, after repair   setup WNS   +0.7 ps   TNS      0 ps   (global-route parasitics)
+   final, extracted             setup WNS  -92.4 ps   TNS -9,127 ps   607 endpoints
+   hold WNS +2.4 ps (fast), 46,554 cells, 51.1%
+
+The worst paths run 22 stages from the transaction table's state registers
+to ``u_table.stage_addr``. Reported through the same endpoint, the
+extracted nets carry 10 to 15% more capacitance than the global-route
+estimate (for example 12.9 against 10.8 fF and 16.3 against 14.8 fF), and the
+launching register's output net 20.6 fF, so each stage lost a few
+picoseconds. The routing stage uses a layer adjustment of 0.05 so that the
+SRAMs' pin edges route, which also lets global routing take straighter
+paths than the detailed router can.
+
+Two changes followed:
+
+- Setup is repaired to a margin in every stage of the bus interface: 50 ps at
+  placement and after the tree, 100 ps at global route.
+- A new ECO stage times the routed database on its extracted wires and swaps
+  thresholds in place. The three thresholds share one footprint, so no wire
+  changes. The resizer's own repair on the routed database could not be
+  used: it stopped at RSZ-0074 (no global route for a 65-pin net) with global
+  routes made again, and crashed in ``swapMaster`` without them.
+
+On the P22 database the threshold swaps gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - round
+     - cells moved to SLVT
+     - setup WNS (ps)
+   * - before
+     -
+     - -92.4
+   * - 0
+     - 1,017
+     - -27.4
+   * - 1
+     - 416
+     - -24.2
+   * - 2 to 4
+     - 68
+     - -24.2
+
+The paths left are made of SLVT cells and registers, so swaps alone cannot
+close P22. The runs after it start from the margins above. A first version
+of the stage saved the database after extraction, which drops the router's
+patches: sign-off of the bank then failed routing, DRC and LVS on the
+missing patches. The stage now makes its swaps again on the routed database
+in a session of its own.
