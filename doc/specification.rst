@@ -776,11 +776,11 @@ top can cross a partition only vertically on M7.
      - fabric pins and port registers, snoop fan-out, merge, bank to
        bus-interface channels, clock trunk
    * - bank i (0 to 3)
-     - 16 + 76 i to 88 + 76 i
+     - 16 + 74 i to 88 + 74 i
      - 24 to 200
      - tag bank
    * - channels
-     - 4 wide
+     - 2 wide between banks, 10 wide from bank 3 to the bus interface
      - 24 to 200
      - between neighbouring partitions, kept free of cells
    * - bus interface
@@ -797,9 +797,13 @@ top can cross a partition only vertically on M7.
      - 200 to 220 (210 to 220 over the bus interface)
      - core pins and router, both west of 312
 
-Along x, the west band, four 72 um banks and four 4 um channels take
-16 + 4 x 72 + 4 x 4 = 320 um, so the bus interface starts at 320 um, where the
-fabric data pins begin. It is 110 um wide, and the east band takes the last
+Along x, the west band, four 72 um banks, three 2 um channels and one of
+10 um take 16 + 4 x 72 + 3 x 2 + 10 = 320 um, so the bus interface starts at
+320 um, where the fabric data pins begin. The wide channel carries the
+bank-to-bus-interface messages that climb to the bus interface's west pins
+(about 350 wires), which a 4 um channel could not hold at global route.
+Every partition origin is rounded to the 48 nm grid that the M4 and M5 tracks
+share, or the router finds no access to the partitions' pins. It is 110 um wide, and the east band takes the last
 10 um. Along y, the south band (24 um), the banks (176 um) and the north band
 (20 um) make up the 220 um. The bus interface is 186 um tall and takes 10 um
 of the north band, which is free there because the core pins and the router

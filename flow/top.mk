@@ -24,7 +24,11 @@ TOP_CTS_BUFFERS := BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
 TOP_CTS_TRUNK_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_CTS_TAP_BUFFER := BUFx12f_ASAP7_75t_L
 TOP_CTS_TRUNK_PITCH := 75
-TOP_CTS_PROMOTE_MARGIN := 60
+# Registers are balanced into a window of TOP_CTS_SKEW ps, which leaves room
+# under the specification's skew for the change from estimates to extraction.
+TOP_CTS_SKEW := 75
+TOP_CTS_TRIM_BUFFERS := BUFx10_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4f_ASAP7_75t_L \
+  BUFx5_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L
 TOP_CTS_DELAY_BUFFER := BUFx4_ASAP7_75t_L
 TOP_CTS_HOLD_MARGIN := 10
 TOP_ROUTE_ADJUSTMENT := 0.25
@@ -80,7 +84,8 @@ endef
 REVISION_OF_$(TOP_A) := A
 REVISION_OF_$(TOP_B) := B
 
-.PHONY: top top-revb top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-image top-pins-check clean-top
+.PHONY: top top-revb top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-final top-revb-final \
+  top-image top-pins-check clean-top
 top: $(TOP_A)/4_cts.odb $(TOP_A)/floorplan.png
 top-revb: $(TOP_B)/4_cts.odb $(TOP_B)/floorplan.png top-pins-check
 top-synth: $(TOP_A)/1_synth.v
@@ -91,6 +96,8 @@ top-place: $(TOP_A)/3_place.odb $(TOP_B)/3_place.odb
 top-cts: $(TOP_A)/4_cts.odb $(TOP_B)/4_cts.odb
 top-grt: $(TOP_A)/5_1_grt.odb $(TOP_B)/5_1_grt.odb
 top-route: $(TOP_A)/5_route.odb
+top-final: $(TOP_A)/6_final.gds
+top-revb-final: $(TOP_B)/6_final.gds
 top-image: $(TOP_A)/floorplan.png $(TOP_B)/floorplan.png
 
 # SYNTHESIS
@@ -112,22 +119,58 @@ $(TOP_A)/1_synth.v: $(TOP_A)/1_synth.sha
 	@grep -A3 "Number of cells" $(@D)/1_synth_stat.txt | head -n 4 || true
 
 # PLACEHOLDER VIEWS
-$(TOP_A)/stub/views.sha: $(TOP_A)/1_synth.v FORCE
-	$(call top_stamp,$(TOP_A)/1_partition_ports.v flow/scripts/stub_views_top.tcl,$(TOP_BANK_OUTLINE) $(TOP_BUS_IF_OUTLINE_A))
+# Once the bus interface has a floorplan, its placeholder takes the real pins
+# from that database, so that the top is routed against the real pin order.
+# A pin list given as TOP_BUS_IF_PIN_LIST_A (or _B) replaces them, to try a
+# change of the bus interface's pins before its floorplan is run again.
+TOP_BUS_IF_FLOORPLAN_A ?= build/hca_bus_if/2_1_floorplan.odb
+TOP_BUS_IF_FLOORPLAN_B ?= build/hca_bus_if_revb/2_1_floorplan.odb
+top_pin_list = $(or $(TOP_BUS_IF_PIN_LIST_$(1)),$(if $(wildcard $(TOP_BUS_IF_FLOORPLAN_$(1))),$(2)/stub/hca_bus_if.pins))
 
-$(TOP_B)/stub/views.sha: $(TOP_A)/1_synth.v FORCE
-	$(call top_stamp,$(TOP_A)/1_partition_ports.v flow/scripts/stub_views_top.tcl,$(TOP_BUS_IF_OUTLINE_B))
+$(TOP_A)/stub/hca_bus_if.pins: $(TOP_BUS_IF_FLOORPLAN_A) flow/scripts/stub_pins_top.tcl
+$(TOP_B)/stub/hca_bus_if.pins: $(TOP_BUS_IF_FLOORPLAN_B) flow/scripts/stub_pins_top.tcl
+$(TOP_A)/stub/hca_bus_if.pins $(TOP_B)/stub/hca_bus_if.pins:
+	@mkdir -p $(@D)
+	@PIN_DB=$< PINS_OUT=$@ taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit \
+	  flow/scripts/stub_pins_top.tcl >$(@D)/stub_pins_top.log 2>&1 || { rm -f $@; tail -n 30 $(@D)/stub_pins_top.log; exit 1; }
+	@grep "^stub_pins_top:" $(@D)/stub_pins_top.log
+
+$(TOP_A)/stub/views.sha: $(TOP_A)/1_synth.v $(call top_pin_list,A,$(TOP_A)) FORCE
+	$(call top_stamp,$(TOP_A)/1_partition_ports.v flow/scripts/stub_views_top.tcl $(call top_pin_list,A,$(TOP_A)),$(TOP_BANK_OUTLINE) $(TOP_BUS_IF_OUTLINE_A))
+
+$(TOP_B)/stub/views.sha: $(TOP_A)/1_synth.v $(call top_pin_list,B,$(TOP_B)) FORCE
+	$(call top_stamp,$(TOP_A)/1_partition_ports.v flow/scripts/stub_views_top.tcl $(call top_pin_list,B,$(TOP_B)),$(TOP_BUS_IF_OUTLINE_B))
 
 $(TOP_A)/stub/hca_bus_if.lef: $(TOP_A)/stub/views.sha
 	tclsh flow/scripts/stub_views_top.tcl $(TOP_A)/1_partition_ports.v $(@D) \
-	  hca_tag_bank:$(TOP_BANK_OUTLINE) hca_bus_if:$(TOP_BUS_IF_OUTLINE_A)
+	  hca_tag_bank:$(TOP_BANK_OUTLINE) hca_bus_if:$(TOP_BUS_IF_OUTLINE_A)$(addprefix :,$(call top_pin_list,A,$(TOP_A)))
 
 $(TOP_B)/stub/hca_bus_if.lef: $(TOP_B)/stub/views.sha
 	tclsh flow/scripts/stub_views_top.tcl $(TOP_A)/1_partition_ports.v $(@D) \
-	  hca_bus_if:$(TOP_BUS_IF_OUTLINE_B)
+	  hca_bus_if:$(TOP_BUS_IF_OUTLINE_B)$(addprefix :,$(call top_pin_list,B,$(TOP_B)))
 
 $(TOP_A)/stub/hca_tag_bank.lef $(foreach corner,slow fast,$(TOP_A)/stub/hca_tag_bank_$(corner).lib $(TOP_A)/stub/hca_bus_if_$(corner).lib): $(TOP_A)/stub/hca_bus_if.lef ;
 $(TOP_B)/stub/hca_bus_if_slow.lib $(TOP_B)/stub/hca_bus_if_fast.lib: $(TOP_B)/stub/hca_bus_if.lef ;
+
+# CLOCK REPORTS
+# Each corner is measured in a session of its own (flow/scripts/clock_report_top.tcl).
+define top_clock_report
+	@for corner in $(CORNERS); do \
+	  $(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) CLOCK_STAGE=$(2) CLOCK_CORNER=$$corner \
+	    $(TOP_OPENROAD) flow/scripts/clock_report_top.tcl >$(1)/clock_report_$(2)_$$corner.log 2>&1 \
+	    || { tail -n 30 $(1)/clock_report_$(2)_$$corner.log; exit 1; }; \
+	  grep -h "^clock_report_top:" $(1)/clock_report_$(2)_$$corner.log; \
+	done
+endef
+
+# PARTITION LAYOUTS
+# The top's GDS takes each partition's own. A partition listed in TOP_GDS_EMPTY
+# may stay an empty cell, which is for trial runs on placeholder views only.
+TOP_BANK_GDS ?= build/hca_tag_bank/6_final.gds
+TOP_BUS_IF_GDS_A ?= build/hca_bus_if/6_final.gds
+TOP_BUS_IF_GDS_B ?= build/hca_bus_if_revb/6_final.gds
+TOP_GDS_EMPTY ?=
+top_gds = hca_tag_bank=$(TOP_BANK_GDS) hca_bus_if=$(TOP_BUS_IF_GDS_$(1))
 
 # STAGES BY REVISION
 # Each stage's stamp covers its input database, the partition views, its
@@ -169,6 +212,7 @@ $(1)/4_cts.sha: $(1)/3_place.odb FORCE
 $(1)/4_cts.odb: $(1)/4_cts.sha
 	$$(call top_openroad,$(1),cts_top)
 	@cat $(1)/4_cts.rpt
+	$$(call top_clock_report,$(1),4_cts)
 
 $(1)/5_1_grt.sha: $(1)/4_cts.odb FORCE
 	$$(call top_stamp,$(1)/4_cts.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
@@ -178,12 +222,35 @@ $(1)/5_1_grt.odb: $(1)/5_1_grt.sha
 	$$(call top_openroad,$(1),grt_top)
 	@grep -h "Total\|overflow" $(1)/grt_top.log | tail -n 4
 	@cat $(1)/5_1_grt.rpt
+	$$(call top_clock_report,$(1),5_1_grt)
 
 $(1)/5_route.sha: $(1)/5_1_grt.odb FORCE
 	$$(call top_stamp,$(1)/5_1_grt.odb flow/scripts/route_top.tcl $(TOP_COMMON),)
 
 $(1)/5_route.odb: $(1)/5_route.sha
 	$$(call top_openroad,$(1),route_top)
+	@cat $(1)/5_route.rpt
+
+$(1)/6_final.sha: $(1)/5_route.odb FORCE
+	$$(call top_stamp,$(1)/5_route.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) flow/scripts/final_top.tcl flow/scripts/clock_report_top.tcl $(TOP_COMMON),)
+
+$(1)/6_final.odb: $(1)/6_final.sha
+	$$(call top_openroad,$(1),final_top)
+	@cat $(1)/6_final.rpt
+	$$(call top_clock_report,$(1),6_final)
+
+$(1)/6_final_gds.sha: $(1)/6_final.odb FORCE
+	$$(call top_stamp,$(1)/6_final.def $(call top_lefs,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $$(wildcard $(TOP_BANK_GDS) $(TOP_BUS_IF_GDS_$(REVISION_OF_$(1)))) flow/scripts/gds_top.py,TOP_GDS_EMPTY=$$(TOP_GDS_EMPTY))
+
+$(1)/6_final.gds: $(1)/6_final_gds.sha
+	@echo "== $(TOP) $(REVISION_OF_$(1)) gds"
+	@LEVEL=$(TOP) PARTITION_LEFS="$(call top_lefs,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))))" \
+	  PARTITION_GDS="$(call top_gds,$(REVISION_OF_$(1)))" GDS_EMPTY="$$(TOP_GDS_EMPTY)" \
+	  taskset -c $(TOP_CPUS) $(PYTHON_EXE) flow/scripts/gds_top.py $(1)/6_final.def $$@ >$(1)/gds_top.log 2>&1 \
+	  || { tail -n 30 $(1)/gds_top.log; exit 1; }
+	@grep -h "^gds_top:" $(1)/gds_top.log || true
 
 $(1)/floorplan.sha: $(1)/3_place.odb FORCE
 	$$(call top_stamp,$(1)/3_place.odb flow/scripts/image_top.tcl,)

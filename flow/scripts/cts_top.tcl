@@ -40,9 +40,11 @@ proc tap_of {x y} {
 
 # SINKS
 # Every sink leaves the clock net. Partition clock pins are fed by branches of
-# the trunk, and the top's registers and the clk_axi gate by band taps.
+# the trunk, the top's registers by band taps, and the clk_axi gate by a
+# buffer of its own, so that its registers can be balanced as one side.
 set branches {}
 set tap_sinks {}
+set gate_sink {}
 foreach iterm [$clock_net getITerms] {
   if {![$iterm isInputSignal]} {
     continue
@@ -51,6 +53,9 @@ foreach iterm [$clock_net getITerms] {
   if {[[$instance getMaster] isBlock]} {
     lassign [center_of [$iterm getBBox]] x y
     lappend branches [list $iterm $x $y]
+  } elseif {[string match ICG* [[$instance getMaster] getName]]} {
+    lassign [center_of [$instance getBBox]] x y
+    set gate_sink [list $iterm $x $y]
   } else {
     lassign [center_of [$instance getBBox]] x y
     dict lappend tap_sinks [tap_of $x $y] [list $iterm $x $y]
@@ -75,59 +80,72 @@ proc add_buffer {master name x y input} {
 }
 
 # TRUNK
-# Repeaters take clk from its pin at the SW corner east along the middle of
-# the south band to the middle of the die. From there a binary tree of equal
-# arms spreads it back to eight nodes evenly spaced along the band, so every
-# node is reached through the same buffers and the same wire length. Each
-# partition clock pin and each band tap is fed from the node nearest to it,
-# and north taps are reached straight over the partition on M7.
+# The partitions' registers sit more than 190 ps behind their clock pins, so
+# the pins are on the critical path of the insertion delay and the top's own
+# registers can wait for them. Repeaters take clk from its pin at the SW corner
+# east along the middle of the south band to the middle of the span of the
+# partition clock pins. From there a tree of equal arms in two levels reaches
+# four nodes across that span, and every partition clock pin gets a driver of
+# its own right below it, fed from the nearest node. The middle has one
+# buffer for each arm, and the taps hang on buffers of their own beside the
+# nodes, so the partitions' path carries no tap and no long wire.
 set trunk_master [$db findMaster $::env(TOP_CTS_TRUNK_BUFFER)]
 lassign [center_of [$clock_port getBBox]] root_x root_y
 set trunk_y 12.0
 set feed [add_buffer $trunk_master clock_root [expr {$root_x + 2.0}] 4.0 $clock_net]
 
-set middle [expr {$die_right / 2.0}]
+set pin_xs [lmap branch $branches {lindex $branch 1}]
+set span_west [tcl::mathfunc::min {*}$pin_xs]
+set span_east [tcl::mathfunc::max {*}$pin_xs]
+set middle [expr {($span_west + $span_east) / 2.0}]
 set repeaters [expr {int(ceil(($middle - $root_x) / $::env(TOP_CTS_TRUNK_PITCH))) - 1}]
 for {set index 1} {$index <= $repeaters} {incr index} {
   set x [expr {$root_x + ($middle - $root_x) * $index / ($repeaters + 1)}]
   set feed [add_buffer $trunk_master clock_express_$index $x $trunk_y $feed]
 }
 
-set parent_of {}
-set level_nodes [list [list $middle [add_buffer $trunk_master clock_trunk_0_0 $middle $trunk_y $feed]]]
-set arm [expr {$die_right / 4.0}]
-for {set depth 1} {$depth <= 3} {incr depth} {
-  set next {}
-  set index 0
-  foreach node $level_nodes {
-    lassign $node x net
-    foreach side {-1 1} {
-      set child_x [expr {$x + $side * $arm}]
-      set child [add_buffer $trunk_master clock_trunk_${depth}_$index $child_x $trunk_y $net]
-      dict set parent_of [$child getName] $net
-      lappend next [list $child_x $child]
-      incr index
-    }
+# Arms of a and a/2 put the outer nodes on the outer pins.
+set arm [expr {($span_east - $span_west) / 3.0}]
+set level_one {}
+foreach side {-1 1} index {0 1} {
+  set x [expr {$middle + $side * $arm}]
+  set arm_net [add_buffer $trunk_master clock_trunk_0_$index $middle $trunk_y $feed]
+  lappend level_one [list $x [add_buffer $trunk_master clock_trunk_1_$index $x $trunk_y $arm_net]]
+}
+set nodes {}
+set index 0
+foreach node $level_one {
+  lassign $node parent_x parent_net
+  foreach side {-1 1} {
+    set x [expr {$parent_x + $side * $arm / 2.0}]
+    set tap_net [add_buffer $trunk_master clock_taps_2_$index $x $trunk_y $parent_net]
+    lappend nodes [list $x $parent_net $tap_net]
+    incr index
   }
-  set level_nodes $next
-  set arm [expr {$arm / 2.0}]
 }
-set nodes $level_nodes
 
-proc nearest_node {x} {
+proc nearest_node {x field} {
   global nodes
-  lindex [lsort -real -index 0 [lmap node $nodes {list [expr {abs([lindex $node 0] - $x)}] [lindex $node 1]}]] 0 1
+  set ranked [lsort -real -index 0 [lmap node $nodes {list [expr {abs([lindex $node 0] - $x)}] [lindex $node $field]}]]
+  lindex $ranked 0 1
 }
 
+# A node that serves two partitions has a buffer for each, so that every
+# partition's path has the same stages and loads.
 set branch_inputs {}
 foreach branch $branches {
   lassign $branch pin x y
-  $pin connect [nearest_node $x]
+  set partition [[$pin getInst] getName]
+  set node [lindex [lsort -real -index 0 [lmap node $nodes {list [expr {abs([lindex $node 0] - $x)}] {*}$node}]] 0]
+  set node_net [add_buffer $trunk_master clock_trunk_2_$partition [lindex $node 1] $trunk_y [lindex $node 2]]
+  $pin connect [add_buffer $trunk_master clock_branch_$partition $x [expr {$south_band_top - 3.0}] $node_net]
   lappend branch_inputs $pin
 }
 
 # TAPS
-# Each tap stands at the middle of its sinks, kept inside its band.
+# Each tap stands at the middle of its sinks, kept inside its band. A tap
+# outside the south band is fed by a buffer in the south band below it, which
+# drives the long wire to the tap.
 proc clamp {value low high} {
   expr {min(max($value, $low), $high)}
 }
@@ -145,22 +163,22 @@ foreach key [lsort [dict keys $tap_sinks]] {
   switch $band {
     west {
       set x [clamp $x 1.0 [expr {$west_band_right - 2.0}]]
-      set feed [nearest_node $x]
     }
     south {
       set y [clamp $y 2.0 [expr {$south_band_top - 2.0}]]
-      set feed [nearest_node $x]
     }
     north {
       set y [clamp $y [expr {$north_band_bottom + 1.0}] [expr {$die_top - 2.0}]]
-      set feed [nearest_node $x]
     }
     east {
       set x [clamp $x [expr {$east_band_left + 1.0}] [expr {$die_right - 2.0}]]
-      set feed [nearest_node $x]
     }
   }
   set name clock_tap_${band}_$index
+  set feed [nearest_node $x 2]
+  if {$band ne "south"} {
+    set feed [add_buffer $trunk_master clock_feed_${band}_$index $x $trunk_y $feed]
+  }
   set net [add_buffer $tap_master $name $x $y $feed]
   foreach member $members {
     set iterm [lindex $member 0]
@@ -174,10 +192,20 @@ foreach key [lsort [dict keys $tap_sinks]] {
 }
 
 # The clk_axi gate's own registers get a tree under its output.
-set gate [lindex [lmap inst [$block getInsts] {expr {[string match ICG* [[$inst getMaster] getName]] ? $inst : [continue]}}] 0]
-set gate_input [$gate findITerm CLK]
+if {$gate_sink eq ""} {
+  utl::error FLW 42 "clk reaches no clk_axi gate"
+}
+lassign $gate_sink gate_input x y
+$gate_input connect [add_buffer $trunk_master clock_feed_gate $x $trunk_y [nearest_node $x 2]]
+set gate [$gate_input getInst]
 set gated_net [[$gate findITerm GCLK] getNet]
 lappend tap_nets [$gated_net getName]
+set gated_sinks {}
+foreach iterm [$gated_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    dict set gated_sinks [[$iterm getInst] getName] 1
+  }
+}
 detailed_placement
 
 # TREES BELOW THE TAPS
@@ -190,40 +218,16 @@ detailed_placement
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# With both corners loaded, clk_axi would take a latency mixed from both up to
+# its gate. For balancing, clk_axi is taken off and clk runs on through the
+# gate, so its registers' latency is that of each corner.
+delete_generated_clock [get_clocks clk_axi]
+
 # ARRIVALS
-# In ps at one corner: the mean over each tap's registers on clk and over the
-# clk_axi registers, and each partition's registers at the middle of its own
-# tree's span.
-proc arrivals_by_side {corner} {
-  global tap_names tap_of_instance
-  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-  set sums {}
-  dict for {pin corners} [dict get $latencies clk] {
-    set instance [[sta::sta_to_db_inst [$pin instance]] getName]
-    if {[dict exists $tap_of_instance $instance]} {
-      dict lappend sums [dict get $tap_of_instance $instance] [dict get $corners $corner]
-    }
-  }
-  set result {}
-  foreach name $tap_names {
-    if {![dict exists $sums $name]} {
-      lappend result ""
-      continue
-    }
-    set times [dict get $sums $name]
-    lappend result [expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}]
-  }
-  return $result
-}
-
-proc clock_mean {clock corner} {
-  set times {}
-  dict for {pin corners} [dict get [::clock_arrival::latencies [::clock_arrival::macros]] $clock] {
-    lappend times [dict get $corners $corner]
-  }
-  expr {1e12 * [tcl::mathop::+ {*}$times] / [llength $times]}
-}
-
+# In ps at one corner, the earliest and the latest register of each side: the
+# registers under each tap on clk, the clk_axi registers, and each partition's
+# registers from its clock pin and its own tree's span. A tap with no register
+# of its own (only the clk_axi gate) has none.
 proc pin_arrival {iterm corner} {
   set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   sta::worst_slack_cmd max
@@ -231,15 +235,35 @@ proc pin_arrival {iterm corner} {
   expr {1e12 * [dict get $times clk $corner]}
 }
 
-proc partition_middle {branch corner} {
-  set iterm [lindex $branch 0]
-  set master [[[$iterm getInst] getMaster] getName]
-  expr {[pin_arrival $iterm $corner] + ([partition_insertion $master $corner min] + [partition_insertion $master $corner max]) / 2.0}
+proc span_of {values} {
+  list [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-proc measure_all {} {
-  global branches
-  concat [arrivals_by_side slow] [clock_mean clk_axi slow] [lmap branch $branches {partition_middle $branch slow}]
+proc side_spans {corner} {
+  global tap_names tap_of_instance gated_sinks branches
+  set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
+  set times {}
+  dict for {pin corners} [dict get $latencies clk] {
+    set instance [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {[dict exists $tap_of_instance $instance]} {
+      dict lappend times [dict get $tap_of_instance $instance] [expr {1e12 * [dict get $corners $corner]}]
+    } elseif {[dict exists $gated_sinks $instance]} {
+      dict lappend times clk_axi [expr {1e12 * [dict get $corners $corner]}]
+    }
+  }
+  set spans [lmap name [concat $tap_names clk_axi] {expr {[dict exists $times $name] ? [span_of [dict get $times $name]] : ""}}]
+  foreach branch $branches {
+    set iterm [lindex $branch 0]
+    set master [[[$iterm getInst] getMaster] getName]
+    set arrival [pin_arrival $iterm $corner]
+    lappend spans [list [expr {$arrival + [partition_insertion $master $corner min]}] \
+      [expr {$arrival + [partition_insertion $master $corner max]}]]
+  }
+  return $spans
+}
+
+proc latest_of {spans} {
+  tcl::mathfunc::max {*}[lmap span $spans {expr {$span eq "" ? [continue] : [lindex $span 1]}}]
 }
 
 # Delay buffers go in series in front of a load pin, next to it.
@@ -258,85 +282,110 @@ proc add_delay {iterm count} {
   }
 }
 
-# BALANCE
-# The target is the latest side at the start. Every earlier tap, the clk_axi
-# gate and every earlier partition get delay buffers in front of their clock
-# input. The first round adds one to measure what a buffer adds there, and
-# later rounds add a whole number of them below the gap, at most four a round.
-# A side within half a buffer of the target is left as it is. One buffer adds
-# about 25 ps in front of a tap and about 40 ps in front of a partition, whose
-# clock pin it drives from the edge of the band.
-# A tap with no register of its own (only the clk_axi gate) is left as it is.
-set arrivals [measure_all]
-
-# Taps whose trees come out far later than the median tap (long crossings to
-# the north band, crowded corners) move up to the parent of their trunk node,
-# which takes one trunk stage off them, so that they do not set the target.
-set tap_arrivals [lsort -real [lsearch -all -inline -not -exact [lrange $arrivals 0 [expr {[llength $tap_names] - 1}]] ""]]
-set median [lindex $tap_arrivals [expr {[llength $tap_arrivals] / 2}]]
-set promoted 0
-foreach input $tap_inputs arrival [lrange $arrivals 0 [expr {[llength $tap_names] - 1}]] {
-  if {$arrival eq "" || $arrival < $median + $::env(TOP_CTS_PROMOTE_MARGIN)} {
-    continue
-  }
-  set net [$input getNet]
-  if {[dict exists $parent_of [$net getName]]} {
-    $input disconnect
-    $input connect [dict get $parent_of [$net getName]]
-    incr promoted
-  }
+# PARTITION TRIM
+# Copies of one partition differ only by the wire from their node to their
+# driver. The driver of each earlier copy steps down TOP_CTS_TRIM_BUFFERS,
+# which are in order of delay, and keeps the buffer that brings its clock pin
+# closest to the latest copy's.
+set trim_cells [lmap name $::env(TOP_CTS_TRIM_BUFFERS) {$db findMaster $name}]
+set copies {}
+foreach branch $branches {
+  set pin [lindex $branch 0]
+  dict lappend copies [[[$pin getInst] getMaster] getName] $pin
 }
-if {$promoted} {
-  estimate_parasitics -placement
-  set arrivals [measure_all]
-}
-puts "cts_top: $promoted taps fed one trunk stage earlier"
-set target [tcl::mathfunc::max {*}[lsearch -all -inline -not -exact $arrivals ""]]
-set tolerance 12.0
-set sides [concat $tap_inputs [list $gate_input] $branch_inputs]
-set side_names [concat $tap_names clk_axi [lmap branch $branches {[[lindex $branch 0] getInst] getName}]]
-set steps [concat [lrepeat [expr {[llength $tap_inputs] + 1}] 25.0] [lrepeat [llength $branch_inputs] 40.0]]
-set counts [lrepeat [llength $sides] 0]
-for {set round 0} {$round < 10} {incr round} {
-  puts "cts_top: round $round, target [format %.1f $target] ps"
-  foreach name $side_names arrival $arrivals {
-    puts [format "cts_top:   %-22s %s ps" $name [expr {$arrival eq "" ? "-" : [format %.1f $arrival]}]]
-  }
-  set added 0
-  foreach pin $sides arrival $arrivals step $steps index [lsearch -all $sides *] {
-    if {$arrival eq ""} {
-      lset counts $index 0
+dict for {master pins} $copies {
+  set arrivals [lmap pin $pins {pin_arrival $pin slow}]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  foreach pin $pins arrival $arrivals {
+    if {$arrival >= $target - 1.0} {
       continue
     }
-    set gap [expr {$target - $arrival}]
-    set count [expr {$round == 0 ? ($gap > $step / 2 ? 1 : 0) : min(4, int($gap / $step))}]
-    if {$gap > $tolerance && $count == 0 && $gap > $step / 2} {
-      set count 1
+    set driver [$block findInst clock_branch_[[$pin getInst] getName]]
+    set best [$driver getMaster]
+    set best_error [expr {$target - $arrival}]
+    foreach cell $trim_cells {
+      $driver swapMaster $cell
+      estimate_parasitics -placement
+      set late [expr {[pin_arrival $pin slow] - $target}]
+      if {abs($late) < $best_error} {
+        set best $cell
+        set best_error [expr {abs($late)}]
+      }
+      if {$late > $best_error} {
+        break
+      }
     }
-    if {$gap > $tolerance && $count > 0} {
-      add_delay $pin $count
-      lset counts $index $count
-      incr added
-    } else {
-      lset counts $index 0
+    $driver swapMaster $best
+    puts [format "cts_top: %s driven by %s, %.1f ps from %.1f ps" [[$pin getInst] getName] [$best getName] $best_error $target]
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# BALANCE
+# Every register must lie in a window of TOP_CTS_SKEW ps that ends at the
+# latest one. A side whose earliest register lies below the window gets delay
+# buffers in front of its clock input: taps, the clk_axi gate and partitions.
+# No side is delayed past the latest register. A partition whose own tree
+# spreads wider than the window widens the window to its spread, since that
+# spread is the skew in any case, and the others are not delayed for it. The
+# first round adds one buffer to measure what it adds there, and later rounds
+# add a whole number of them, at most four a round. A partition is delayed
+# only by whole buffers (about 40 ps, as the buffer drives its clock pin), so
+# one short of the window by less than half a buffer is left.
+set window $::env(TOP_CTS_SKEW)
+set tolerance 8.0
+set sides [concat $tap_inputs [list $gate_input] $branch_inputs]
+set side_names [concat $tap_names clk_axi [lmap branch $branches {[[lindex $branch 0] getInst] getName}]]
+set partition_first [expr {[llength $tap_inputs] + 1}]
+set steps [concat [lrepeat $partition_first 25.0] [lrepeat [llength $branch_inputs] 40.0]]
+set counts [lrepeat [llength $sides] 0]
+set spans [side_spans slow]
+for {set round 0} {$round < 10} {incr round} {
+  set latest [latest_of $spans]
+  set widest [tcl::mathfunc::max $window {*}[lmap span $spans {expr {$span eq "" ? [continue] : [lindex $span 1] - [lindex $span 0]}}]]
+  set floor [expr {$latest - $widest}]
+  puts [format "cts_top: round %d, latest register %.1f ps, window from %.1f ps" $round $latest $floor]
+  foreach name $side_names span $spans {
+    puts [format "cts_top:   %-22s %s" $name [expr {$span eq "" ? "-" : [format "%.1f to %.1f ps" {*}$span]}]]
+  }
+  set added 0
+  foreach pin $sides span $spans step $steps index [lsearch -all $sides *] {
+    lset counts $index 0
+    if {$span eq ""} {
+      continue
     }
+    set gap [expr {min($floor - [lindex $span 0], $latest - [lindex $span 1])}]
+    if {$gap <= $tolerance} {
+      continue
+    }
+    set count [expr {min(4, int(round($gap / $step)))}]
+    if {$index < $partition_first || $round == 0} {
+      set count [expr {$round == 0 ? 1 : max(1, $count)}]
+    }
+    if {$count == 0} {
+      continue
+    }
+    add_delay $pin $count
+    lset counts $index $count
+    incr added
   }
   if {!$added} {
     break
   }
   detailed_placement
   estimate_parasitics -placement
-  set before $arrivals
-  set arrivals [measure_all]
-  foreach old $before new $arrivals count $counts index [lsearch -all $sides *] {
-    if {$count > 0 && $new ne "" && $new > $old} {
-      lset steps $index [expr {max(15.0, ($new - $old) / $count)}]
+  set before $spans
+  set spans [side_spans slow]
+  foreach old $before new $spans count $counts index [lsearch -all $sides *] {
+    if {$count > 0 && $new ne "" && [lindex $new 0] > [lindex $old 0]} {
+      lset steps $index [expr {max(10.0, ([lindex $new 0] - [lindex $old 0]) / $count)}]
     }
   }
 }
-puts "cts_top: balanced, target [format %.1f $target] ps"
-foreach name $side_names arrival $arrivals {
-  puts [format "cts_top:   %-22s %s ps" $name [expr {$arrival eq "" ? "-" : [format %.1f $arrival]}]]
+puts [format "cts_top: balanced, latest register %.1f ps" [latest_of $spans]]
+foreach name $side_names span $spans {
+  puts [format "cts_top:   %-22s %s" $name [expr {$span eq "" ? "-" : [format "%.1f to %.1f ps" {*}$span]}]]
 }
 save_stage 4_1_tree
 
@@ -361,48 +410,25 @@ estimate_parasitics -placement
 save_stage 4_cts
 
 # REPORT
-proc spread {values} {
-  format "%.1f to %.1f ps, mean %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
-    [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
-}
-
 set report [open $build/4_cts.rpt w]
 puts $report [format "%s revision %s clock tree, mode %s" $level $::env(REVISION) $::SIGNOFF_MODE]
 puts $report "partition views: $::env(PARTITION_LIBS_slow)"
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps (fast)" [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]
 puts $report "taps [llength $tap_names], delay buffers $delay_count ($delay_cell), hold repair $hold_repair"
-set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-foreach corner $::env(CORNERS) {
-  puts $report "\n$corner corner"
-  set early {}
-  set late {}
-  foreach clock {clk clk_axi} {
-    set times [lmap {pin corners} [dict get $latencies $clock] {expr {1e12 * [dict get $corners $corner]}}]
-    puts $report [format "  %-8s %5d top registers: %s" $clock [llength $times] [spread $times]]
-    lappend early [tcl::mathfunc::min {*}$times]
-    lappend late [tcl::mathfunc::max {*}$times]
+
+# Slow corner only, as balanced before the timing repair. Each corner's flat
+# figures after the repair come from flow/scripts/clock_report_top.tcl, with
+# that corner alone loaded.
+puts $report "\nslow corner, balanced"
+foreach name $side_names span $spans {
+  if {$span ne ""} {
+    puts $report [format "  %-24s registers %.1f to %.1f ps" $name {*}$span]
   }
-  foreach name $tap_names arrival [arrivals_by_side $corner] {
-    if {$arrival eq ""} {
-      continue
-    }
-    puts $report [format "  %-24s registers' mean %.1f ps" $name $arrival]
-  }
-  foreach branch $branches {
-    set iterm [lindex $branch 0]
-    set master [[[$iterm getInst] getMaster] getName]
-    set arrival [pin_arrival $iterm $corner]
-    set inner_min [partition_insertion $master $corner min]
-    set inner_max [partition_insertion $master $corner max]
-    puts $report [format "  %-8s clock pin %.1f ps, own tree %.1f to %.1f ps, registers %.1f to %.1f ps" \
-      [[$iterm getInst] getName] $arrival $inner_min $inner_max [expr {$arrival + $inner_min}] [expr {$arrival + $inner_max}]]
-    lappend early [expr {$arrival + $inner_min}]
-    lappend late [expr {$arrival + $inner_max}]
-  }
-  puts $report [format "  flat: earliest %.1f ps, latest %.1f ps, skew %.1f ps" [tcl::mathfunc::min {*}$early] \
-    [tcl::mathfunc::max {*}$late] [expr {[tcl::mathfunc::max {*}$late] - [tcl::mathfunc::min {*}$early]}]]
 }
+set earliest [tcl::mathfunc::min {*}[lmap span $spans {expr {$span eq "" ? [continue] : [lindex $span 0]}}]]
+puts $report [format "  flat: earliest %.1f ps, latest %.1f ps, skew %.1f ps" $earliest [latest_of $spans] \
+  [expr {[latest_of $spans] - $earliest}]]
 close $report
 
 # TRUNK REPORT

@@ -13,9 +13,13 @@ set west_band_right 16.0
 set south_band_top 24.0
 set north_band_bottom 200.0
 set east_band_left [expr {$die_width - 10.0}]
+set bus_if_left 320.0
+
+# The banks stand 2 um apart, which leaves 10 um between bank 3 and the bus
+# interface. About 350 wires climb that channel to the bus interface's west
+# pins, which a 4 um channel could not hold at global route.
 set bank_width 72.0
-set bank_pitch 76.0
-set bus_if_left [expr {$west_band_right + 4 * $bank_pitch}]
+set bank_pitch 74.0
 set bus_if_box [list $bus_if_left $south_band_top $east_band_left 210.0]
 
 # DESIGN
@@ -63,19 +67,26 @@ if {[dict size $bank_by_name] != 4 || [llength $bus_ifs] != 1} {
 }
 set banks [lmap name [lsort -dictionary [dict keys $bank_by_name]] {dict get $bank_by_name $name}]
 
+# A partition's origin goes to the nearest point of the 48 nm grid that the
+# M4 and M5 tracks share in the top and in the partitions. Off that grid its
+# pins miss the top's tracks, and the router finds no access to them.
+proc on_tracks {location} {
+  lmap value $location {expr {round($value / 0.048) * 0.048}}
+}
+
 # Banks in name order from the west, all in one orientation
 set index 0
 foreach bank $banks {
   set x [expr {$west_band_right + $index * $bank_pitch}]
   set box [list $x $south_band_top [expr {$x + $bank_width}] $north_band_bottom]
   check_outline $bank $box
-  place_macro -macro_name [$bank getName] -location [lrange $box 0 1] -orientation R0 -exact
+  place_macro -macro_name [$bank getName] -location [on_tracks [lrange $box 0 1]] -orientation R0 -exact
   $bank setPlacementStatus FIRM
   incr index
 }
 set bus_if [lindex $bus_ifs 0]
 check_outline $bus_if $bus_if_box
-place_macro -macro_name [$bus_if getName] -location [lrange $bus_if_box 0 1] -orientation R0 -exact
+place_macro -macro_name [$bus_if getName] -location [on_tracks [lrange $bus_if_box 0 1]] -orientation R0 -exact
 $bus_if setPlacementStatus FIRM
 
 # KEEP-OUTS

@@ -12,9 +12,30 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
 
 # GLOBAL ROUTE
-# Overflow is reported, not fatal, so that the stage shows where it lies.
+# Overflow is reported, not fatal, so that the stage shows where it lies. The
+# router writes a congestion report only when there is congestion.
+proc overflow_of {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set total 0
+  foreach {match count} [regexp -all -inline {overflow:(\d+)} $text] {
+    incr total $count
+  }
+  return $total
+}
+
+# The incremental route after repair writes its report over the first one,
+# so the first is kept under a name of its own.
+file delete -force $build/5_congestion.rpt $build/5_congestion_first.rpt
 global_route -allow_congestion -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $build/5_congestion.rpt
+  -congestion_report_file $build/5_congestion.rpt -verbose
+if {[file exists $build/5_congestion.rpt]} {
+  file rename $build/5_congestion.rpt $build/5_congestion_first.rpt
+}
 estimate_parasitics -global_routing
 set before_setup [worst_slack -corner slow -max]
 set before_hold [worst_slack -corner fast -min]
@@ -25,7 +46,7 @@ repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
-  -congestion_report_file $build/5_congestion_repair.rpt
+  -congestion_report_file $build/5_congestion.rpt
 estimate_parasitics -global_routing
 
 # FILL
@@ -44,6 +65,7 @@ save_stage 5_1_grt
 # REPORT
 set report [open $build/5_1_grt.rpt w]
 puts $report [format "%s revision %s global route, mode %s" $level $::env(REVISION) $::SIGNOFF_MODE]
+puts $report "overflow: [overflow_of $build/5_congestion_first.rpt] after the first route, [overflow_of $build/5_congestion.rpt] after repair"
 puts $report [format "before repair: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $before_setup $before_hold]
 puts $report [format "setup WNS %.1f ps, TNS %.1f ps (slow)" [worst_slack -corner slow -max] [total_negative_slack -corner slow -max]]
 puts $report [format "hold WNS %.1f ps, TNS %.1f ps (fast)" [worst_slack -corner fast -min] [total_negative_slack -corner fast -min]]

@@ -111,10 +111,27 @@ set count [llength $ports]
 if {!$count} {
   utl::error FLW 31 "no scan_out port is tied low for the top's own chains"
 }
+# CHAIN ENDS
+# Sign-off times scan_out in the functional mode as well, against half the
+# cycle, so a chain whose run of the ring lies in the east band could not
+# reach its pin on the west edge. Every chain therefore ends on the flop
+# nearest to its own scan_out pin, taken out of the ring order first.
+set last_flops {}
+foreach port $ports {
+  set pin [[$block findBTerm "scan_out\[$port\]"] getBBox]
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set nearest [lindex [lsort -integer -index 1 [lmap flop $flops {
+    lassign [$flop getLocation] x y
+    list $flop [expr {$x + abs($y - $pin_y)}]
+  }]] 0 0]
+  dict set last_flops $port $nearest
+  set flops [lsearch -all -inline -not -exact $flops $nearest]
+}
+
 set limit $::env(TOP_SCAN_MAX_LENGTH)
-set needed [expr {([llength $flops] + $limit - 1) / $limit}]
+set needed [expr {([llength $flops] + $count + $limit - 1) / $limit}]
 if {$needed > $count} {
-  utl::warn FLW 30 "[llength $flops] scan flops need $needed chains of at most $limit, and the top has $count scan ports"
+  utl::warn FLW 30 "[expr {[llength $flops] + $count}] scan flops need $needed chains of at most $limit, and the top has $count scan ports"
 }
 
 set report [open $build/scan_chains.txt w]
@@ -126,7 +143,7 @@ set longest 0
 for {set chain 0} {$chain < $count} {incr chain} {
   set port [lindex $ports $chain]
   set end [expr {(($chain + 1) * [llength $flops]) / $count}]
-  set order [lrange $flops $start [expr {$end - 1}]]
+  set order [concat [lrange $flops $start [expr {$end - 1}]] [list [dict get $last_flops $port]]]
   set start $end
 
   set previous [[$block findBTerm "scan_in\[$port\]"] getNet]
@@ -155,7 +172,7 @@ for {set chain 0} {$chain < $count} {incr chain} {
   puts $report "$port $length $length scan_in\[$port\] scan_out\[$port\] [[lindex $order 0] getName] [[lindex $order end] getName]"
 }
 close $report
-puts "scan_top: [llength $flops] scan flops in $count chains, longest $longest, limit $limit"
+puts "scan_top: [expr {[llength $flops] + $count}] scan flops in $count chains, longest $longest, limit $limit"
 
 # The quick placement served only the order, and placement starts afresh.
 foreach inst [$block getInsts] {

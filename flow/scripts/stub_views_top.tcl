@@ -53,8 +53,38 @@ proc snap {value pitch} {
   expr {round($value / $pitch) * $pitch}
 }
 
+# PIN LISTS
+# A partition whose floorplan exists gives its real pins (flow/scripts/stub_pins_top.tcl), so that
+# the top's routing meets the real pin order. The others get their pins spread evenly by side.
+proc read_pin_list {path module width height} {
+  set pins {}
+  set source [open $path]
+  while {[gets $source line] >= 0} {
+    switch [lindex $line 0] {
+      outline {
+        lassign [lrange $line 1 2] list_width list_height
+        if {abs($list_width - $width) > 0.001 || abs($list_height - $height) > 0.001} {
+          error "stub_views_top: $path gives $module $list_width x $list_height, the floorplan needs $width x $height"
+        }
+      }
+      core {
+        dict set pins "" [lrange $line 1 4]
+      }
+      pin {
+        lassign [lrange $line 1 3] name direction layer
+        dict lappend pins $name [list $direction $layer [lrange $line 4 7]]
+      }
+    }
+  }
+  close $source
+  if {![dict exists $pins ""]} {
+    error "stub_views_top: $path has no core line"
+  }
+  return $pins
+}
+
 foreach outline $outlines {
-  lassign [split $outline :] module width height
+  lassign [split $outline :] module width height pin_list
   if {![dict exists $modules $module]} {
     error "stub_views_top: $module is not in $ports_file"
   }
@@ -96,10 +126,35 @@ foreach outline $outlines {
     }
     return [lmap value $box {format %.3f $value}]
   }
-  set clock_x [snap [expr {$width / 2.0}] 0.048]
-  puts $lef "  PIN clk\n    DIRECTION INPUT ;\n    USE CLOCK ;\n    PORT\n      LAYER M5 ;"
-  puts $lef "        RECT [pin_rect south M5 $clock_x $width $height $pin_depth] ;\n    END\n  END clk"
-  foreach side {north south east west} {
+  if {$pin_list ne ""} {
+    set listed [read_pin_list $pin_list $module $width $height]
+    set core [dict get $listed ""]
+    dict unset listed ""
+    set expected [concat clk {*}[dict values $bits]]
+    set missing [lmap name $expected {expr {[dict exists $listed $name] ? [continue] : $name}}]
+    set extra [lmap name [dict keys $listed] {expr {$name in $expected ? [continue] : $name}}]
+    if {[llength $missing] || [llength $extra]} {
+      error "stub_views_top: $pin_list lacks [llength $missing] ports of $module ([lrange $missing 0 3]) and has [llength $extra] others ([lrange $extra 0 3])"
+    }
+    foreach name $expected {
+      set use [expr {$name eq "clk" ? "CLOCK" : "SIGNAL"}]
+      set shapes [dict get $listed $name]
+      puts $lef "  PIN $name\n    DIRECTION [lindex $shapes 0 0] ;\n    USE $use ;\n    PORT"
+      foreach shape $shapes {
+        lassign $shape direction layer box
+        puts $lef "      LAYER $layer ;\n        RECT $box ;"
+      }
+      puts $lef "    END\n  END $name"
+    }
+    set spread_sides {}
+  } else {
+    set core [list $pin_depth $pin_depth [expr {$width - $pin_depth}] [expr {$height - $pin_depth}]]
+    set clock_x [snap [expr {$width / 2.0}] 0.048]
+    puts $lef "  PIN clk\n    DIRECTION INPUT ;\n    USE CLOCK ;\n    PORT\n      LAYER M5 ;"
+    puts $lef "        RECT [pin_rect south M5 $clock_x $width $height $pin_depth] ;\n    END\n  END clk"
+    set spread_sides {north south east west}
+  }
+  foreach side $spread_sides {
     set names [dict get $bits $side]
     set count [llength $names]
     if {$count == 0} {
@@ -125,20 +180,30 @@ foreach outline $outlines {
   }
 
   # Supply straps on M6, as the partitions' own grids end there
+  lassign $core core_left core_bottom core_right core_top
   foreach net {VDD VSS} use {POWER GROUND} offset {1.0 3.7} {
     puts $lef "  PIN $net\n    DIRECTION INOUT ;\n    USE $use ;\n    PORT\n      LAYER M6 ;"
     for {set y $offset} {$y + 0.3 < $height} {set y [expr {$y + 5.4}]} {
-      puts $lef "        RECT 0.000 [format %.3f $y] [format %.3f $width] [format %.3f [expr {$y + 0.288}]] ;"
+      puts $lef "        RECT [format %.3f $core_left] [format %.3f $y] [format %.3f $core_right] [format %.3f [expr {$y + 0.288}]] ;"
     }
     puts $lef "    END\n  END $net"
   }
+
+  # Obstructions
+  # With real pins the partition is blocked over its core's width and its
+  # whole height on M1 to M6, as in the abstract that its own flow writes.
   puts $lef "  OBS"
-  foreach layer {M1 M2 M3} {
-    puts $lef "    LAYER $layer ;\n      RECT 0.000 0.000 [format %.3f $width] [format %.3f $height] ;"
-  }
-  set inner [list $pin_depth $pin_depth [expr {$width - $pin_depth}] [expr {$height - $pin_depth}]]
-  foreach layer {M4 M5 M6} {
-    puts $lef "    LAYER $layer ;\n      RECT [lmap value $inner {format %.3f $value}] ;"
+  if {$pin_list ne ""} {
+    foreach layer {M1 M2 M3 M4 M5 M6} {
+      puts $lef "    LAYER $layer ;\n      RECT [format %.3f $core_left] 0.000 [format %.3f $core_right] [format %.3f $height] ;"
+    }
+  } else {
+    foreach layer {M1 M2 M3} {
+      puts $lef "    LAYER $layer ;\n      RECT 0.000 0.000 [format %.3f $width] [format %.3f $height] ;"
+    }
+    foreach layer {M4 M5 M6} {
+      puts $lef "    LAYER $layer ;\n      RECT [lmap value $core {format %.3f $value}] ;"
+    }
   }
   puts $lef "  END\nEND $module\n\nEND LIBRARY"
   close $lef
@@ -194,5 +259,6 @@ foreach outline $outlines {
     puts $lib "  \}\n\}"
     close $lib
   }
-  puts "stub_views_top: $module $width x $height, pins [dict map {side names} $bits {llength $names}]"
+  set source [expr {$pin_list eq "" ? "spread by side" : "from $pin_list"}]
+  puts "stub_views_top: $module $width x $height, pins [dict map {side names} $bits {llength $names}], $source"
 }
