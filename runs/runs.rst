@@ -265,5 +265,18 @@ table.
      - 0
      - 46,554 cells, 51.1%
      - bus_if_route_setup
+   * - P23
+     - hca_tag_bank
+     - check-enable RTL (6510fcc), ECO stage
+     - final, whole sign-off
+     - 11.4 (sign-off 11.4)
+     - 0
+     - 6.6 (sign-off 6.6)
+     - 0
+     - 0
+     - 24,559 cells, 51.1%
+     - gatesim_reset_checks
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
+``signoff.csv`` holds the main figures of each level's last whole sign-off run
+and is written by ``signoff run ... --record``.
