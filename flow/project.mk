@@ -67,16 +67,17 @@ check-settings:
 	tclsh flow/check/check_settings.tcl
 
 # SIGN-OFF
-# Every level from a clean checkout: the partitions to their views, the top to its routed database,
-# then the sign-off command on each level, partitions first, and the project's own checks.
-# The top has no final stage or GDS yet, so its sign-off run fails at its files until it has.
+# Every level from a clean checkout: the partitions to their views, the top to its GDS, then the
+# sign-off command on each level, partitions first, and the project's own checks.
 signoff:
 	$(MAKE) hca_tag_bank-views hca_bus_if-views
 	$(MAKE) hca_bus_if-views REVISION=B
-	$(MAKE) top-route top-grt
+	$(MAKE) top-final top-revb-final
 	$(SIGNOFF) signoff/hca_tag_bank.toml
 	$(SIGNOFF) signoff/hca_bus_if.toml
+	$(SIGNOFF) signoff/hca_bus_if_revb.toml
 	$(SIGNOFF) signoff/hca_top.toml
-	$(MAKE) checks
+	$(SIGNOFF) signoff/hca_top_revb.toml
+	$(MAKE) checks gate-sim
 -include flow/checks.mk
 -include flow/gatesim.mk

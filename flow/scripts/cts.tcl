@@ -27,6 +27,18 @@ foreach pin $sram_clocks {
   $pin disconnect
 }
 
+# CLOCK GATES
+# The gates take the threshold of the tree's buffers, since every gated register sits a gate's delay behind
+# the free ones and the tree pads the rest to match.
+if {$::env(CTS_GATE_CELL) ne ""} {
+  set gate_master [[ord::get_db] findMaster $::env(CTS_GATE_CELL)]
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      $inst swapMaster $gate_master
+    }
+  }
+}
+
 # CLOCK TREE
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
@@ -63,6 +75,43 @@ global_connect
 
 estimate_parasitics -placement
 detailed_placement
+
+# EARLY REGISTERS
+# Registers that the tree reaches more than CTS_TRIM_WINDOW ahead of the latest one get a buffer in front
+# of them on their leaf net, a round at a time. The tree builder hangs some registers on its upper levels
+# (the port registers among them), and these would widen the spread that the top sees.
+if {$::env(CTS_TRIM_WINDOW) > 0} {
+  set_propagated_clock [all_clocks]
+  set trim_cell [lindex $::env(CTS_BUFFERS) 0]
+  set added 0
+  for {set round 0} {$round < 4} {incr round} {
+    estimate_parasitics -placement
+    set arrivals [dict get [::clock_arrival::latencies [::clock_arrival::macros]] clk]
+    set latest 0.0
+    dict for {pin corners} $arrivals {
+      set latest [expr {max($latest, [dict get $corners slow])}]
+    }
+    set floor [expr {$latest - 1e-12 * $::env(CTS_TRIM_WINDOW)}]
+    set early {}
+    dict for {pin corners} $arrivals {
+      if {[dict get $corners slow] < $floor} {
+        set iterm [sta::sta_to_db_pin $pin]
+        dict lappend early [[$iterm getNet] getName] [get_full_name $pin]
+      }
+    }
+    puts [format "trim round %d: latest %.1f ps, %d leaf nets with early registers" $round [expr {1e12 * $latest}] [dict size $early]]
+    if {![dict size $early]} {
+      break
+    }
+    dict for {net pins} $early {
+      insert_buffer -buffer_cell $trim_cell -net [get_nets $net] -load_pins [get_pins $pins] \
+        -buffer_name clktrim_${round}_$added -net_name clktrim_${round}_$added
+      incr added
+    }
+    detailed_placement
+  }
+  puts "trim: $added buffers"
+}
 
 # SCAN ORDER
 # Scan flops on one leaf net of the tree meet hold on their own, while a scan connection between two leaves

@@ -99,8 +99,17 @@ proc pin_group {side start end patterns} {
   set_io_pin_constraint -region $side:$start-$end -pin_names $names
 }
 
+proc on_track {value} {
+  expr {0.012 + round(($value - 0.012) / 0.048) * 0.048}
+}
+
 set middle [expr {($die_x0 + $die_x1) / 2.0}]
-place_pin -pin_name clk -layer M5 -location [list $middle $die_y0] -pin_size {0.048 0.4}
+# The clock pin is one track wide, on an M5 track and inside the outline, and no pin takes the tracks
+# beside it. A pin past the outline stretches the abstract's obstructions over every edge pin, and a
+# wider one needs 72 nm of space, so the top's router found no access to the partitions' pins.
+set clock_x [on_track $middle]
+place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y0] -pin_size {0.024 0.2} -force_to_die_boundary
+set exclude [list -exclude bottom:[expr {$clock_x - 0.5}]-[expr {$clock_x + 0.5}]]
 
 switch $level {
   hca_tag_bank {
@@ -126,11 +135,31 @@ switch $level {
     # West: the four bank channels, with reset, configuration, scan and events above them
     pin_group left 1 [expr {$sram_y - 16}] {bq_* fill_done_* co_left_* iv_credit*}
     pin_group left [expr {$sram_y - 15}] $sram_y {rst_n cfg_* scan_en scan_in* scan_out* evt_*}
-    # East: data-array commands and both data paths, below the east SRAM
-    pin_group right 1 $sram_y {dac_* dw_* dr_*}
+    # East: both data paths and the data-array commands below the east SRAM, from south to north in the
+    # order of the top's east pins, so that no wire crosses another in the east band. The span starts
+    # 10 um up, because the south pins' registers crowd the corner and the lowest data inputs missed
+    # setup there in revision B.
+    set east_pins {}
+    foreach pattern {dr_* dw_* dac_*} {
+      set group {}
+      foreach bterm [$block getBTerms] {
+        if {[string match $pattern [$bterm getName]]} {
+          lappend group [$bterm getName]
+        }
+      }
+      lappend east_pins {*}[lsort -dictionary $group]
+    }
+    set east_start 10.0
+    set step [expr {($sram_y - $east_start) / ([llength $east_pins] - 1)}]
+    set index 0
+    foreach name $east_pins {
+      set y [on_track [expr {$east_start + $index * $step}]]
+      place_pin -pin_name $name -layer M4 -location [list $die_x1 $y] -pin_size {0.084 0.024} -force_to_die_boundary
+      incr index
+    }
   }
 }
-place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks
+place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks {*}$exclude
 
 # UTILIZATION
 set area [area_summary]

@@ -10,13 +10,19 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
 ![Revision B of the top at placement (density map), partitions in red](runs/hca_top_revb_place.png)
 
-**The design is not signed off.** No level has a `SIGNOFF PASS` yet; the
-open items stand in [signoff/pending](signoff/pending). The figures below come
-from commit `bcae819` (flow) on the RTL frozen at `8a3b806`, and the runs named in [runs/runs.rst](runs/runs.rst);
-flow figures are the flow's own reports unless they say sign-off.
+**The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
+bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P23); the
+bus interface and the top are open. The open items stand in
+[signoff/pending](signoff/pending). The figures below come from the runs named
+in [runs/runs.rst](runs/runs.rst) on commits `6510fcc` (RTL) and `5c52763`
+(flow) unless the row says otherwise; flow figures are the flow's own reports
+unless they say sign-off.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
-reason from a report, a review or a failing test.
+reason from a report, a review or a failing test. One such change followed:
+commit `6510fcc` enables the assertions only after a held reset, because the
+sign-off gate-level check starts registers at random
+([runs/gatesim_reset_checks.rst](runs/gatesim_reset_checks.rst)).
 
 ## Targets and results
 
@@ -26,59 +32,67 @@ reason from a report, a review or a failing test.
 | core lookups per kcycle | at least 3,000 | 3,000 | bench run test=workload |
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench run test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench run test=workload |
-| coverage, lines and branches | at least 90% | top 96.8/95.2, bank 97.8/96.4, bus interface 94.6/92.2 | sign-off coverage check |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | top 24 (16), bank 21 (15), bus interface 24 (14) | sign-off mutants check; open |
-| setup and hold, tag bank | 0 or better at SS and FF | setup +35.0 ps, hold -1.2 ps at FF on two inputs | sign-off timing of run P15; rerun with a larger hold margin under way |
-| placed setup within 5% of the period | -62 ps or better | bank +50.2, bus interface +2.2 (A) and +1.5 (B); top -134.6, all on paths through the placeholder bus interface, its own paths +518 | runs P14, P16, P18, placement before P19; the top is open |
-| utilization, tag bank | 54% | 49.0% placed, 51.1% routed | runs P14, P15 |
-| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.5% placed (B) | runs P16, P18 |
-| channels between partitions | at most 12 um | 4 um | check-floorplan on the top |
+| coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
+| mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
+| tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +11.4 ps (SS), hold +6.6 ps (FF) | run P23 |
+| placed setup within 5% of the period | -62 ps or better | bank +23.6, bus interface +37.1 (A) and +33.1 (B) | runs P23, P24 placement reports |
+| bus interface setup after routing | 0 or better | -92.4 ps extracted on the frozen RTL with no margin (P22); -24.2 ps after threshold swaps | run P22 and its ECO trial; rerun with margins under way |
+| utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P23 |
+| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.7% placed (B) | placement reports of the current netlist |
+| channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
-| SLVT share | at most 32% | 10 to 15% by level, placed | check-slvt |
-| scan chains | at most 400 flops | longest 364, chains 11 (bank), 26 (bus interface), 14 (top) | scan_chains.txt, check-floorplan |
-| clock skew, flat | at most 100 ps | 97.6 ps (A), 91.5 ps (B) at SS | top CTS, run P19, placeholder bus interface |
-| clk insertion delay, flat | at most 595 ps | 603 to 628 ps | run P19; open |
-| clk_axi insertion delay | at most 714 ps | 575 ps | run P19 |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.29% (sign-off); others not measured | sign-off layout check of run P15 |
-| cells | about 114,000 | 4 x 22,432 + 38,120 + 23,259 = 151,107 synthesized | synthesis of each level, frozen RTL |
+| SLVT share | at most 32% | bank 9.6% routed; 10 to 15% by level, placed | run P23, check-slvt |
+| scan chains | at most 400 flops | longest 364, chains 11 (bank), 26 (bus interface), 14 (top); bank's final chains shift | scan_chains.txt, check-scan-shift on P23 |
+| clock skew, flat | at most 100 ps | 81.1 ps with a placeholder bus interface; 140.5 ps with the routed bus interface's views | top CTS, one corner per session; open |
+| clk insertion delay, flat | at most 595 ps | 539.6 ps with a placeholder bus interface; 616.2 ps with the routed bus interface's views | top CTS; open |
+| clk_axi insertion delay | at most 714 ps | 469.8 ps (placeholder), 488.9 ps (real views) | top CTS |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.28% (sign-off); others not measured | run P23 |
+| cells | about 114,000 | 4 x 22,369 + 38,239 + 23,259 = 151,024 synthesized | synthesis of each level |
 
 ## What is closed and what is open
 
 Closed:
 
 - Specification, interface specification, integration notes and the design
-  review table in [doc/](doc/), with the floorplan change after first
-  synthesis and its review.
+  review table in [doc/](doc/), with the floorplan changes and their reasons.
 - Murphi models of the fabric messages (three agents) and of the tag-bank
   pipeline, clean with every rule on; each rule has a switch whose
   counterexample was reproduced (`make model`).
 - RTL of every level at full size, MISS_DEPTH 16 from the measured cell count,
   frozen.
-- The self-checking testbench with a reference model and ten runs (6 s in
-  all); every run passes and the workload meets every throughput goal.
-- Floorplans of both revisions from the reviewed plan, pins by edge, power
-  grids, scan chains, and placement of both partitions within 5% of the
-  period.
-- The tag bank routed to a final database, GDS and views, with no router
-  violation; every sign-off timing and layout check but fast-corner hold
-  passes on it.
+- The self-checking testbench with a reference model and eleven runs; every
+  run passes and the workload meets every throughput goal. The mutant bars
+  are met at the top and the bus interface.
+- The tag bank through routing, ECO, GDS and views, with every sign-off check
+  but mutants passing (run P23), and its chains flushed by the scan-shift
+  check.
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level.
 
 Open:
 
-- Mutant bars at all three levels (survivors in `signoff/pending`).
-- Fast-corner hold of the routed tag bank (-1.2 ps), being rerouted.
-- The top's clk insertion delay (603 to 628 ps against 595), and its placed
-  setup, which waits for the bus interface's real views.
-- Routing of the bus interface (under way) and of the top (global route of
-  revision A left 4,615 overflow against a placeholder bus interface); GDS,
-  views and sign-off of both; revision B beyond placement.
+- The tag bank's mutant bar (25 of 30): the five survivors are listed in
+  `signoff/pending` with the reason no port shows them.
+- The partitions' clock pins lay 0.2 um past their outlines, which buried
+  every edge pin of the abstracts under obstruction, so the top's router
+  found no pin access (DRT-0073). The floorplan now places the pin on a track
+  inside the outline, the view stage refuses a block whose shapes pass the
+  outline, and the tag bank is being rebuilt with it.
+- The bus interface: setup after routing, its own clock tree (269 to 379 ps
+  from its pin, too long and too spread for the top's 595 ps and 100 ps), its
+  east pins in bit order facing the top's, and its clock pin; then routing,
+  views and sign-off of both revisions.
+- The top: detailed routing, GDS and sign-off of both revisions, which wait
+  for the partitions' new abstracts; the bus interface's `scan_out` ports miss
+  their 625 ps functional budget by 98 ps at global route.
 - A whole `make signoff` from a clean checkout, flat timing and the IR-drop
   split, which need every level routed.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
+- A burst of 16 misses to one bank within four cycles, with the fabric
+  accepting no request, answers CST_RETRY from the bank's four replay slots;
+  the interface specification now names that cause.
 
 ## Use
 
@@ -91,10 +105,11 @@ checks, `signoff run --early` on every level, and the settings check.
 |---|---|
 | `make ci` | the checks above |
 | `make model` | both Murphi models, five minutes at most each |
-| `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, final, views) |
-| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route` route it |
+| `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, final, views) |
+| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route` and `make top-final` route it and write its GDS |
 | `make signoff` | every level from a clean checkout, then the sign-off command on each and the project's checks; it has not been run whole, and the top has no final stage yet |
 | `make check-floorplan`, `make check-settings`, `make checks`, `make checks-fail` | the project's own checks, and each of them failing on its bad input |
+| `make gate-sim` | the stride and core-reset runs on the final netlists of all three levels together |
 
 A stage is redone when the content of its inputs changes. `build/` can be a link
 to a cache folder.
