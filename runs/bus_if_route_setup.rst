@@ -58,3 +58,12 @@ of the stage saved the database after extraction, which drops the router's
 patches: sign-off of the bank then failed routing, DRC and LVS on the
 missing patches. The stage now makes its swaps again on the routed database
 in a session of its own.
+
+Run P24 repeated P22 on the check-enable netlist with the margins. Global
+route's repair reached +43.7 ps against its 100 ps margin (1,563 endpoints
+still under it) and added 383 hold buffers. Detailed routing then needed more
+iterations than P22 and held at 39 violations from the fourth to the sixth,
+when it was stopped to rebuild the bus interface on its new floorplan
+(clock pin inside the outline, east pins in bit order, shorter tree). So P24
+gave no extracted figure; the rebuilt revisions A and B are the next
+measurement.

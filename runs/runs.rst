@@ -276,6 +276,17 @@ table.
      - 0
      - 24,559 cells, 51.1%
      - gatesim_reset_checks
+   * - P24
+     - hca_bus_if A
+     - check-enable RTL, setup margins 50/50/100 ps, old floorplan
+     - detailed route, stopped
+     - 43.7 (global route)
+     - 0
+     - 10.0 (global route)
+     - 0
+     - 39 after 5 iterations
+     - 46,391 cells, 51.0% (tree)
+     - bus_if_route_setup
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
