@@ -29,3 +29,13 @@ placement, the floorplan check 10 of 10 on each partition and 19 of 19 (A) and
 20 of 20 (B) on the top, the constraint check 9 of 9 on the placed bank. The
 IR-drop split and flat timing have not run on real sign-off output, because
 no level other than the tag bank has a routed database yet.
+
+Two checks came later. The view stage stops with FLW 60 when a block's
+shapes pass its outline, since the abstract's obstructions would then cover
+its edge pins; on the bank's floorplan before the clock-pin change it printed
+``shapes reach 1.080 -0.200 70.902 176.000, past the outline``
+(runs/top_pin_access.rst). ``make gate-sim`` failed on a bank netlist with
+one output buffer made an inverter (``tests/cases/checks/gate_sim_invert.sed``),
+and that case is in ``checks-fail`` (runs/gate_level_runs.rst). The scan
+shift check passed on the bank's final database of run P23 (11 chains, 368
+shift cycles).
