@@ -32,9 +32,9 @@ no level other than the tag bank has a routed database yet.
 
 Two checks came later. The view stage stops with FLW 60 when a block's
 shapes pass its outline, since the abstract's obstructions would then cover
-its edge pins; on the bank's floorplan before the clock-pin change it printed
-``shapes reach 1.080 -0.200 70.902 176.000, past the outline``
-(runs/top_pin_access.rst). ``make gate-sim`` failed on a bank netlist with
+its edge pins. On the routed bus interface of run P22, whose clock pin lay
+past the outline, it printed ``[ERROR FLW-0060] shapes reach 0.000 -0.200
+110.000 184.703, past the outline`` (runs/top_pin_access.rst). ``make gate-sim`` failed on a bank netlist with
 one output buffer made an inverter (``tests/cases/checks/gate_sim_invert.sed``),
 and that case is in ``checks-fail`` (runs/gate_level_runs.rst). The scan
 shift check passed on the bank's final database of run P23 (11 chains, 368
