@@ -60,20 +60,25 @@ proc swap_threshold {inst from to} {
 }
 set swap_list [open $build/5_2_eco_swaps.txt w]
 
+# A swap rebuilds the cell's timing vertices, so each round reads all its paths before it swaps.
+
 # Setup: logic cells on paths under the margin move to SLVT
 set setup_swaps 0
 for {set round 0} {$round < 10} {incr round} {
-  set count 0
+  set chosen {}
   foreach path_end [find_timing_paths -path_delay max -corner slow -group_path_count 500 -endpoint_path_count 1 \
       -slack_max $::env(ECO_SETUP_MARGIN)] {
     foreach cell [path_cells $path_end] {
       set inst [lindex $cell 0]
-      if {[is_register [[$inst getMaster] getName]]} {
-        continue
+      if {![is_register [[$inst getMaster] getName]]} {
+        dict set chosen [$inst getName] $inst
       }
-      incr count [swap_threshold $inst L SL]
-      incr count [swap_threshold $inst R SL]
     }
+  }
+  set count 0
+  foreach inst [dict values $chosen] {
+    incr count [swap_threshold $inst L SL]
+    incr count [swap_threshold $inst R SL]
   }
   incr setup_swaps $count
   puts "eco: setup round $round, $count cells to SLVT, setup WNS [worst_slack -corner slow -max]"
@@ -86,18 +91,27 @@ for {set round 0} {$round < 10} {incr round} {
 # where their own setup slack keeps the setup margin with room to spare
 set hold_swaps 0
 for {set round 0} {$round < 10} {incr round} {
-  set count 0
+  # Setup slacks are read once every path is listed, since that search frees the hold paths.
+  set paths {}
   foreach path_end [find_timing_paths -path_delay min -corner fast -group_path_count 500 -endpoint_path_count 1 \
       -slack_max $::env(ECO_HOLD_MARGIN)] {
-    foreach cell [path_cells $path_end] {
+    lappend paths [path_cells $path_end]
+  }
+  set chosen {}
+  foreach path $paths {
+    foreach cell $path {
       lassign $cell inst pin
-      if {[get_property $pin slack_max] < 100.0} {
-        continue
-      }
-      if {[swap_threshold $inst SL L] || [swap_threshold $inst L R]} {
-        incr count
+      set name [[$inst getMaster] getName]
+      if {[get_property $pin slack_max] >= 100.0 && ![string match *_ASAP7_75t_R $name]} {
+        dict set chosen [$inst getName] $inst
         break
       }
+    }
+  }
+  set count 0
+  foreach inst [dict values $chosen] {
+    if {[swap_threshold $inst SL L] || [swap_threshold $inst L R]} {
+      incr count
     }
   }
   incr hold_swaps $count
