@@ -287,6 +287,17 @@ table.
      - 39 after 5 iterations
      - 46,391 cells, 51.0% (tree)
      - bus_if_route_setup
+   * - P25
+     - hca_tag_bank
+     - clock pin inside the outline (c94cc32), ECO stage
+     - final, whole sign-off
+     - 28.1 (sign-off 35.8)
+     - 0
+     - 5.6 (sign-off 5.6)
+     - 0
+     - 0
+     - 24,540 cells, 51.1%
+     - top_pin_access
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

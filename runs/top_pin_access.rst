@@ -43,3 +43,9 @@ whole top gave no DRT-0073 and no DRT-0418 (``#macroNoAp 0``, 182 s). Those
 abstracts were edited by hand from the new floorplans to try the fix; the
 partitions are being rebuilt with it, and the top's detailed route has not
 run yet.
+
+Run P25 rebuilt the tag bank on the new floorplan. Its abstract has the
+clock pin at ``RECT 36 0 36.024 0.2`` and its obstructions start at y = 0, and
+the whole sign-off run gave the same verdict as P23 (every check but mutants
+passes): setup +35.8 ps at SS, hold +5.6 ps at FF, clock latency 259 ps and
+skew 37 ps, IR drop 0.27%, power 16.89 mW.
