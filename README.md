@@ -11,7 +11,7 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 ![Revision B of the top at placement (density map), partitions in red](runs/hca_top_revb_place.png)
 
 **The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
-bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P23); the
+bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25); the
 bus interface and the top are open. The open items stand in
 [signoff/pending](signoff/pending). The figures below come from the runs named
 in [runs/runs.rst](runs/runs.rst) on commits `6510fcc` (RTL) and `5c52763`
@@ -34,19 +34,19 @@ sign-off gate-level check starts registers at random
 | partial response after the snoop | at most 7 cycles | 6 | bench run test=workload |
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
-| tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +11.4 ps (SS), hold +6.6 ps (FF) | run P23 |
-| placed setup within 5% of the period | -62 ps or better | bank +23.6, bus interface +37.1 (A) and +33.1 (B) | runs P23, P24 placement reports |
+| tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
+| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +25.3 (B); revision A's placement report of the rebuild is in its run | run P25 and the rebuild of the bus interface, placement reports |
 | bus interface setup after routing | 0 or better | -92.4 ps extracted on the frozen RTL with no margin (P22); -24.2 ps after threshold swaps | run P22 and its ECO trial; rerun with margins under way |
-| utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P23 |
-| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.7% placed (B) | placement reports of the current netlist |
+| utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
+| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.8% placed (B) | placement reports of the rebuild |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
-| SLVT share | at most 32% | bank 9.6% routed; 10 to 15% by level, placed | run P23, check-slvt |
-| scan chains | at most 400 flops | longest 364, chains 11 (bank), 26 (bus interface), 14 (top); bank's final chains shift | scan_chains.txt, check-scan-shift on P23 |
+| SLVT share | at most 32% | bank 9.6% routed; 10 to 15% by level, placed | run P25, check-slvt |
+| scan chains | at most 400 flops | longest 364, chains 11 (bank), 26 (bus interface), 14 (top); the bank's final chains shift | scan_chains.txt, check-scan-shift on P23 |
 | clock skew, flat | at most 100 ps | 81.1 ps with a placeholder bus interface; 140.5 ps with the routed bus interface's views | top CTS, one corner per session; open |
 | clk insertion delay, flat | at most 595 ps | 539.6 ps with a placeholder bus interface; 616.2 ps with the routed bus interface's views | top CTS; open |
 | clk_axi insertion delay | at most 714 ps | 469.8 ps (placeholder), 488.9 ps (real views) | top CTS |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.28% (sign-off); others not measured | run P23 |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27% (sign-off); others not measured | run P25 |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,259 = 151,024 synthesized | synthesis of each level |
 
 ## What is closed and what is open
@@ -64,8 +64,11 @@ Closed:
   run passes and the workload meets every throughput goal. The mutant bars
   are met at the top and the bus interface.
 - The tag bank through routing, ECO, GDS and views, with every sign-off check
-  but mutants passing (run P23), and its chains flushed by the scan-shift
-  check.
+  but mutants passing (run P25), its clock pin inside its outline so that its
+  abstract gives the top access to every pin.
+- The partitions' floorplans: clock pins on a track inside the outline, the
+  bus interface's east pins in bit order facing the top, and a bus-interface
+  tree of 290 ps and 55 ps spread at placement.
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level.
@@ -74,15 +77,9 @@ Open:
 
 - The tag bank's mutant bar (25 of 30): the five survivors are listed in
   `signoff/pending` with the reason no port shows them.
-- The partitions' clock pins lay 0.2 um past their outlines, which buried
-  every edge pin of the abstracts under obstruction, so the top's router
-  found no pin access (DRT-0073). The floorplan now places the pin on a track
-  inside the outline, the view stage refuses a block whose shapes pass the
-  outline, and the tag bank is being rebuilt with it.
-- The bus interface: setup after routing, its own clock tree (269 to 379 ps
-  from its pin, too long and too spread for the top's 595 ps and 100 ps), its
-  east pins in bit order facing the top's, and its clock pin; then routing,
-  views and sign-off of both revisions.
+- The bus interface: both revisions are being routed on the new floorplan;
+  setup after routing (the last extracted figure, -92.4 ps in P22, came
+  before the setup margins), views and sign-off of both revisions.
 - The top: detailed routing, GDS and sign-off of both revisions, which wait
   for the partitions' new abstracts; the bus interface's `scan_out` ports miss
   their 625 ps functional budget by 98 ps at global route.
