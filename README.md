@@ -35,7 +35,7 @@ sign-off gate-level check starts registers at random
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
 | tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
-| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +25.3 (B); revision A's placement report of the rebuild is in its run | run P25 and the rebuild of the bus interface, placement reports |
+| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +25.3 (B); top with placeholder views in its runs | run P25 and the bus interface's rebuild, placement reports |
 | bus interface setup after routing | 0 or better | -92.4 ps extracted on the frozen RTL with no margin (P22); -24.2 ps after threshold swaps | run P22 and its ECO trial; rerun with margins under way |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.8% placed (B) | placement reports of the rebuild |
