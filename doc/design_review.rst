@@ -77,7 +77,8 @@ of them pass is recorded in the README, not here.
      - Past a high-water mark the next snoop is retried without an SRAM read
        and its slot goes to the oldest write. The pending-snoop FIFO has 16
        entries, with room kept for priority snoops.
-     - test=stride
+     - test=stride, also on the bank's final netlist (sign-off gate-level
+       check of run P25)
    * - DR-8
      - A core reset right after a modified answer clears the intervention, and
        the requester's miss then retries every snoop of that line forever.
@@ -85,7 +86,9 @@ of them pass is recorded in the README, not here.
      - While ``fab_online`` is low the fabric treats the agent as absent.
        Modified lines are lost in a core reset, so the cluster flushes first.
        Draining under reset was not taken.
-     - test=reset_core
+     - test=reset_core, also on the bank's final netlist (sign-off gate-level
+       check of run P25); the bus interface's and the top's final netlists
+       are not built yet
    * - DR-9
      - A free-running divider can run one cycle off the AXI master's, and
        every AXI input then arrives on the capture edge.
