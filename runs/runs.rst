@@ -298,6 +298,17 @@ table.
      - 0
      - 24,540 cells, 51.1%
      - top_pin_access
+   * - P26
+     - hca_top A
+     - bank views of P25, placeholder bus interface with its new pins
+     - final
+     - -58.2
+     - -368.8
+     - -31.1
+     - 0
+     - 0
+     - 28,695 top cells
+     - top_first_route
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

@@ -4,6 +4,22 @@ source flow/scripts/partitions_top.tcl
 set ::clock_tree_built 1
 load_top_stage 5_route.odb
 
+# NET NAMES
+# The clock trunk's nets carry the names of the buffers that drive them. A
+# SPEF node such as clock_root:140 is then read as a pin of instance
+# clock_root (STA-1652), and the whole trunk goes unannotated, so such nets
+# take a suffix before anything is written.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    $net rename ${name}_net
+    incr renamed
+  }
+}
+puts "final_top: $renamed nets renamed apart from their drivers"
+
 # OUTPUTS
 # Extraction drops the router's patches, so the database and the DEF are written first.
 write_def $build/6_final.def
