@@ -8,7 +8,7 @@ built in ASAP7 for 1.25 ns at the slow corner (SS, 0.63 V, 100 C) as three
 levels: the tag bank `hca_tag_bank` (hardened once, placed four times), the
 bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
-![Revision B of the top at placement (density map), partitions in red](runs/hca_top_revb_place.png)
+![Revision A of the top after detailed routing, run P26 (density map, partitions in red; the bus interface is a placeholder with its real pins)](runs/hca_top_final.png)
 
 **The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
 bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25); the
@@ -43,9 +43,9 @@ sign-off gate-level check starts registers at random
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
 | SLVT share | at most 32% | bank 9.6% routed; 10 to 15% by level, placed | run P25, check-slvt |
 | scan chains | at most 400 flops | longest 364, chains 11 (bank), 26 (bus interface), 14 (top); the bank's final chains shift | scan_chains.txt, check-scan-shift on P23 |
-| clock skew, flat | at most 100 ps | 81.1 ps with a placeholder bus interface; 140.5 ps with the routed bus interface's views | top CTS, one corner per session; open |
-| clk insertion delay, flat | at most 595 ps | 539.6 ps with a placeholder bus interface; 616.2 ps with the routed bus interface's views | top CTS; open |
-| clk_axi insertion delay | at most 714 ps | 469.8 ps (placeholder), 488.9 ps (real views) | top CTS |
+| clock skew, flat | at most 100 ps | 118.5 ps at SS and 102.4 ps at FF after routing (82.7 and 57.2 ps on placement estimates) | run P26, placeholder bus interface, one corner per session; open |
+| clk insertion delay, flat | at most 595 ps | 564.5 ps at SS after routing, with a placeholder bus interface (280 ps own tree); the rebuilt bus interface's tree is 290 ps at placement | run P26; open until the real bus interface is in |
+| clk_axi insertion delay | at most 714 ps | 469.8 ps (placeholder), 488.9 ps (real views of P22) | top CTS, one corner per session |
 | static IR drop | 1.5% per level, 3% summed | tag bank 0.27% (sign-off); others not measured | run P25 |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,259 = 151,024 synthesized | synthesis of each level |
 
@@ -80,9 +80,12 @@ Open:
 - The bus interface: both revisions are being routed on the new floorplan;
   setup after routing (the last extracted figure, -92.4 ps in P22, came
   before the setup margins), views and sign-off of both revisions.
-- The top: detailed routing, GDS and sign-off of both revisions, which wait
-  for the partitions' new abstracts; the bus interface's `scan_out` ports miss
-  their 625 ps functional budget by 98 ps at global route.
+- The top: revision A is routed with no DRC marker and has a GDS (run P26),
+  but on a placeholder bus interface, and it misses timing once extracted
+  (setup -58.2 ps on the bus interface's `scan_out` paths, hold -31.1 ps on
+  `scan_in` to the banks, flat skew 118.5 ps): the tree must be balanced on
+  routed parasitics and hold repaired with more margin. Revision B of the top
+  and every sign-off run of the top are open.
 - A whole `make signoff` from a clean checkout, flat timing and the IR-drop
   split, which need every level routed.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
