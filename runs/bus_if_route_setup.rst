@@ -67,3 +67,24 @@ when it was stopped to rebuild the bus interface on its new floorplan
 (clock pin inside the outline, east pins in bit order, shorter tree). So P24
 gave no extracted figure; the rebuilt revisions A and B are the next
 measurement.
+
+Run P27 is revision A on the new floorplan and tree, with the margins. Global
+route's repair reached +25.1 ps against its 100 ps margin and added 231 hold
+buffers; detailed routing ended with no violation after 18 iterations. The
+ECO stage read the extracted database and closed most of the rest:
+
+.. code-block:: text
+
+   extracted before: setup WNS -13.7 ps (slow), hold WNS -0.5 ps (fast)
+   after 42 setup and 86 hold threshold swaps: setup WNS -0.7 ps, TNS -0.7 ps (slow), hold WNS 2.9 ps (fast)
+   SLVT 7419 of 45999 cells, 16.1%
+
+So the margins took the gap between global route and extraction from 93 ps to
+about 39 ps on this netlist. The sign-off run of P27 was started at the stop.
+
+Revision B (P28), on the same settings in its 96.8 um outline, stood at
+57.6% after the tree. Global route's repair ended at -16.0 ps of setup and
+-2.0 ps of hold (790 hold buffers, some endpoints left), and detailed
+placement then failed on one of the new buffers (DPL-0036, ``wire11269``).
+Revision B needs less repair area: a smaller routing margin, or the
+threshold swaps of the ECO stage in place of buffers, is the next attempt.

@@ -309,6 +309,28 @@ table.
      - 0
      - 28,695 top cells
      - top_first_route
+   * - P27
+     - hca_bus_if A
+     - new floorplan and tree (c94cc32), margins, ECO stage
+     - final
+     - -0.7 (extracted -13.7 before 42 swaps)
+     - -0.7
+     - 2.9 (-0.5 before 86 swaps)
+     - 0
+     - 0
+     - 45,999 cells, 51.0%
+     - bus_if_route_setup
+   * - P28
+     - hca_bus_if B
+     - as P27, 96.8 x 186 um
+     - global route, failed
+     - -16.0 (global route)
+     - -16.0
+     - -2.0 (global route)
+     - left to the router
+     - not run
+     - 57.6% after the tree
+     - bus_if_route_setup
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

@@ -36,7 +36,7 @@ sign-off gate-level check starts registers at random
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
 | tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +25.3 (B); top with placeholder views in its runs | run P25 and the bus interface's rebuild, placement reports |
-| bus interface setup after routing | 0 or better | -92.4 ps extracted on the frozen RTL with no margin (P22); -24.2 ps after threshold swaps | run P22 and its ECO trial; rerun with margins under way |
+| bus interface setup and hold after routing | 0 or better | revision A: setup -0.7 ps, hold +2.9 ps after the ECO stage's threshold swaps (extracted -13.7 and -0.5 ps before), no router violation; revision B failed legalization after global-route repair | runs P27, P28, flow extraction; sign-off of P27 not finished |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.8% placed (B) | placement reports of the rebuild |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
@@ -77,9 +77,10 @@ Open:
 
 - The tag bank's mutant bar (25 of 30): the five survivors are listed in
   `signoff/pending` with the reason no port shows them.
-- The bus interface: both revisions are being routed on the new floorplan;
-  setup after routing (the last extracted figure, -92.4 ps in P22, came
-  before the setup margins), views and sign-off of both revisions.
+- The bus interface: revision A is routed with views and GDS (run P27), at
+  -0.7 ps of setup in the flow's extraction, and its sign-off run had not
+  finished; revision B failed detailed placement after global-route repair
+  at 57.6% utilization (run P28).
 - The top: revision A is routed with no DRC marker and has a GDS (run P26),
   but on a placeholder bus interface, and it misses timing once extracted
   (setup -58.2 ps on the bus interface's `scan_out` paths, hold -31.1 ps on
