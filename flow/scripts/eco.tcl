@@ -87,6 +87,34 @@ for {set round 0} {$round < 10} {incr round} {
   }
 }
 
+# Slew: drivers of pins whose slow-corner slew passes ECO_SLEW_LIMIT move to SLVT, registers too. Scan
+# connections from SDFHx1 outputs to far SI pins were the ones left after routing.
+set slew_swaps 0
+set locked {}
+set chosen {}
+foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+  set slew [get_property $pin slew_max]
+  if {$slew eq "" || $slew <= $::env(ECO_SLEW_LIMIT)} {
+    continue
+  }
+  set iterm [sta::sta_to_db_pin $pin]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+    continue
+  }
+  foreach driver [[$iterm getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set chosen [[$driver getInst] getName] [$driver getInst]
+    }
+  }
+}
+foreach inst [dict values $chosen] {
+  if {[swap_threshold $inst L SL] || [swap_threshold $inst R SL]} {
+    incr slew_swaps
+  }
+  dict set locked [$inst getName] 1
+}
+puts "eco: $slew_swaps drivers of slow pins to SLVT"
+
 # Hold: cells on paths under the margin, the launching register included, move one threshold slower
 # where their own setup slack keeps the setup margin with room to spare
 set hold_swaps 0
@@ -102,6 +130,9 @@ for {set round 0} {$round < 10} {incr round} {
     foreach cell $path {
       lassign $cell inst pin
       set name [[$inst getMaster] getName]
+      if {[dict exists $locked [$inst getName]]} {
+        continue
+      }
       if {[get_property $pin slack_max] >= 100.0 && ![string match *_ASAP7_75t_R $name]} {
         dict set chosen [$inst getName] $inst
         break
@@ -129,8 +160,8 @@ set end_hold [worst_slack -corner fast -min]
 # REPORT
 set report [open $build/5_2_eco.rpt w]
 puts $report [format "extracted before: setup WNS %.1f ps (slow), hold WNS %.1f ps (fast)" $start_setup $start_hold]
-puts $report [format "after %d setup and %d hold threshold swaps: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
-  $setup_swaps $hold_swaps $end_setup [total_negative_slack -corner slow -max] $end_hold]
+puts $report [format "after %d setup, %d slew and %d hold threshold swaps: setup WNS %.1f ps, TNS %.1f ps (slow), hold WNS %.1f ps (fast)" \
+  $setup_swaps $slew_swaps $hold_swaps $end_setup [total_negative_slack -corner slow -max] $end_hold]
 lassign [slvt_share] slvt total
 puts $report [format "SLVT %d of %d cells, %.1f%%" $slvt $total [expr {100.0 * $slvt / $total}]]
 close $report
