@@ -80,7 +80,24 @@ ECO stage read the extracted database and closed most of the rest:
    SLVT 7419 of 45999 cells, 16.1%
 
 So the margins took the gap between global route and extraction from 93 ps to
-about 39 ps on this netlist. The sign-off run of P27 was started at the stop.
+about 39 ps on this netlist.
+
+The whole sign-off run of P27 (``signoff run signoff/hca_bus_if.toml
+--record``) passed 25 checks, slack among them, and failed two:
+
+.. code-block:: text
+
+   PASS  slack        36 of 36 items passed      setup +0.8 ps (SS), hold +2.9 ps (FF)
+   FAIL  electrical   slew/func/SS: 23 pins over; worst u_table.g_backoff[48].entry_wake[9]_reg/SI 0.3443 ns (at most 0.32)
+   FAIL  clocks       slew/func/TT: 105.47 ps (at most 60), u_table.g_backoff[3].entry_wake[3]_reg/CLK; 5 of 8841 pins over
+   clock latency 282 ps, skew 68 ps, IR drop 0.29%, power 21.03 mW, no router or DRC violation
+
+The 23 slow pins are scan connections from SDFHx1 outputs to far SI pins.
+The ECO stage now moves the drivers of pins over 300 ps to SLVT: on the P27
+database 30 drivers moved, no input pin stayed over 320 ps in the flow's
+extraction, and setup and hold did not change. The five clock pins over
+60 ps at the typical corner sit behind buffers of the tree; a threshold swap
+cannot fix a buffer that is already SLVT, so that needs the tree stage.
 
 Revision B (P28), on the same settings in its 96.8 um outline, stood at
 57.6% after the tree. Global route's repair ended at -16.0 ps of setup and

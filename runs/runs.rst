@@ -312,8 +312,8 @@ table.
    * - P27
      - hca_bus_if A
      - new floorplan and tree (c94cc32), margins, ECO stage
-     - final
-     - -0.7 (extracted -13.7 before 42 swaps)
+     - final, whole sign-off
+     - -0.7 (sign-off +0.8; extracted -13.7 before 42 swaps)
      - -0.7
      - 2.9 (-0.5 before 86 swaps)
      - 0
