@@ -12,7 +12,7 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
 **The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
 bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25); the
-bus interface and the top are open. The open items stand in
+bus interface (revision A) fails only on slew (run P27); the top is open. The open items stand in
 [signoff/pending](signoff/pending). The figures below come from the runs named
 in [runs/runs.rst](runs/runs.rst) on commits `6510fcc` (RTL) and `5c52763`
 (flow) unless the row says otherwise; flow figures are the flow's own reports
@@ -36,7 +36,7 @@ sign-off gate-level check starts registers at random
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
 | tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +25.3 (B); top with placeholder views in its runs | run P25 and the bus interface's rebuild, placement reports |
-| bus interface setup and hold after routing | 0 or better | revision A: setup -0.7 ps, hold +2.9 ps after the ECO stage's threshold swaps (extracted -13.7 and -0.5 ps before), no router violation; revision B failed legalization after global-route repair | runs P27, P28, flow extraction; sign-off of P27 not finished |
+| bus interface, whole sign-off | SIGNOFF PASS | revision A FAIL on slew only: 25 checks pass, setup +0.8 ps (SS), hold +2.9 ps (FF); 23 SI pins over 320 ps and 5 clock pins over 60 ps (TT); revision B failed legalization after global-route repair | runs P27, P28 |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.8% placed (B) | placement reports of the rebuild |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
@@ -46,7 +46,7 @@ sign-off gate-level check starts registers at random
 | clock skew, flat | at most 100 ps | 118.5 ps at SS and 102.4 ps at FF after routing (82.7 and 57.2 ps on placement estimates) | run P26, placeholder bus interface, one corner per session; open |
 | clk insertion delay, flat | at most 595 ps | 564.5 ps at SS after routing, with a placeholder bus interface (280 ps own tree); the rebuilt bus interface's tree is 290 ps at placement | run P26; open until the real bus interface is in |
 | clk_axi insertion delay | at most 714 ps | 469.8 ps (placeholder), 488.9 ps (real views of P22) | top CTS, one corner per session |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.27% (sign-off); others not measured | run P25 |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29% (sign-off); the top not measured | runs P25, P27 |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,259 = 151,024 synthesized | synthesis of each level |
 
 ## What is closed and what is open
@@ -77,10 +77,12 @@ Open:
 
 - The tag bank's mutant bar (25 of 30): the five survivors are listed in
   `signoff/pending` with the reason no port shows them.
-- The bus interface: revision A is routed with views and GDS (run P27), at
-  -0.7 ps of setup in the flow's extraction, and its sign-off run had not
-  finished; revision B failed detailed placement after global-route repair
-  at 57.6% utilization (run P28).
+- The bus interface: revision A is routed with views and GDS, and its
+  sign-off run fails only on slew (run P27): 23 scan SI pins over 320 ps,
+  which the ECO stage's new slew step clears in the flow's extraction, and 5
+  register clock pins over 60 ps at the typical corner, which need the tree
+  stage. Revision B failed detailed placement after global-route repair at
+  57.6% utilization (run P28) and is being routed again with a 40 ps margin.
 - The top: revision A is routed with no DRC marker and has a GDS (run P26),
   but on a placeholder bus interface, and it misses timing once extracted
   (setup -58.2 ps on the bus interface's `scan_out` paths, hold -31.1 ps on
