@@ -13,9 +13,10 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 **The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
 bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25); the
 bus interface (revision A) fails only on slew (run P27); the top is open. The open items stand in
-[signoff/pending](signoff/pending). The figures below come from the runs named
-in [runs/runs.rst](runs/runs.rst) on commits `6510fcc` (RTL) and `5c52763`
-(flow) unless the row says otherwise; flow figures are the flow's own reports
+[signoff/pending](signoff/pending). The figures below come from the runs named in
+[runs/runs.rst](runs/runs.rst): the tag bank's P25, the bus interface's P27
+and the top's P26 were built from commit `299fc44` (RTL of `6510fcc`), with
+the top's final stage of `fdf8f8f`. Flow figures are the flow's own reports
 unless they say sign-off.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
