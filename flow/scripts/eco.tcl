@@ -154,6 +154,11 @@ for {set round 0} {$round < 10} {incr round} {
 set swapped [expr {$setup_swaps + $hold_swaps}]
 
 close $swap_list
+
+# A swap can leave the nets around it without parasitics in this session, so they are read again.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/5_2_eco_start.spef
+}
 set end_setup [worst_slack -corner slow -max]
 set end_hold [worst_slack -corner fast -min]
 
