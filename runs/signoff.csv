@@ -13,8 +13,8 @@ hca_bus_if,excepted_endpoints,0
 hca_bus_if,exceptions,1
 hca_bus_if,hold_slack_ns,0.002873
 hca_bus_if,period_ns,1.25
-hca_bus_if,power_mw,21.0267
-hca_bus_if,setup_slack_ns,0.00078
+hca_bus_if,power_mw,21.0291
+hca_bus_if,setup_slack_ns,0.001779
 hca_bus_if,synth_cells,38239
 hca_bus_if,timed_endpoints,47323
 hca_bus_if,wire_length_um,558099

@@ -92,13 +92,13 @@ for {set round 0} {$round < 10} {incr round} {
 set slew_swaps 0
 set locked {}
 set chosen {}
-foreach pin [get_pins -hierarchical -filter "direction == input" *] {
+foreach pin [get_pins -hierarchical *] {
   set slew [get_property $pin slew_max]
   if {$slew eq "" || $slew <= $::env(ECO_SLEW_LIMIT)} {
     continue
   }
   set iterm [sta::sta_to_db_pin $pin]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} {
     continue
   }
   foreach driver [[$iterm getNet] getITerms] {
