@@ -99,6 +99,14 @@ extraction, and setup and hold did not change. The five clock pins over
 60 ps at the typical corner sit behind buffers of the tree; a threshold swap
 cannot fix a buffer that is already SLVT, so that needs the tree stage.
 
+A second whole run on the database with the slew swaps (30 drivers) gave
+``SIGNOFF OPEN hca_bus_if``: 25 checks pass, clocks and electrical are open
+through signoff/pending. One pin stayed over the slew limit, an output pin
+(``_50477_/Y``, 0.3325 ns) that the step had not read; the step now reads
+every signal pin. The stage's own closing report read -1,400 ps after the
+slew swaps while the final stage's fresh extraction read -0.7 ps, so it now
+reads the parasitics again before it reports.
+
 Revision B (P28), on the same settings in its 96.8 um outline, stood at
 57.6% after the tree. Global route's repair ended at -16.0 ps of setup and
 -2.0 ps of hold (790 hold buffers, some endpoints left), and detailed
