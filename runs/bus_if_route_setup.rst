@@ -113,3 +113,11 @@ Revision B (P28), on the same settings in its 96.8 um outline, stood at
 placement then failed on one of the new buffers (DPL-0036, ``wire11269``).
 Revision B needs less repair area: a smaller routing margin, or the
 threshold swaps of the ECO stage in place of buffers, is the next attempt.
+
+Run P29 repeated revision B with a 40 ps margin at global route. The repair
+then added 39 buffers for setup and 41 for hold instead of several hundred,
+but detailed placement failed on the same cell as in P28, ``wire11269``,
+which the slew repair (``repair_design``, 553 buffers in 287 nets) had
+inserted before any timing repair. So the failure is one buffer that lands
+where the legalizer finds no site within its displacement limit, not the
+amount of repair; where it lands and why was not examined before the stop.

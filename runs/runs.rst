@@ -331,6 +331,17 @@ table.
      - not run
      - 57.6% after the tree
      - bus_if_route_setup
+   * - P29
+     - hca_bus_if B
+     - as P28 with a 40 ps global-route margin
+     - global route, failed
+     - -16.0 (global route)
+     - -16.0
+     - -2.0 (global route)
+     - left to the router
+     - not run
+     - 57.6% after the tree
+     - bus_if_route_setup
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
