@@ -105,7 +105,10 @@ through signoff/pending. One pin stayed over the slew limit, an output pin
 (``_50477_/Y``, 0.3325 ns) that the step had not read; the step now reads
 every signal pin. The stage's own closing report read -1,400 ps after the
 slew swaps while the final stage's fresh extraction read -0.7 ps, so it now
-reads the parasitics again before it reports.
+reads the parasitics again before it reports. With both changes (32 slew
+swaps) the third whole run gave ``SIGNOFF OPEN hca_bus_if``: 26 checks pass,
+electrical among them, setup +1.8 ps at SS and hold +2.9 ps at FF, and only
+clocks is open, on the five clock pins.
 
 Revision B (P28), on the same settings in its 96.8 um outline, stood at
 57.6% after the tree. Global route's repair ended at -16.0 ps of setup and

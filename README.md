@@ -12,11 +12,12 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
 **The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
 bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25); the
-bus interface (revision A) is open only on slew (`SIGNOFF OPEN`, run P27); the top is open. The open items stand in
+bus interface (revision A) is open only on the clock pins' slew (`SIGNOFF OPEN`, run P27); the top is open. The open items stand in
 [signoff/pending](signoff/pending). The figures below come from the runs named in
 [runs/runs.rst](runs/runs.rst): the tag bank's P25, the bus interface's P27
 and the top's P26 were built from commit `299fc44` (RTL of `6510fcc`), with
-the top's final stage of `fdf8f8f`. Flow figures are the flow's own reports
+the top's final stage of `fdf8f8f` and the bus interface's ECO stage of
+`d72b282`. Flow figures are the flow's own reports
 unless they say sign-off.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
@@ -37,7 +38,7 @@ sign-off gate-level check starts registers at random
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
 | tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +25.3 (B); top with placeholder views in its runs | run P25 and the bus interface's rebuild, placement reports |
-| bus interface, whole sign-off | SIGNOFF PASS | revision A OPEN: 25 checks pass, setup +0.8 ps (SS), hold +2.9 ps (FF); open on slew, one output pin at 0.3325 ns (limit 0.32) and 5 clock pins over 60 ps (TT); revision B failed legalization after global-route repair | runs P27 (second sign-off run), P28 |
+| bus interface, whole sign-off | SIGNOFF PASS | revision A OPEN: 26 checks pass, setup +1.8 ps (SS), hold +2.9 ps (FF), no DRC or router violation; clocks open, 5 of 8,841 register clock pins over 60 ps of slew at TT (worst 105.5 ps); revision B fails legalization on one slew-repair buffer | run P27 (third sign-off run, commit `d72b282`), runs P28, P29 |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.8% placed (B) | placement reports of the rebuild |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
@@ -79,10 +80,10 @@ Open:
 - The tag bank's mutant bar (25 of 30): the five survivors are listed in
   `signoff/pending` with the reason no port shows them.
 - The bus interface: revision A is routed with views and GDS, and its
-  sign-off is open only on slew (run P27): after the ECO stage's slew step
-  one output pin stays at 0.3325 ns (the step now reads output pins too), and
-  5 register clock pins are over 60 ps at the typical corner, which needs the
-  tree stage. Revision B failed detailed placement after global-route repair at
+  sign-off is open only on clocks (run P27): 5 register clock pins are over
+  60 ps of slew at the typical corner, behind SLVT tree buffers, which needs
+  the tree stage. Revision B fails detailed placement after global-route
+  repair on one slew-repair buffer (runs P28, P29). Revision B failed detailed placement after global-route repair at
   57.6% utilization (run P28) and is being routed again with a 40 ps margin.
 - The top: revision A is routed with no DRC marker and has a GDS (run P26),
   but on a placeholder bus interface, and it misses timing once extracted
