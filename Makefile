@@ -117,9 +117,13 @@ $(B)/5_route.odb: $(B)/5_route.sha
 	$(call run_openroad,route)
 
 $(B)/5_2_eco.sha: $(B)/5_route.odb FORCE
-	$(call stamp,$< $(SDC) flow/scripts/eco.tcl flow/scripts/eco_apply.tcl $(COMMON),$(call settings,ECO))
+	$(call stamp,$< $(SDC) flow/scripts/eco_clock.tcl flow/scripts/eco_clock_apply.tcl flow/scripts/eco.tcl \
+	  flow/scripts/eco_apply.tcl $(COMMON),$(call settings,ECO) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
 
 $(B)/5_2_eco.odb: $(B)/5_2_eco.sha
+	$(call run_openroad,eco_clock)
+	$(call run_openroad,eco_clock_apply)
+	@cat $(B)/5_2_clock.rpt
 	$(call run_openroad,eco)
 	$(call run_openroad,eco_apply)
 	@cat $(B)/5_2_eco.rpt

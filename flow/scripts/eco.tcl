@@ -1,7 +1,7 @@
 source flow/common.tcl
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+load_stage 5_2_clock.odb
 set db [ord::get_db]
 
 # EXTRACTED PARASITICS

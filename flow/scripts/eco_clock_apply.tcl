@@ -1,0 +1,108 @@
+source flow/common.tcl
+
+set ::clock_tree_built 1
+load_stage 5_route.odb
+set block [ord::get_db_block]
+
+set file [open $build/5_2_clock_fixes.txt]
+set fixes [lsearch -all -inline -not [split [read $file] \n] {}]
+close $file
+
+# Names are looked up exactly, since their escaped brackets read as patterns in get_pins.
+proc find_load {name} {
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "eco_clock_apply: pin $name not found"
+  }
+  return $pin
+}
+
+# NEW BUFFERS
+# Each group of far sinks gets a buffer of its own beside it, so the long wire ends on one buffer input
+# instead of the registers' clock pins. Data pins listed by eco_clock.tcl get their hold buffers in
+# series, beside the pin. The resizer appends a number to the names it is given.
+set report [open $build/5_2_clock.rpt w]
+if {[llength $fixes] > 0} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+
+  set rework {}
+  set index 0
+  set hold_count 0
+  foreach fix $fixes {
+    switch [lindex $fix 0] {
+      clock {
+        lassign $fix kind net_name x y pins
+        set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [lmap pin $pins {find_load $pin}] \
+          -location [list $x $y] -buffer_name clkeco_$index -net_name clkeco_net_$index]
+        if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
+          error "eco_clock_apply: no buffer was inserted on $net_name"
+        }
+        puts $report [format "%s at (%.1f, %.1f) on %s drives %s" [get_full_name $buffer] $x $y $net_name [join $pins " "]]
+        incr index
+      }
+      hold {
+        lassign $fix kind name count
+        set pin [find_load $name]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] found px py
+        for {set step 0} {$step < $count} {incr step} {
+          insert_buffer -buffer_cell $::env(ECO_CLOCK_HOLD_BUFFER) -load_pins [list $pin] \
+            -location [list [ord::dbu_to_microns $px] [ord::dbu_to_microns $py]] -buffer_name clkeco_hold_$hold_count \
+            -net_name clkeco_hold_net_$hold_count
+          incr hold_count
+        }
+        puts $report "$name: $count hold buffers ($::env(ECO_CLOCK_HOLD_BUFFER))"
+      }
+      default {
+        error "eco_clock_apply: unparsed line: $fix"
+      }
+    }
+  }
+  detailed_placement
+
+  # New cells and cells that legalisation moved are routed again with every net they touch.
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set rework [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $rework] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $report "$moved cells placed or moved, [dict size $rework] nets routed again"
+
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  # Nets that keep their wires stay as routed, and the router takes only the new and opened ones.
+  set_routing_layers -signal M2-M6 -clock M4-M6
+  set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_ADJUSTMENT)
+  global_route -allow_congestion
+  detailed_route -output_drc $build/5_2_clock_drc.rpt -verbose 1
+} else {
+  puts $report "no register clock pin over $::env(ECO_CLOCK_SLEW) ps"
+}
+close $report
+
+save_stage 5_2_clock
