@@ -34,6 +34,17 @@ TOP_CTS_HOLD_MARGIN := 10
 TOP_ROUTE_ADJUSTMENT := 0.25
 TOP_ROUTE_CONGESTION_ITERATIONS := 10
 TOP_ROUTE_HOLD_MARGIN := 5
+# The scan_in port buffers' nets to the partitions read up to 513 ps of slew and 112 fF once
+# extracted (limits 320 ps, 92 fF), against estimates that passed, so the repair keeps margins.
+TOP_ROUTE_SLEW_MARGIN := 40
+TOP_ROUTE_CAP_MARGIN := 25
+# Routed endpoints under TOP_ECO_HOLD_MARGIN ps of extracted hold get hold buffers of about
+# TOP_ECO_HOLD_STEP ps each (fast), while each costs up to TOP_ECO_SETUP_STEP ps of setup (slow).
+TOP_ECO_HOLD_MARGIN := 10
+TOP_ECO_HOLD_BUFFER := HB4xp67_ASAP7_75t_R
+TOP_ECO_HOLD_STEP := 35
+TOP_ECO_SETUP_STEP := 90
+TOP_ECO_SETUP_KEEP := 30
 
 TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv rtl/hca_check_enable.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))
@@ -59,7 +70,7 @@ top_views = $(call top_lefs,$(1),$(2)) $(foreach corner,$(CORNERS),$(call top_li
 # Settings shared with the partitions' scripts through flow/common.tcl
 top_env = LEVEL=$(TOP) BUILD_DIR=$(1) REVISION=$(3) NETLIST=$(TOP_A)/1_synth.v SDC_FILE=$(TOP_SDC) PINS_TCL=$(TOP_PINS) \
   SIGNOFF_MODE=func MACROS= THREADS=4 CORNERS="$(CORNERS)" DONT_USE="$(DONT_USE)" \
-  $(foreach v,$(call top_settings_of,SCAN_ PLACE_ CTS_ ROUTE_),$(v)="$($(v))") \
+  $(foreach v,$(call top_settings_of,SCAN_ PLACE_ CTS_ ROUTE_ ECO_),$(v)="$($(v))") \
   PARTITION_LEFS="$(call top_lefs,$(1),$(2))" \
   PARTITION_LIBS_slow="$(call top_libs,$(1),$(2),slow)" \
   PARTITION_LIBS_fast="$(call top_libs,$(1),$(2),fast)"
@@ -84,7 +95,7 @@ endef
 REVISION_OF_$(TOP_A) := A
 REVISION_OF_$(TOP_B) := B
 
-.PHONY: top top-revb top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-final top-revb-final \
+.PHONY: top top-revb top-synth top-floorplan top-scan top-pdn top-place top-cts top-grt top-route top-eco top-final top-revb-final \
   top-image top-pins-check clean-top
 top: $(TOP_A)/4_cts.odb $(TOP_A)/floorplan.png
 top-revb: $(TOP_B)/4_cts.odb $(TOP_B)/floorplan.png top-pins-check
@@ -96,6 +107,7 @@ top-place: $(TOP_A)/3_place.odb $(TOP_B)/3_place.odb
 top-cts: $(TOP_A)/4_cts.odb $(TOP_B)/4_cts.odb
 top-grt: $(TOP_A)/5_1_grt.odb $(TOP_B)/5_1_grt.odb
 top-route: $(TOP_A)/5_route.odb
+top-eco: $(TOP_A)/5_2_eco.odb
 top-final: $(TOP_A)/6_final.gds
 top-revb-final: $(TOP_B)/6_final.gds
 top-image: $(TOP_A)/floorplan.png $(TOP_B)/floorplan.png
@@ -231,8 +243,23 @@ $(1)/5_route.odb: $(1)/5_route.sha
 	$$(call top_openroad,$(1),route_top)
 	@cat $(1)/5_route.rpt
 
-$(1)/6_final.sha: $(1)/5_route.odb FORCE
+$(1)/5_2_eco.sha: $(1)/5_route.odb FORCE
 	$$(call top_stamp,$(1)/5_route.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) flow/scripts/eco_top.tcl flow/scripts/eco_top_apply.tcl $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+
+$(1)/5_2_eco.odb: $(1)/5_2_eco.sha
+	@echo "== $(TOP) $(REVISION_OF_$(1)) eco_top"
+	@for corner in fast slow; do \
+	  $(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_CORNER=$$$$corner \
+	    $(TOP_OPENROAD) flow/scripts/eco_top.tcl >$(1)/eco_top_$$$$corner.log 2>&1 \
+	    || { tail -n 30 $(1)/eco_top_$$$$corner.log; exit 1; }; \
+	  grep -h "^eco_top:" $(1)/eco_top_$$$$corner.log; \
+	done
+	$$(call top_openroad,$(1),eco_top_apply)
+	@cat $(1)/5_2_eco.rpt
+
+$(1)/6_final.sha: $(1)/5_2_eco.odb FORCE
+	$$(call top_stamp,$(1)/5_2_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
 	  $(TOP_SDC) flow/scripts/final_top.tcl flow/scripts/clock_report_top.tcl $(TOP_COMMON),)
 
 $(1)/6_final.odb: $(1)/6_final.sha

@@ -17,6 +17,10 @@ source $::env(SDC_FILE)
 if {[file exists $build/$stage.spef]} {
   read_spef -corner $corner $build/$stage.spef
   set parasitics "extracted"
+  # Port budgets count from the mean register arrival, so the constraints are read again on the
+  # extracted parasitics, and those again after the SDC's loads.
+  source $::env(SDC_FILE)
+  read_spef -corner $corner $build/$stage.spef
 } else {
   estimate_parasitics -placement
   set parasitics "placement estimate"

@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/scripts/partitions_top.tcl
 
 set ::clock_tree_built 1
-load_top_stage 5_route.odb
+load_top_stage 5_2_eco.odb
 
 # NET NAMES
 # The clock trunk's nets carry the names of the buffers that drive them. A
@@ -34,6 +34,13 @@ write_spef $build/6_final.spef
 
 # The kit has one set of extraction rules, and each corner reads the parasitics on its own, or the
 # fast corner's hold would be read with the slow corner's.
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $build/6_final.spef
+}
+
+# The port budgets count from the registers' mean clock arrival, so the constraints are read again on
+# the extracted parasitics, and those again after the SDC's loads.
+source $::env(SDC_FILE)
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $build/6_final.spef
 }

@@ -39,7 +39,7 @@ if {[file exists $build/5_congestion.rpt]} {
 estimate_parasitics -global_routing
 set before_setup [worst_slack -corner slow -max]
 set before_hold [worst_slack -corner fast -min]
-repair_design
+repair_design -slew_margin $::env(TOP_ROUTE_SLEW_MARGIN) -cap_margin $::env(TOP_ROUTE_CAP_MARGIN)
 repair_timing -setup
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)

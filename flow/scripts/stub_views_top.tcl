@@ -88,7 +88,8 @@ foreach outline $outlines {
   if {![dict exists $modules $module]} {
     error "stub_views_top: $module is not in $ports_file"
   }
-  set ports [dict get $modules $module]
+  # A partition's real views bring its supply pins into the port list, and the placeholder draws its own.
+  set ports [lmap port [dict get $modules $module] {expr {[lindex $port 0] in {VDD VSS} ? [continue] : $port}}]
 
   # BITS BY EDGE
   set bits {north {} south {} east {} west {}}

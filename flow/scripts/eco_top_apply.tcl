@@ -1,0 +1,90 @@
+source flow/common.tcl
+source flow/scripts/partitions_top.tcl
+
+set ::clock_tree_built 1
+load_top_stage 5_route.odb
+set block [ord::get_db_block]
+
+set file [open $build/5_2_eco_fixes.txt]
+set fixes [lsearch -all -inline -not [split [read $file] \n] {}]
+close $file
+
+# HOLD BUFFERS
+# Each endpoint under the margin gets hold buffers in series in front of it, as many as its hold
+# deficit needs at TOP_ECO_HOLD_STEP ps each, and no more than its setup slack pays for at
+# TOP_ECO_SETUP_STEP ps each with TOP_ECO_SETUP_KEEP ps to spare.
+set report [open $build/5_2_eco.rpt w]
+set added 0
+if {[llength $fixes] > 0} {
+  remove_fillers
+  set before {}
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+  foreach fix $fixes {
+    lassign $fix name hold setup
+    set needed [expr {int(ceil(($::env(TOP_ECO_HOLD_MARGIN) - $hold) / $::env(TOP_ECO_HOLD_STEP)))}]
+    set allowed [expr {int(floor(($setup - $::env(TOP_ECO_SETUP_KEEP)) / $::env(TOP_ECO_SETUP_STEP)))}]
+    set count [expr {max(0, min($needed, $allowed))}]
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "eco_top_apply: pin $name not found"
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {!$found} {
+      lassign [[sta::sta_to_db_bterm $pin] getFirstPinLocation] found x y
+    }
+    for {set step 0} {$step < $count} {incr step} {
+      insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -load_pins [list $pin] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold_$added \
+        -net_name eco_hold_net_$added
+      incr added
+    }
+    puts $report [format "%s: hold %.1f ps, setup %.1f ps, %d of %d hold buffers" $name $hold $setup $count $needed]
+  }
+  detailed_placement
+
+  # New cells and cells that legalisation moved are routed again with every net they touch.
+  set rework {}
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set rework [$net getName] $net
+        }
+      }
+    }
+  }
+  foreach net [dict values $rework] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts $report "$added hold buffers ($::env(TOP_ECO_HOLD_BUFFER)), $moved cells placed or moved, [dict size $rework] nets routed again"
+
+  set fillers {}
+  foreach vt {L R SL} {
+    foreach cell {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+      lappend fillers ${cell}_ASAP7_75t_$vt
+    }
+  }
+  filler_placement $fillers
+  global_connect
+  check_placement -verbose
+
+  set_routing_layers -signal M2-M7 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
+  global_route -allow_congestion
+  detailed_route -output_drc $build/5_2_eco_drc.rpt -verbose 1
+} else {
+  puts $report "no endpoint under $::env(TOP_ECO_HOLD_MARGIN) ps of hold"
+}
+close $report
+
+save_stage 5_2_eco
