@@ -43,10 +43,19 @@ report = "build/signoff/hca_bus_if_revb/report.json"
 # Scan ports are chained through neighbouring blocks' registers. Each gets half
 # the functional cycle, and its first register stands at the pin.
 [[timing.port]]
-name = ["rst_n", "clk_axi_en", "scan_*"]
+name = ["rst_n", "clk_axi_en", "scan_en"]
 modes = ["func"]
 input_ns = [0.0, 0.625]
-output_ns = [0.0, 0.625]
+
+# In func no register takes scan_in, since scan_en is low, and scan_out carries
+# the last chain register's functional value, which nothing outside samples.
+# Both leave the outside a tenth of the cycle and stay timed, because the
+# partitions' views check their scan pins whatever scan_en is.
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.125]
+output_ns = [0.0, 0.125]
 
 # In shift mode every port keeps its functional budget. The smallest of those,
 # the data-array ports' 440 ps, bounds them all.
@@ -61,6 +70,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and chained after synthesis"
+
+[[allow]]
+what = "constant_output"
+names = ["axi_bresp[0]", "axi_rresp[0]"]
+reason = "responses are OKAY or SLVERR, never EXOKAY or DECERR, so bit 0 of each is always 0"
 
 [[allow]]
 what = "unread_input"

@@ -53,6 +53,14 @@ if {$mode eq "shift"} {
   set_case_analysis 0 [get_ports scan_en]
 }
 
+# CONSTANT PARTITION PINS
+# Each bank ties bit 4 of its entry index to 0 (MISS_DEPTH 16), which its
+# timing view cannot show, so the top states it.
+set tied_entry_bits [get_pins -quiet -filter "direction == output" {u_bank*/bq_entry[4]}]
+if {[llength $tied_entry_bits]} {
+  set_case_analysis 0 $tied_entry_bits
+}
+
 # DRIVERS AND LOADS
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
@@ -121,9 +129,18 @@ set_port_budget $axi_clock 1250 {axi_*}
 set_port_budget $core_clock 625 {rst_n clk_axi_en}
 
 # Scan
-# Half the functional cycle in both modes, so that chain ends placed far from
-# the west edge still meet it if shift is ever run near the functional rate.
-set_port_budget $core_clock 625 {scan_en scan_in* scan_out*}
+# Half the functional cycle, so that chain ends placed far from the west edge
+# still meet it if shift is ever run near the functional rate. In func no
+# register takes scan_in (scan_en is low), and scan_out carries the last chain
+# register's functional value, which nothing outside samples. Both then leave
+# the outside a tenth of the cycle and stay timed, since the partitions' views
+# check their scan pins whatever scan_en is.
+set_port_budget $core_clock 625 {scan_en}
+if {$mode eq "func"} {
+  set_port_budget $core_clock 125 {scan_in* scan_out*}
+} else {
+  set_port_budget $core_clock 625 {scan_in* scan_out*}
+}
 
 # The flow leaves scan_en free (TOP_SCAN_ENABLE=free) in func, so that the
 # shift paths get their hold repair. scan_en then reaches every SE pin across
