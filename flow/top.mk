@@ -45,6 +45,7 @@ TOP_ECO_HOLD_BUFFER := HB4xp67_ASAP7_75t_R
 TOP_ECO_HOLD_STEP := 35
 TOP_ECO_SETUP_STEP := 90
 TOP_ECO_SETUP_KEEP := 30
+TOP_ECO_NEIGHBOUR_REACH := 2
 
 TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv rtl/hca_check_enable.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))

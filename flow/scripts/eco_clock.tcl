@@ -44,7 +44,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # GROUPS
 # The slow pins of one net that lie within ECO_CLOCK_REACH of each other share a new buffer, which
-# also takes the net's other sinks within that reach.
+# also takes the net's other sinks within that reach. The buffer goes halfway between the net's
+# driver and the group, so that it splits the long wire: at the group's end it sharpened the edge
+# but clocked the registers up to 81 ps after the block's mean arrival (sign-off allows 62.5).
 set reach $::env(ECO_CLOCK_REACH)
 proc near {a b} {
   global reach
@@ -86,7 +88,16 @@ dict for {net_name pins} $slow {
       set ys [expr {$ys + $y}]
     }
     set names [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    lappend groups_out [list $net_name [expr {$xs / [llength $members]}] [expr {$ys / [llength $members]}] $names]
+    set driver_x [expr {$xs / [llength $members]}]
+    set driver_y [expr {$ys / [llength $members]}]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lassign [pin_location $iterm] driver_x driver_y
+      }
+    }
+    set x [expr {($xs / [llength $members] + $driver_x) / 2}]
+    set y [expr {($ys / [llength $members] + $driver_y) / 2}]
+    lappend groups_out [list $net_name $x $y $names]
   }
 }
 

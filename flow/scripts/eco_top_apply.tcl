@@ -45,18 +45,51 @@ if {[llength $fixes] > 0} {
   }
   detailed_placement
 
-  # New cells and cells that legalisation moved are routed again with every net they touch.
+  # New cells and cells that legalisation moved are routed again with every net they touch, and so
+  # are the cells beside them: on P32 the router stopped with DRT-1231 on the pin of a register next
+  # to a new buffer, whose old wire kept it from a new access point.
   set rework {}
   set moved 0
+  set reach [expr {int($::env(TOP_ECO_NEIGHBOUR_REACH) * [$block getDbUnitsPerMicron])}]
+  set bin [expr {10 * [$block getDbUnitsPerMicron]}]
+  set areas {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name] || [dict get $before $name] ne [$inst getLocation]} {
       incr moved
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set rework [$net getName] $net
+      set box [$inst getBBox]
+      set area [list [expr {[$box xMin] - $reach}] [expr {[$box yMin] - $reach}] [expr {[$box xMax] + $reach}] \
+        [expr {[$box yMax] + $reach}]]
+      for {set gx [expr {[lindex $area 0] / $bin}]} {$gx <= [lindex $area 2] / $bin} {incr gx} {
+        for {set gy [expr {[lindex $area 1] / $bin}]} {$gy <= [lindex $area 3] / $bin} {incr gy} {
+          dict lappend areas $gx,$gy $area
         }
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    set near 0
+    foreach key [list [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] \
+        [expr {[$box xMax] / $bin}],[expr {[$box yMax] / $bin}]] {
+      if {![dict exists $areas $key]} {
+        continue
+      }
+      foreach area [dict get $areas $key] {
+        lassign $area x0 y0 x1 y1
+        if {[$box xMax] >= $x0 && [$box xMin] <= $x1 && [$box yMax] >= $y0 && [$box yMin] <= $y1} {
+          set near 1
+          break
+        }
+      }
+    }
+    if {!$near} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set rework [$net getName] $net
       }
     }
   }
