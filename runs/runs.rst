@@ -330,7 +330,7 @@ table.
      - left to the router
      - not run
      - 57.6% after the tree
-     - bus_if_route_setup
+     - bus_if_route_setup, bus_if_revb_channel
    * - P29
      - hca_bus_if B
      - as P28 with a 40 ps global-route margin
@@ -341,7 +341,62 @@ table.
      - left to the router
      - not run
      - 57.6% after the tree
-     - bus_if_route_setup
+     - bus_if_route_setup, bus_if_revb_channel
+   * - P30
+     - hca_top A
+     - views of P25 and P27, scan_out whole cycle in func
+     - final, whole sign-off
+     - 10.3 (sign-off -314.5 on scan_in)
+     - 0
+     - -43.0 (sign-off -27.7)
+     - 0
+     - 0
+     - 27,944 top cells, 8.7% SLVT
+     - top_signoff
+   * - P31
+     - hca_bus_if A
+     - P27 with the clock ECO (buffer at the far registers)
+     - final, whole sign-off
+     - -1.1 (sign-off passes)
+     - -1.1
+     - 2.8 (sign-off passes)
+     - 0
+     - 0
+     - 46,024 cells, 51.0%
+     - clock_pin_slew_eco
+   * - P32
+     - hca_top A
+     - P30's changes: scan budgets, tied entry bits, repair margins, ECO stage
+     - final, ECO (364 hold buffers)
+     - 36.5 (SS alone)
+     - 0
+     - -8.8 (FF alone)
+     - 0
+     - 0
+     - 28,847 top cells, 8.5% SLVT
+     - top_signoff
+   * - P33
+     - hca_top B
+     - bank views of P25, placeholder bus interface with revision B's pins
+     - final, ECO (107 hold buffers)
+     - 28.9 (SS alone)
+     - 0
+     - 9.9 (FF alone)
+     - 0
+     - 0
+     - 28,945 top cells, 8.3% SLVT
+     - bus_if_revb_channel
+   * - P34
+     - hca_bus_if A
+     - P27 with the clock ECO (buffer halfway along the long wires)
+     - final, whole sign-off
+     - -0.4 (sign-off passes)
+     - -0.4
+     - 2.0 (sign-off -0.3)
+     - 0
+     - 0
+     - 46,024 cells, 51.0%
+     - clock_pin_slew_eco
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

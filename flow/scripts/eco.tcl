@@ -133,7 +133,7 @@ for {set round 0} {$round < 10} {incr round} {
       if {[dict exists $locked [$inst getName]]} {
         continue
       }
-      if {[get_property $pin slack_max] >= 100.0 && ![string match *_ASAP7_75t_R $name]} {
+      if {[get_property $pin slack_max] >= $::env(ECO_HOLD_SETUP_KEEP) && ![string match *_ASAP7_75t_R $name]} {
         dict set chosen [$inst getName] $inst
         break
       }

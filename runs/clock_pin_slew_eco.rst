@@ -1,0 +1,101 @@
+Clock-pin slew of the bus interface, fixed by an ECO
+====================================================
+
+The third sign-off run of P27 left the bus interface open only on clocks:
+five register clock pins over sign-off's 60 ps of slew at TT.
+
+.. code-block:: text
+
+   slew/func/TT: 105.47 ps (at most 60), u_table.g_backoff[3].entry_wake[3]_reg/CLK; 5 of 8841 pins over
+
+We read the five nets on the final database. Each pin is a register placed
+far from the rest of its clock gate's registers, where placement put it for
+its data, so one leaf buffer drives a long wire to it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - slew at TT (ps)
+     - leaf buffer at (um)
+     - register at (um)
+   * - ``u_table.g_backoff[3].entry_wake[3]``
+     - 105.5
+     - (46, 110)
+     - (48, 8)
+   * - ``u_table.g_backoff[3].entry_wake[0]``
+     - 104.0
+     - (46, 110)
+     - (47, 17)
+   * - ``block_addr[253]``
+     - 85.2
+     - (66, 33)
+     - (29, 79)
+   * - ``u_table.g_backoff[26].entry_wake[5]``
+     - 81.8
+     - (52, 118)
+     - (49, 20)
+   * - ``u_snoop.block_tag[29]``
+     - 63.1
+     - (61, 26)
+     - (8, 69)
+
+The leaf buffers are already SLVT BUFx12f, so a threshold swap cannot help;
+the wire itself is slow. The ECO stage now starts with two sessions of its
+own before the threshold swaps:
+
+- ``eco_clock.tcl`` extracts the routed block and lists every register clock
+  pin over ``ECO_CLOCK_SLEW`` (50 ps) at TT. Slow pins of one net within
+  ``ECO_CLOCK_REACH`` (15 um) of each other share a new buffer, placed at
+  their centre. It also lists hold buffers for the moved registers' data
+  pins (below).
+- ``eco_clock_apply.tcl`` inserts the buffers (SLVT BUFx4) on the routed
+  database, legalises, opens the wires of every net that a new or moved cell
+  touches, and routes again with the detailed router, which keeps the other
+  nets' wires.
+
+The first routed trial (P31a) fixed the slew (the five pins read 12 to 23 ps
+at TT) but moved those registers' clocks 3 to 63 ps later, which left one
+scan path into ``entry_wake[3]`` at -56.2 ps of hold at FF. The second trial
+repaired hold in the same session on placement estimates; the router then
+started from scratch (28,725 violations after its first pass, against 261)
+and was stopped. Placement estimates also gave only 4 to 16 ps of clock
+shift, against 3 to 63 ps routed. The stage now assumes
+``ECO_CLOCK_SHIFT`` = 65 ps for every moved register and gives each data pin
+with 100 ps of setup to spare enough BUFx2 hold buffers (12 ps each at FF)
+to keep 15 ps of hold; the apply session makes no timing query, and the
+router keeps the untouched wires.
+
+Whole sign-off runs of the bus interface after the ECO:
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - new buffer
+     - worst clock-pin slew, TT
+     - port skew at SS (limit 62.5 ps)
+     - hold at FF
+     - verdict
+   * - P31
+     - beside the far registers
+     - passes
+     - 81.1 ps, ``entry_wake[5]`` at 363 ps against a mean of 282 ps, 4 registers
+     - passes
+     - OPEN (clocks)
+   * - P34
+     - halfway along the wire
+     - 56.5 ps
+     - 71.9 ps, ``block_addr[253]`` at 354 ps, 3 registers
+     - -0.3 ps, ``scan_in[24]`` to ``block_addr[253]_reg/SI``
+     - FAIL (slack), clocks open
+
+In P34 the scan input kept 96 ps of setup, under the 100 ps that the
+threshold swaps ask of a cell before they slow it for hold, so the bus
+interface now lets cells with 50 ps of setup take hold swaps
+(``ECO_HOLD_SETUP_KEEP``). The next attempt takes the new buffers' clock from
+the leaf buffer's input, one tree level (about 20 ps) earlier. Its routed
+trial had not finished when this record was written.
+
+The tag bank has no pin over 50 ps, so its ECO stage saves the routed
+database unchanged.

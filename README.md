@@ -8,17 +8,25 @@ built in ASAP7 for 1.25 ns at the slow corner (SS, 0.63 V, 100 C) as three
 levels: the tag bank `hca_tag_bank` (hardened once, placed four times), the
 bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
-![Revision A of the top after detailed routing, run P26 (density map, partitions in red; the bus interface is a placeholder with its real pins)](runs/hca_top_final.png)
+![Revision A of the top after detailed routing and its ECO stage, run P32 (density map, partitions in red)](runs/hca_top_final.png)
 
 **The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
-bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25); the
-bus interface (revision A) is open only on the clock pins' slew (`SIGNOFF OPEN`, run P27); the top is open. The open items stand in
-[signoff/pending](signoff/pending). The figures below come from the runs named in
-[runs/runs.rst](runs/runs.rst): the tag bank's P25, the bus interface's P27
-and the top's P26 were built from commit `299fc44` (RTL of `6510fcc`), with
-the top's final stage of `fdf8f8f` and the bus interface's ECO stage of
-`d72b282`. Flow figures are the flow's own reports
-unless they say sign-off.
+bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25). The
+bus interface (revision A) is open on clocks: its clock-pin slew now passes,
+but three registers behind the new clock buffers sit 72 ps after the block's
+mean clock arrival at SS, against 62.5 ps (run P34). The top's first whole
+sign-off run (P30) failed on seven checks, each of which has a change in the
+flow or the constraints; the top was rebuilt with them as run P32. Revision
+B of the bus interface does not route (run P28), so revision B of the top is
+routed on a placeholder (run P33). The open items stand in
+[signoff/pending](signoff/pending).
+
+The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
+The tag bank's P25 was built from commit `299fc44` (RTL of `6510fcc`). The bus
+interface's P34 and the top's P32 were built by the flow of commit `6726db6`,
+the top on the bus interface's views of run P27, and P30 by the flow of
+`83fedee` with the scan budget of its run record. Flow figures are the flow's
+own reports unless they say sign-off.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
 reason from a report, a review or a failing test. One such change followed:
@@ -37,19 +45,20 @@ sign-off gate-level check starts registers at random
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
 | tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
-| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +25.3 (B); top with placeholder views in its runs | run P25 and the bus interface's rebuild, placement reports |
-| bus interface, whole sign-off | SIGNOFF PASS | revision A OPEN: 26 checks pass, setup +1.8 ps (SS), hold +2.9 ps (FF), no DRC or router violation; clocks open, 5 of 8,841 register clock pins over 60 ps of slew at TT (worst 105.5 ps); revision B fails legalization on one slew-repair buffer | run P27 (third sign-off run, commit `d72b282`), runs P28, P29 |
+| bus interface, whole sign-off | SIGNOFF PASS | revision A FAIL: 25 checks pass, clock slew 56.5 ps at most (limit 60) after the clock ECO; port skew 71.9 ps at SS on 3 of 8,841 registers (limit 62.5); hold -0.3 ps at FF on one scan input; revision B not routed | run P34 (commit `6726db6`), runs P31, P28 |
+| top, whole sign-off | SIGNOFF PASS | revision A FAIL on P30: 22 checks pass (drc, lvs, equiv, gatesim, mutants, ir, power 99.7 mW); structure, crossings, slack, electrical, sdc, constrained fail, each changed since | runs P30, P32 |
+| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +25.3 (B), top +150.7 (A, real views) | runs P25, P32 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
-| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 54.8% placed (B) | placement reports of the rebuild |
+| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.0% routed (A), 54.8% placed (B) | placement reports, run P34 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
-| SLVT share | at most 32% | bank 9.6% routed; 10 to 15% by level, placed | run P25, check-slvt |
-| scan chains | at most 400 flops | longest 364, chains 11 (bank), 26 (bus interface), 14 (top); the bank's final chains shift | scan_chains.txt, check-scan-shift on P23 |
-| clock skew, flat | at most 100 ps | 118.5 ps at SS and 102.4 ps at FF after routing (82.7 and 57.2 ps on placement estimates) | run P26, placeholder bus interface, one corner per session; open |
-| clk insertion delay, flat | at most 595 ps | 564.5 ps at SS after routing, with a placeholder bus interface (280 ps own tree); the rebuilt bus interface's tree is 290 ps at placement | run P26; open until the real bus interface is in |
-| clk_axi insertion delay | at most 714 ps | 469.8 ps (placeholder), 488.9 ps (real views of P22) | top CTS, one corner per session |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29% (sign-off); the top not measured | runs P25, P27 |
-| cells | about 114,000 | 4 x 22,369 + 38,239 + 23,259 = 151,024 synthesized | synthesis of each level |
+| SLVT share | at most 32% | bank 9.6%, bus interface 16.2%, top 8.5% (A) and 8.3% (B), routed | runs P25, P34, P32, P33 |
+| scan chains | at most 400 flops | longest 374, chains 11 (bank), 26 (bus interface), 14 (top) | scan_chains.txt |
+| clock skew, flat | at most 100 ps | 147.7 ps at SS and 108.5 ps at FF over every register of the die; the bus interface's own tree spans 96 ps at SS | run P32, one corner per session; open |
+| clk insertion delay, flat | at most 595 ps | 581.1 ps at SS | run P32, one corner per session |
+| clk_axi insertion delay | at most 714 ps | 467.1 ps mean at SS (P30) | sign-off clocks check of P30 |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.29% (sign-off) | runs P25, P27, P30 |
+| cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
 
 ## What is closed and what is open
 
@@ -71,30 +80,51 @@ Closed:
 - The partitions' floorplans: clock pins on a track inside the outline, the
   bus interface's east pins in bit order facing the top, and a bus-interface
   tree of 290 ps and 55 ps spread at placement.
+- The bus interface's clock-pin slew: an ECO step buffers registers placed
+  far from their clock gate's others, and no register clock pin is over
+  60 ps at TT (worst 56.5 ps, run P34;
+  [runs/clock_pin_slew_eco.rst](runs/clock_pin_slew_eco.rst)).
+- Revision A of the top routed to GDS on the real views of both partitions,
+  with a hold ECO stage on the routed database, no router violation and
+  a first whole sign-off run (P30) whose lvs, drc, equiv, gatesim, mutants,
+  coverage, ir and power pass ([runs/top_signoff.rst](runs/top_signoff.rst)).
+- Revision B of the top routed to GDS on a placeholder bus interface with
+  revision B's real pins (run P33): no router violation, setup +28.9 ps (SS)
+  and hold +9.9 ps (FF), each corner alone.
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
-  checks, the settings check and an early sign-off of every level.
+  checks, the settings check and an early sign-off of every level. The last
+  rehearsal on a clean clone (commit `6726db6`, empty HOME) passed in 2,236 s
+  on four cores shared with flow runs.
 
 Open:
 
 - The tag bank's mutant bar (25 of 30): the five survivors are listed in
   `signoff/pending` with the reason no port shows them.
-- The bus interface: revision A is routed with views and GDS, and its
-  sign-off is open only on clocks (run P27): 5 register clock pins are over
-  60 ps of slew at the typical corner, behind SLVT tree buffers, which needs
-  the tree stage. Revision B fails detailed placement after global-route
-  repair on one slew-repair buffer (runs P28, P29). Revision B failed detailed placement after global-route repair at
-  57.6% utilization (run P28) and is being routed again with a 40 ps margin.
-- The top: revision A is routed with no DRC marker and has a GDS (run P26),
-  but on a placeholder bus interface, and it misses timing once extracted
-  (setup -58.2 ps on the bus interface's `scan_out` paths, hold -31.1 ps on
-  `scan_in` to the banks, flat skew 118.5 ps): the tree must be balanced on
-  routed parasitics and hold repaired with more margin. Revision B of the top
-  and every sign-off run of the top are open.
-- A whole `make signoff` from a clean checkout, flat timing and the IR-drop
-  split, which need every level routed.
+- The bus interface, revision A (run P34): three registers behind the new
+  clock buffers are clocked 72 ps after the block's mean arrival at SS
+  (limit 62.5 ps), and one scan input misses hold by 0.3 ps at FF. A third
+  attempt takes the new buffers' clock one tree level earlier and lets hold
+  swaps use cells with 50 ps of setup; it had not finished at this commit.
+- The bus interface, revision B: global routing overflows at the mouth of
+  the 28 um channel between its two SRAMs (41 um in revision A), and
+  detailed placement fails after the repair (runs P28, P29,
+  [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)). It needs a
+  new SRAM placement, which was not run, so it has no views, GDS or sign-off.
+- The top, revision A: the rebuild P32 reads setup +36.5 ps (SS) and hold
+  -8.8 ps (FF) in the flow, each corner alone; its whole sign-off run had
+  not finished at this commit. Flat clock skew is 147.7 ps at SS (target
+  100 ps over every register of the die): the bus interface's own tree spans
+  96 ps, and the two north taps above it are fed by 200 um wires across it.
+  The tap feed ``clock_delay_236887/A`` read 334 ps of slew at TT in P30.
+- The top, revision B: no bus-interface views, so no sign-off run.
+- A whole `make signoff` from a clean checkout, flat timing on the final
+  netlists, and the IR-drop split over both revisions.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
+- The ECO stages repeat the partitions' filler list and the top's rerouting
+  code (`duplicates` lists them), and the top's final stage renames nets that
+  share an instance's name instead of the tree stage naming them apart.
 - A burst of 16 misses to one bank within four cycles, with the fabric
   accepting no request, answers CST_RETRY from the bank's four replay slots;
   the interface specification now names that cause.
@@ -110,9 +140,9 @@ checks, `signoff run --early` on every level, and the settings check.
 |---|---|
 | `make ci` | the checks above |
 | `make model` | both Murphi models, five minutes at most each |
-| `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, final, views) |
-| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route` and `make top-final` route it and write its GDS |
-| `make signoff` | every level from a clean checkout, then the sign-off command on each and the project's checks; it has not been run whole, and the top has no final stage yet |
+| `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, final, views); the eco stage buffers slow register clock pins, then makes threshold swaps |
+| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route`, `make top-eco` and `make top-final` route it, repair its hold and write its GDS (`make top-revb-final` for revision B) |
+| `make signoff` | every level from a clean checkout, then the sign-off command on each and the project's checks; it has not been run whole |
 | `make check-floorplan`, `make check-settings`, `make checks`, `make checks-fail` | the project's own checks, and each of them failing on its bad input |
 | `make gate-sim` | the stride and core-reset runs on the final netlists of all three levels together |
 
