@@ -93,9 +93,24 @@ Whole sign-off runs of the bus interface after the ECO:
 In P34 the scan input kept 96 ps of setup, under the 100 ps that the
 threshold swaps ask of a cell before they slow it for hold, so the bus
 interface now lets cells with 50 ps of setup take hold swaps
-(``ECO_HOLD_SETUP_KEEP``). The next attempt takes the new buffers' clock from
-the leaf buffer's input, one tree level (about 20 ps) earlier. Its routed
-trial had not finished when this record was written.
+(``ECO_HOLD_SETUP_KEEP``). On P34's clock ECO that took the pin from -0.3 to
++5.7 ps (flow, FF alone, run P35); P35 was not signed off.
+
+A third attempt (P36, routed trial only) took the new buffers' clock from
+the leaf buffer's input, one tree level earlier, halfway between that net's
+driver and the registers. The slew stayed low (25 to 41 ps at SS), but
+``block_addr[253]`` still took its clock 344 ps after the edge on the early
+(0.95) derate at SS, no earlier than in P34, and hold fell to -2.7 ps after
+the swaps, so it was not taken further. The flow keeps P34's placement of
+the buffer.
+
+Three placements of the buffer have left these registers 72 to 81 ps after
+the block's mean arrival. They lie about 100 um from the rest of their
+clock gate's registers, where placement put them for their data, and any
+clock route that long costs more than the 62.5 ps that sign-off allows. The
+fix belongs before the tree: keep each gate's registers together in
+placement, or give far registers a clock gate of their own. Both mean
+placing and routing the bus interface again, which was not run.
 
 The tag bank has no pin over 50 ps, so its ECO stage saves the routed
 database unchanged.

@@ -44,10 +44,9 @@ foreach inst [[ord::get_db_block] getInsts] {
 
 # GROUPS
 # The slow pins of one net that lie within ECO_CLOCK_REACH of each other share a new buffer, which
-# also takes the net's other sinks within that reach. At the group's end the buffer sharpened the
-# edge but clocked the registers up to 81 ps after the block's mean arrival (P31, sign-off allows
-# 62.5), and halfway along the wire still 72 ps (P34). It now takes its clock from the leaf buffer's
-# own input, a buffer earlier, and stands halfway between that net's driver and the group.
+# also takes the net's other sinks within that reach. The buffer goes halfway between the net's
+# driver and the group, so that it splits the long wire: at the group's end it sharpened the edge
+# but clocked the registers up to 81 ps after the block's mean arrival (sign-off allows 62.5).
 set reach $::env(ECO_CLOCK_REACH)
 proc near {a b} {
   global reach
@@ -89,22 +88,16 @@ dict for {net_name pins} $slow {
       set ys [expr {$ys + $y}]
     }
     set names [lmap iterm $members {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}]
-    set source $net
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-        set source [[[$iterm getInst] findITerm A] getNet]
-      }
-    }
     set driver_x [expr {$xs / [llength $members]}]
     set driver_y [expr {$ys / [llength $members]}]
-    foreach iterm [$source getITerms] {
+    foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
         lassign [pin_location $iterm] driver_x driver_y
       }
     }
     set x [expr {($xs / [llength $members] + $driver_x) / 2}]
     set y [expr {($ys / [llength $members] + $driver_y) / 2}]
-    lappend groups_out [list $net_name [$source getName] $x $y $names]
+    lappend groups_out [list $net_name $x $y $names]
   }
 }
 
@@ -128,7 +121,7 @@ proc data_pins {pins} {
 }
 set extracted {}
 foreach group $groups_out {
-  foreach pin [data_pins [lindex $group 4]] {
+  foreach pin [data_pins [lindex $group 3]] {
     set sta_pin [sta::find_pin $pin]
     dict set extracted $pin [list [get_property $sta_pin slack_min] [get_property $sta_pin slack_max]]
   }

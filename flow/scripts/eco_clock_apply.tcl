@@ -35,24 +35,13 @@ if {[llength $fixes] > 0} {
   foreach fix $fixes {
     switch [lindex $fix 0] {
       clock {
-        lassign $fix kind net_name source_name x y pins
+        lassign $fix kind net_name x y pins
         set buffer [insert_buffer -buffer_cell $::env(ECO_CLOCK_BUFFER) -load_pins [lmap pin $pins {find_load $pin}] \
           -location [list $x $y] -buffer_name clkeco_$index -net_name clkeco_net_$index]
-        set inst [$block findInst [get_full_name $buffer]]
-        if {$buffer eq "" || $inst eq "NULL"} {
+        if {$buffer eq "" || [$block findInst [get_full_name $buffer]] eq "NULL"} {
           error "eco_clock_apply: no buffer was inserted on $net_name"
         }
-        set source [$block findNet $source_name]
-        if {$source eq "NULL"} {
-          error "eco_clock_apply: net $source_name not found"
-        }
-        set input [$inst findITerm A]
-        $input disconnect
-        $input connect $source
-        dict set rework $source_name $source
-        dict set rework $net_name [$block findNet $net_name]
-        puts $report [format "%s at (%.1f, %.1f) on %s, a buffer before %s, drives %s" [get_full_name $buffer] $x $y \
-          $source_name $net_name [join $pins " "]]
+        puts $report [format "%s at (%.1f, %.1f) on %s drives %s" [get_full_name $buffer] $x $y $net_name [join $pins " "]]
         incr index
       }
       hold {

@@ -103,9 +103,11 @@ Open:
   `signoff/pending` with the reason no port shows them.
 - The bus interface, revision A (run P34): three registers behind the new
   clock buffers are clocked 72 ps after the block's mean arrival at SS
-  (limit 62.5 ps), and one scan input misses hold by 0.3 ps at FF. A third
-  attempt takes the new buffers' clock one tree level earlier and lets hold
-  swaps use cells with 50 ps of setup; it had not finished at this commit.
+  (limit 62.5 ps), and one scan input misses hold by 0.3 ps at FF. Hold swaps
+  may now use cells with 50 ps of setup, which took that pin to +5.7 ps in
+  the flow (P35, not signed off). Three placements of the clock buffer (P31,
+  P34, P36) left the port skew at 72 to 81 ps: the registers lie 100 um from
+  their clock gate's others, and the fix needs a new placement and tree.
 - The bus interface, revision B: global routing overflows at the mouth of
   the 28 um channel between its two SRAMs (41 um in revision A), and
   detailed placement fails after the repair (runs P28, P29,
@@ -118,8 +120,14 @@ Open:
   96 ps, and the two north taps above it are fed by 200 um wires across it.
   The tap feed ``clock_delay_236887/A`` read 334 ps of slew at TT in P30.
 - The top, revision B: no bus-interface views, so no sign-off run.
-- A whole `make signoff` from a clean checkout, flat timing on the final
-  netlists, and the IR-drop split over both revisions.
+- Flat timing on the final netlists of revision A ran once and failed
+  ([runs/flat_timing.rst](runs/flat_timing.rst)): clk latest 600.2 ps at SS
+  (one of the bus interface's ECO'd registers), skew 176.2 ps, hold -8.8 ps
+  at FF. The script leaves 974 boundary drivers without parasitics and reads
+  clk_axi about 460 ps later than sign-off does; both are weaknesses of the
+  script, not resolved.
+- A whole `make signoff` from a clean checkout, and the IR-drop split over
+  both revisions.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
 - The ECO stages repeat the partitions' filler list and the top's rerouting
