@@ -397,6 +397,28 @@ table.
      - 0
      - 46,024 cells, 51.0%
      - clock_pin_slew_eco
+   * - P35
+     - hca_bus_if A
+     - P34 with hold swaps on cells with 50 ps of setup
+     - ECO
+     - -0.4
+     - -0.4
+     - 3.0
+     - 0
+     - 0
+     - 46,024 cells
+     - clock_pin_slew_eco
+   * - P36
+     - hca_bus_if A
+     - clock buffer fed one tree level earlier
+     - final (trial, not signed off)
+     - -0.5
+     - -0.5
+     - -2.7
+     - 0
+     - 0
+     - 46,024 cells
+     - clock_pin_slew_eco
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
