@@ -92,8 +92,39 @@ finished with no violation, but the rerouted nets moved hold again.
    P32 final, each corner alone     setup +36.5 ps (SS), hold -8.8 ps (FF)
    clk, flat                        433.4 to 581.1 ps at SS (skew 147.7), 297.0 to 405.5 ps at FF (108.5)
 
-The first checks of P32's whole sign-off run, which had not finished when
-this was written, read structure and the constant bits clean, setup passing,
-hold -8.8 ps at FF on 8 of 11,819 endpoints, and 2 pins over the slew limit
-at SS (``wire6855/A`` 367 ps, ``input822/Y`` 321 ps), against 67 in P30. A
-second round of the hold ECO, without the wide reroute, is the next step.
+P32's whole sign-off run (``signoff run signoff/hca_top.toml --record``):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hca_top (not signed off): 26 passed; failed: slack, electrical, levels
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - P30
+     - P32
+   * - structure, crossings, constrained, sdc
+     - fail
+     - pass
+   * - setup (SS)
+     - -314.5 ps (scan_in)
+     - +36.5 ps
+   * - hold (FF)
+     - -27.7 ps, 6 endpoints
+     - -8.8 ps, 8 endpoints (core port FIFOs, ``SI`` pins)
+   * - slew over 0.32 ns at SS
+     - 67 pins, worst 513 ps
+     - 2 pins, ``wire6855/A`` 367 ps, ``input822/Y`` 321 ps
+   * - capacitance
+     - 6 pins over
+     - passes
+   * - levels
+     - open
+     - fail: the bus interface's P34 report says FAIL
+
+lvs, drc, equiv, gatesim, bench, coverage, mutants, ir, power (99.8 mW),
+clocks and routing pass in both. The top's figures are now in
+``runs/signoff.csv``. A second round of the hold ECO, without the wide
+reroute, and a repeater on the two long nets are the next steps; neither was
+run.

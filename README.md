@@ -16,7 +16,8 @@ bus interface (revision A) is open on clocks: its clock-pin slew now passes,
 but three registers behind the new clock buffers sit 72 ps after the block's
 mean clock arrival at SS, against 62.5 ps (run P34). The top's first whole
 sign-off run (P30) failed on seven checks, each of which has a change in the
-flow or the constraints; the top was rebuilt with them as run P32. Revision
+flow or the constraints; the top rebuilt with them (run P32) fails on three:
+hold (-8.8 ps at FF), slew on two nets and levels. Revision
 B of the bus interface does not route (run P28), so revision B of the top is
 routed on a placeholder (run P33). The open items stand in
 [signoff/pending](signoff/pending).
@@ -46,7 +47,7 @@ sign-off gate-level check starts registers at random
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
 | tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
 | bus interface, whole sign-off | SIGNOFF PASS | revision A FAIL: 25 checks pass, clock slew 56.5 ps at most (limit 60) after the clock ECO; port skew 71.9 ps at SS on 3 of 8,841 registers (limit 62.5); hold -0.3 ps at FF on one scan input; revision B not routed | run P34 (commit `6726db6`), runs P31, P28 |
-| top, whole sign-off | SIGNOFF PASS | revision A FAIL on P30: 22 checks pass (drc, lvs, equiv, gatesim, mutants, ir, power 99.7 mW); structure, crossings, slack, electrical, sdc, constrained fail, each changed since | runs P30, P32 |
+| top, whole sign-off | SIGNOFF PASS | revision A FAIL on P32: 26 checks pass (drc, lvs, equiv, gatesim, mutants, ir, power 99.8 mW, setup +36.5 ps); hold -8.8 ps at FF on 8 endpoints, slew on 2 pins (worst 367 ps), levels (no partition passes) | run P32 (commit `6726db6`); P30 failed on seven checks |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +25.3 (B), top +150.7 (A, real views) | runs P25, P32 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.0% routed (A), 54.8% placed (B) | placement reports, run P34 |
@@ -113,9 +114,9 @@ Open:
   detailed placement fails after the repair (runs P28, P29,
   [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)). It needs a
   new SRAM placement, which was not run, so it has no views, GDS or sign-off.
-- The top, revision A: the rebuild P32 reads setup +36.5 ps (SS) and hold
-  -8.8 ps (FF) in the flow, each corner alone; its whole sign-off run had
-  not finished at this commit. Flat clock skew is 147.7 ps at SS (target
+- The top, revision A: the rebuild P32 fails sign-off on hold (-8.8 ps at
+  FF, 8 endpoints, after its ECO stage rerouted 6,324 nets), slew on two
+  long nets (worst 367 ps) and levels; 26 checks pass. Flat clock skew is 147.7 ps at SS (target
   100 ps over every register of the die): the bus interface's own tree spans
   96 ps, and the two north taps above it are fed by 200 um wires across it.
   The tap feed ``clock_delay_236887/A`` read 334 ps of slew at TT in P30.
