@@ -31,10 +31,13 @@ if {[llength $fixes] > 0} {
     if {$pin eq "" || $pin eq "NULL"} {
       error "eco_top_apply: pin $name not found"
     }
-    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
-    if {!$found} {
-      lassign [[sta::sta_to_db_bterm $pin] getFirstPinLocation] found x y
+    # Output ports keep their budgets, so only cell and partition pins take hold buffers here.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL"} {
+      puts $report [format "%s: hold %.1f ps, a port, left to its budget" $name $hold]
+      continue
     }
+    lassign [$iterm getAvgXY] found x y
     for {set step 0} {$step < $count} {incr step} {
       insert_buffer -buffer_cell $::env(TOP_ECO_HOLD_BUFFER) -load_pins [list $pin] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_hold_$added \
