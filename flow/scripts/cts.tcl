@@ -39,6 +39,96 @@ if {$::env(CTS_GATE_CELL) ne ""} {
   }
 }
 
+# CLOCK GATE CLONES
+# Placement puts a gated register where its data is, which can be far from its gate's other registers;
+# one tree under the gate then clocks it late over a long wire, and sign-off holds port registers to
+# 62.5 ps of the mean arrival. Registers more than CTS_GATE_CLONE_REACH from the median of their gate's
+# registers get a copy of the gate at their centre, on the same clock, enable and test enable, in
+# groups of registers within that reach of each other. Sign-off's equivalence check proves clock
+# gates as enables, so a copy changes no function.
+if {$::env(CTS_GATE_CLONE_REACH) > 0} {
+  set dbu [$block getDbUnitsPerMicron]
+  set reach [expr {$::env(CTS_GATE_CLONE_REACH) * $dbu}]
+  set gates {}
+  foreach inst [$block getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      lappend gates $inst
+    }
+  }
+  set clones 0
+  set moved 0
+  foreach gate $gates {
+    set out [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$out getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend sinks $iterm
+      }
+    }
+    if {[llength $sinks] < 2} {
+      continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+    set mx [lindex [lsort -integer $xs] [expr {[llength $xs] / 2}]]
+    set my [lindex [lsort -integer $ys] [expr {[llength $ys] / 2}]]
+    set far {}
+    foreach iterm $sinks x $xs y $ys {
+      if {abs($x - $mx) + abs($y - $my) > $reach} {
+        lappend far [list $iterm $x $y]
+      }
+    }
+    while {[llength $far]} {
+      lassign [lindex $far 0] seed sx sy
+      set group {}
+      set rest {}
+      foreach entry $far {
+        lassign $entry iterm x y
+        if {abs($x - $sx) + abs($y - $sy) <= $reach} {
+          lappend group $entry
+        } else {
+          lappend rest $entry
+        }
+      }
+      set far $rest
+      set name "[$gate getName]_clone$clones"
+      set clone [odb::dbInst_create $block [$gate getMaster] $name]
+      foreach pin {CLK ENA SE} {
+        [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block "[$out getName]_clone$clones"]
+      $net setSigType CLOCK
+      [$clone findITerm GCLK] connect $net
+      set cx 0
+      set cy 0
+      foreach entry $group {
+        lassign $entry iterm x y
+        $iterm disconnect
+        $iterm connect $net
+        incr cx $x
+        incr cy $y
+      }
+      set count [llength $group]
+      $clone setLocation [expr {$cx / $count}] [expr {$cy / $count}]
+      $clone setPlacementStatus PLACED
+      puts [format "clone %s of %s: %d of %d registers, at %.1f %.1f um, gate's median %.1f %.1f um" $name \
+        [$gate getName] $count [llength $sinks] [expr {double($cx) / $count / $dbu}] [expr {double($cy) / $count / $dbu}] \
+        [expr {double($mx) / $dbu}] [expr {double($my) / $dbu}]]
+      incr clones
+      incr moved $count
+    }
+  }
+  puts "gate clones: $clones, registers moved to them: $moved"
+  if {$clones} {
+    detailed_placement
+  }
+}
+
 # CLOCK TREE
 repair_clock_inverters
 clock_tree_synthesis -root_buf $::env(CTS_ROOT_BUFFER) -buf_list $::env(CTS_BUFFERS) \
