@@ -188,7 +188,9 @@ low and afterwards until the tag clear ends, the agent holds low:
 ``coreN_req_ready``, ``coreN_rsp_valid``, ``fab_online``, ``fab_presp_valid``,
 ``fab_req_valid``, ``fab_dout_valid``, every ``da_bN_valid`` and ``da_wvalid``.
 Between r and r+3 these outputs may still show a transfer begun earlier, and a
-core request accepted there may be lost.
+core request accepted there may be lost. The partial response to a snoop that
+the fabric delivers during the tag clear is the one exception to the rule (see
+Offline).
 
 When rst_n rises each bank clears its 256 sets. This takes 256 cycles plus a
 few of pipeline, and the agent then raises ``fab_online`` and the core
@@ -322,10 +324,25 @@ any        retry                       backoff, then reissue
 ========== =========================== =======================================
 
 The core then receives CST_FILL with the installed state. The fill data goes to
-the data array with DA_FILL_WRITE to the way chosen for the line. The
-victim is an invalid way if there is one, else a way picked by the replacement
-bit. A modified victim is sent out by a castout, requested on the fabric
-together with the miss. A clean victim leaves silently.
+the data array with DA_FILL_WRITE to the way chosen for the line. A modified
+victim is sent out by a castout, requested on the fabric together with the
+miss. A clean victim leaves silently.
+
+The victim is chosen among the eligible ways of the set, those that no other
+own miss holds and that have no state change waiting to be written. It is the
+lowest-numbered eligible way that is invalid, else the lowest-numbered one
+whose replacement mark is clear, else the lowest-numbered one. A miss that
+finds no eligible way waits until one frees. The marks follow these rules:
+
+* The tag clear clears every mark.
+* An install sets the mark of its way. A core lookup that hits sets the mark
+  of its way later, or not at all when lookups of other sets follow closely.
+* Ways 0 to 3 and ways 4 to 7 form two groups. When new marks would leave all
+  four ways of a group marked, the group keeps only the new marks.
+
+For example, misses sent one at a time to a set that nothing else touches
+after the clear take ways 0 to 7 and then ways 0, 1, 2, 0, 1, 3, 0, 1, 2 and
+so on.
 
 The agent answers its own snoop null without reading the tags. The exception
 is an own UPGRADE that has lost its copy. An UPGRADE loses its copy when a
@@ -469,6 +486,13 @@ While ``fab_online`` is low the fabric delivers no snoops and no fill data,
 treats the agent's partial responses as null, expects no data from it and
 drops its outstanding requests. After a core reset the fabric sends the first
 snoop in the cycle after it samples ``fab_online`` high.
+
+A foreign non-priority snoop that arrives anyway during the tag clear, sampled
+at edge s at least 4 edges after the first edge with rst_n high, is answered
+null at s+6, whatever the line's state before the reset. The agent expects its
+combined response at s+12 as usual. Such a snoop changes no state and owes no
+data, and CNT_SNOOP counts it. Note that ``fab_presp_valid`` is then high while
+``fab_online`` is low.
 
 Fabric obligations
 ~~~~~~~~~~~~~~~~~~

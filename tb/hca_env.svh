@@ -50,6 +50,11 @@ class hca_env;
   logic [8:0]  dout_tid;
   logic [37:0] leaving [$];
 
+  // snoops sent during the tag clear
+  logic [37:0] clear_snoop_line;   // '1 for none
+  int          clear_snoop_agent;
+  int          clear_snoops [$];   // their edges, until the combined response
+
   // core port statistics
   longint      core_blocked;
   longint      core_offered;
@@ -101,6 +106,8 @@ class hca_env;
     core_retries = 0;
     core_blocked = 0;
     core_offered = 0;
+    clear_snoop_line = '1;
+    clear_snoop_agent = 0;
   endfunction
 
   function void clear_measure();
@@ -268,6 +275,7 @@ class hca_env;
     reset_edge = stamp;
     rise_edge = -1;
     online_prev = 0;
+    clear_snoops.delete();
     fabric.reset();
     for (int c = 0; c < 4; c++)
       cores[c].reset();
@@ -286,10 +294,41 @@ class hca_env;
       fail("core response during reset");
     if (o.online)
       fail("fab_online high during reset");
-    if (o.presp_valid || o.req_valid || o.dout_valid)
+    if ((o.presp_valid && !clear_presp_owed(stamp)) || o.req_valid || o.dout_valid)
       fail("fabric output active during reset");
     if (o.da_valid != 0 || o.da_wvalid)
       fail("data-array output active during reset");
+  endfunction
+
+  // SNOOPS DURING THE TAG CLEAR
+  // They stop at rise+200, so every one has its combined response before the
+  // clear of 256 sets can end.
+  function bit clear_presp_owed(int k);
+    foreach (clear_snoops[n])
+      if (clear_snoops[n] == k - 6)
+        return 1;
+    return 0;
+  endfunction
+
+  function void snoop_in_clear(int k, dut_out_t o, ref dut_in_t i);
+    if (clear_presp_owed(k) && !(o.presp_valid && o.presp_resp == RESP_NULL))
+      fail($sformatf("snoop of line %h during the tag clear at %0d answered %s, expected null", clear_snoop_line, k - 6, o.presp_valid ? resp_name(o.presp_resp) : "nothing"));
+    if (clear_snoops.size() > 0 && clear_snoops[0] == k - 12) begin
+      i.cresp_valid = 1;
+      i.cresp_resp = RESP_NULL;
+      i.cresp_tid = {3'(clear_snoop_agent), 6'(k - 12)};
+      void'(clear_snoops.pop_front());
+    end
+    if (clear_snoop_line != '1 && k >= rise_edge + 4 && k < rise_edge + 200) begin
+      i.snp_valid = 1;
+      i.snp_op = FOP_READ;
+      i.snp_addr = clear_snoop_line;
+      i.snp_tid = {3'(clear_snoop_agent), 6'(k)};
+      i.snp_prio = 0;
+      clear_snoops.push_back(k);
+      if (model.counters_on)
+        model.cnt_snoop++;
+    end
   endfunction
 
   // STEP
@@ -311,7 +350,12 @@ class hca_env;
         check_quiet_in_reset(o);
       if (rise_edge >= 0 && !o.online && k - rise_edge > 320)
         fail("fab_online still low 320 cycles after reset");
+      if (rise_edge >= 0 && !o.online)
+        snoop_in_clear(k, o, i);
       if (rise_edge >= 0 && o.online) begin
+        if (clear_snoops.size() != 0)
+          fail("fab_online rose before every snoop of the tag clear had its combined response");
+        clear_snoops.delete();
         in_reset = 0;
         online_edge = k;
         online_prev = 1;

@@ -427,6 +427,43 @@
     wait_quiet(8000);
   endtask
 
+  // Misses alone in a set cleared at reset: the first eight take ways 0 to 7,
+  // and later ones the lowest way without a replacement mark.
+  task automatic case_victim_order(int bank, int set, int tag_base);
+    bit      marked [8];
+    int      expected;
+    int      taken;
+    core_req miss;
+    for (int w = 0; w < 8; w++)
+      marked[w] = 0;
+    for (int n = 0; n < 20; n++) begin
+      logic [37:0] addr;
+      int group;
+      expected = 0;
+      for (int w = 7; w >= 0; w--)
+        if (n < 8 ? w == n : !marked[w])
+          expected = w;
+      addr = make_line(bank, set, tag_base + n);
+      core_do(n % 4, COP_READ, addr, miss);
+      taken = env.model.line(addr).way;
+      if (taken != expected) begin
+        bench_error($sformatf("miss %0d in bank %0d set %0d took way %0d, expected way %0d", n, bank, set, taken, expected));
+        if (taken < 0)
+          break;
+      end
+
+      // install mark, alone once its group of four would be full
+      group = taken / 4 * 4;
+      marked[taken] = 1;
+      if (marked[group] && marked[group + 1] && marked[group + 2] && marked[group + 3]) begin
+        for (int w = group; w < group + 4; w++)
+          marked[w] = 0;
+        marked[taken] = 1;
+      end
+    end
+    wait_quiet(4000);
+  endtask
+
   // Ways invalidated in two sets, so the later miss of the first set cannot
   // lean on the most recent invalidation.
   task automatic case_invalid_two_sets(int bank, int first_set, int second_set);
@@ -497,6 +534,7 @@
 
   task automatic test_replacement();
     configure(1, 2, 3);
+    case_victim_order(3, 90, 'h60);
     case_bank_sweep(1, 'h10);
     case_bank_sweep(2, 'h10);
     case_set_burst(0, 'h20);
@@ -522,14 +560,19 @@
         case_victim_race(b, 141 + 20 * b + d, 3, d + 1);
       end
 
-    // a core reset between bursts on one set
+    // a core reset between bursts on one set, with a snoop of one of its
+    // lines in every cycle of the first 200 of the tag clear
     case_set_burst(77, 'h30);
     clear_priority();
+    env.clear_snoop_line = make_line(0, 77, 'h30);
+    env.clear_snoop_agent = foreign_id(3);
     rst_n_next = 0;
     cycles(12);
     rst_n_next = 1;
     while (env.in_reset)
       @(stepped);
+    env.clear_snoop_line = '1;
+    case_victim_order(0, 77, 'h60);
     case_bank_sweep(1, 'h18);
     case_set_burst(77, 'h38);
     case_set_burst(0, 'h38);
