@@ -46,6 +46,9 @@ TOP_ECO_HOLD_STEP := 35
 TOP_ECO_SETUP_STEP := 90
 TOP_ECO_SETUP_KEEP := 30
 TOP_ECO_NEIGHBOUR_REACH := 2
+# Nets over TOP_ECO_SLEW_LIMIT ps at SS once extracted get a repeater (sign-off's limit is 320 ps).
+TOP_ECO_SLEW_LIMIT := 290
+TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_L
 
 TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv rtl/hca_check_enable.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))
@@ -108,7 +111,7 @@ top-place: $(TOP_A)/3_place.odb $(TOP_B)/3_place.odb
 top-cts: $(TOP_A)/4_cts.odb $(TOP_B)/4_cts.odb
 top-grt: $(TOP_A)/5_1_grt.odb $(TOP_B)/5_1_grt.odb
 top-route: $(TOP_A)/5_route.odb
-top-eco: $(TOP_A)/5_2_eco.odb
+top-eco: $(TOP_A)/5_3_eco.odb
 top-final: $(TOP_A)/6_final.gds
 top-revb-final: $(TOP_B)/6_final.gds
 top-image: $(TOP_A)/floorplan.png $(TOP_B)/floorplan.png
@@ -174,6 +177,24 @@ define top_clock_report
 	    || { tail -n 30 $(1)/clock_report_$(2)_$$corner.log; exit 1; }; \
 	  grep -h "^clock_report_top:" $(1)/clock_report_$(2)_$$corner.log; \
 	done
+endef
+
+# ECO ROUNDS
+# Each round lists hold misses (fast) and setup and long nets (slow) in a session a corner, then
+# applies the fixes on the routed database. The first round's reroute moves the wires beside its
+# buffers, so a second round takes what that moved.
+define top_eco
+	@echo "== $(TOP) $(REVISION_OF_$(1)) eco_top $(3)"
+	@for corner in fast slow; do \
+	  $(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_CORNER=$$corner \
+	    ECO_FROM=$(2) ECO_TO=$(3) $(TOP_OPENROAD) flow/scripts/eco_top.tcl >$(1)/eco_top_$(3)_$$corner.log 2>&1 \
+	    || { tail -n 30 $(1)/eco_top_$(3)_$$corner.log; exit 1; }; \
+	  grep -h "^eco_top:" $(1)/eco_top_$(3)_$$corner.log; \
+	done
+	@$(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_FROM=$(2) ECO_TO=$(3) \
+	  $(TOP_OPENROAD) flow/scripts/eco_top_apply.tcl >$(1)/eco_top_apply_$(3).log 2>&1 \
+	  || { tail -n 30 $(1)/eco_top_apply_$(3).log; exit 1; }
+	@cat $(1)/$(3).rpt
 endef
 
 # PARTITION LAYOUTS
@@ -249,18 +270,17 @@ $(1)/5_2_eco.sha: $(1)/5_route.odb FORCE
 	  $(TOP_SDC) flow/scripts/eco_top.tcl flow/scripts/eco_top_apply.tcl $(TOP_COMMON),$$(call top_stage_settings,ECO_))
 
 $(1)/5_2_eco.odb: $(1)/5_2_eco.sha
-	@echo "== $(TOP) $(REVISION_OF_$(1)) eco_top"
-	@for corner in fast slow; do \
-	  $(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_CORNER=$$$$corner \
-	    $(TOP_OPENROAD) flow/scripts/eco_top.tcl >$(1)/eco_top_$$$$corner.log 2>&1 \
-	    || { tail -n 30 $(1)/eco_top_$$$$corner.log; exit 1; }; \
-	  grep -h "^eco_top:" $(1)/eco_top_$$$$corner.log; \
-	done
-	$$(call top_openroad,$(1),eco_top_apply)
-	@cat $(1)/5_2_eco.rpt
+	$$(call top_eco,$(1),5_route,5_2_eco)
 
-$(1)/6_final.sha: $(1)/5_2_eco.odb FORCE
+$(1)/5_3_eco.sha: $(1)/5_2_eco.odb FORCE
 	$$(call top_stamp,$(1)/5_2_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) flow/scripts/eco_top.tcl flow/scripts/eco_top_apply.tcl $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+
+$(1)/5_3_eco.odb: $(1)/5_3_eco.sha
+	$$(call top_eco,$(1),5_2_eco,5_3_eco)
+
+$(1)/6_final.sha: $(1)/5_3_eco.odb FORCE
+	$$(call top_stamp,$(1)/5_3_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
 	  $(TOP_SDC) flow/scripts/final_top.tcl flow/scripts/clock_report_top.tcl $(TOP_COMMON),)
 
 $(1)/6_final.odb: $(1)/6_final.sha

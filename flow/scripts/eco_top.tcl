@@ -6,10 +6,12 @@ source flow/scripts/partitions_top.tcl
 # corner's latency up to its gate at the fast one too. The fast session extracts the routed top and
 # lists the hold misses, and the slow session reads the same parasitics for their setup slack.
 set corner $::env(ECO_CORNER)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
 set ::clock_tree_built 1
 read_corners $corner
 read_partition_libs $corner
-read_db $build/5_route.odb
+read_db $build/$from.odb
 set_rc
 set block [ord::get_db_block]
 
@@ -23,18 +25,18 @@ foreach net [$block getNets] {
 if {$corner eq "fast"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $build/5_2_eco_start.spef
+  write_spef $build/${to}_start.spef
 }
-read_spef -corner $corner $build/5_2_eco_start.spef
+read_spef -corner $corner $build/${to}_start.spef
 
 # The port budgets count from the registers' mean clock arrival, so the constraints are read once the
 # extracted parasitics are, as sign-off reads them. The SDC's loads take effect once the parasitics
 # are read again.
 source $::env(SDC_FILE)
-read_spef -corner $corner $build/5_2_eco_start.spef
+read_spef -corner $corner $build/${to}_start.spef
 
 if {$corner eq "fast"} {
-  set misses [open $build/5_2_eco_hold.txt w]
+  set misses [open $build/${to}_hold.txt w]
   set count 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \
       -slack_max $::env(TOP_ECO_HOLD_MARGIN)] {
@@ -45,8 +47,8 @@ if {$corner eq "fast"} {
   close $misses
   puts "eco_top: $count endpoints under $::env(TOP_ECO_HOLD_MARGIN) ps of hold, worst [worst_slack -min] ps"
 } else {
-  set misses [open $build/5_2_eco_hold.txt]
-  set fixes [open $build/5_2_eco_fixes.txt w]
+  set misses [open $build/${to}_hold.txt]
+  set fixes [open $build/${to}_fixes.txt w]
   foreach line [lsearch -all -inline -not [split [read $misses] \n] {}] {
     lassign $line name hold
     set setup [get_property [sta::find_pin $name] slack_max]
@@ -55,4 +57,33 @@ if {$corner eq "fast"} {
   close $misses
   close $fixes
   puts "eco_top: setup WNS [worst_slack -max] ps"
+
+  # LONG NETS
+  # A net whose slowest pin is over TOP_ECO_SLEW_LIMIT at SS gets a repeater. Two nets of P32 routed
+  # around the partitions passed the global-route estimate with margin and read 321 and 367 ps extracted.
+  set long [open $build/${to}_slew.txt w]
+  # get_property gives the slew in ps, the SDC's unit.
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL" || [$net getITermCount] < 2} {
+      continue
+    }
+    set worst 0.0
+    set worst_pin ""
+    foreach iterm [$net getITerms] {
+      set pin [sta::find_pin [$iterm getName]]
+      if {$pin eq "" || $pin eq "NULL"} {
+        continue
+      }
+      set slew [get_property $pin slew_max]
+      if {$slew > $worst} {
+        set worst $slew
+        set worst_pin [$iterm getName]
+      }
+    }
+    if {$worst > $::env(TOP_ECO_SLEW_LIMIT)} {
+      puts $long [list [$net getName] $worst_pin $worst]
+      puts [format "eco_top: net %s, %s at %.1f ps" [$net getName] $worst_pin $worst]
+    }
+  }
+  close $long
 }

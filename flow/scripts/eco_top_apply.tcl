@@ -2,20 +2,25 @@ source flow/common.tcl
 source flow/scripts/partitions_top.tcl
 
 set ::clock_tree_built 1
-load_top_stage 5_route.odb
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
+load_top_stage $from.odb
 set block [ord::get_db_block]
 
-set file [open $build/5_2_eco_fixes.txt]
+set file [open $build/${to}_fixes.txt]
 set fixes [lsearch -all -inline -not [split [read $file] \n] {}]
+close $file
+set file [open $build/${to}_slew.txt]
+set long_nets [lsearch -all -inline -not [split [read $file] \n] {}]
 close $file
 
 # HOLD BUFFERS
 # Each endpoint under the margin gets hold buffers in series in front of it, as many as its hold
 # deficit needs at TOP_ECO_HOLD_STEP ps each, and no more than its setup slack pays for at
 # TOP_ECO_SETUP_STEP ps each with TOP_ECO_SETUP_KEEP ps to spare.
-set report [open $build/5_2_eco.rpt w]
+set report [open $build/$to.rpt w]
 set added 0
-if {[llength $fixes] > 0} {
+if {[llength $fixes] + [llength $long_nets] > 0} {
   remove_fillers
   set before {}
   foreach inst [$block getInsts] {
@@ -45,6 +50,44 @@ if {[llength $fixes] > 0} {
       incr added
     }
     puts $report [format "%s: hold %.1f ps, setup %.1f ps, %d of %d hold buffers" $name $hold $setup $count $needed]
+  }
+
+  # REPEATERS
+  # Each long net gets one repeater halfway between its driver and the centre of its loads, which
+  # then drives every load.
+  set repeaters 0
+  foreach entry $long_nets {
+    lassign $entry name worst_pin slew
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      error "eco_top_apply: net $name not found"
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      puts $report [format "%s: slew %.1f ps at %s, driven by a port, left as it is" $name $slew $worst_pin]
+      continue
+    }
+    set loads {}
+    set lx 0
+    set ly 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [sta::find_pin [$iterm getName]]
+        lassign [$iterm getAvgXY] found x y
+        incr lx $x
+        incr ly $y
+      }
+    }
+    set count [llength $loads]
+    lassign [$driver getAvgXY] found dx dy
+    set x [expr {($dx + $lx / $count) / 2}]
+    set y [expr {($dy + $ly / $count) / 2}]
+    insert_buffer -buffer_cell $::env(TOP_ECO_REPEATER) -load_pins $loads \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_repeater_$repeaters \
+      -net_name eco_repeater_net_$repeaters
+    puts $report [format "%s: slew %.1f ps at %s, repeater at %.1f %.1f um for %d loads" $name $slew $worst_pin \
+      [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count]
+    incr repeaters
   }
   detailed_placement
 
@@ -102,7 +145,7 @@ if {[llength $fixes] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts $report "$added hold buffers ($::env(TOP_ECO_HOLD_BUFFER)), $moved cells placed or moved, [dict size $rework] nets routed again"
+  puts $report "$added hold buffers ($::env(TOP_ECO_HOLD_BUFFER)), $repeaters repeaters, $moved cells placed or moved, [dict size $rework] nets routed again"
 
   set fillers {}
   foreach vt {L R SL} {
@@ -117,10 +160,10 @@ if {[llength $fixes] > 0} {
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
   global_route -allow_congestion
-  detailed_route -output_drc $build/5_2_eco_drc.rpt -verbose 1
+  detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
 } else {
-  puts $report "no endpoint under $::env(TOP_ECO_HOLD_MARGIN) ps of hold"
+  puts $report "no endpoint under $::env(TOP_ECO_HOLD_MARGIN) ps of hold and no net over $::env(TOP_ECO_SLEW_LIMIT) ps of slew"
 }
 close $report
 
-save_stage 5_2_eco
+save_stage $to
