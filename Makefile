@@ -79,8 +79,15 @@ $(NETLIST): $(NETLIST:.v=.sha)
 	  || { tail -n 30 $(@D)/synth.log; exit 1; }
 	@cat $(@D)/1_synth_summary.txt
 
-$(B)/2_1_floorplan.sha: $(NETLIST) FORCE
-	$(call stamp,$< flow/scripts/floorplan.tcl $(COMMON),$(call settings,FLOORPLAN))
+$(B)/2_1_floorplan.sha: $(NETLIST) $(FLOORPLAN_PIN_REFERENCE) FORCE
+	$(call stamp,$< $(FLOORPLAN_PIN_REFERENCE) flow/scripts/floorplan.tcl $(COMMON),$(call settings,FLOORPLAN))
+
+# A floorplan that copies its pins from revision A's needs that one built first. It is not built from
+# here, because this make exports revision B's settings to every command it runs.
+ifneq ($(FLOORPLAN_PIN_REFERENCE),)
+$(FLOORPLAN_PIN_REFERENCE):
+	@echo "$@ is missing: build revision A's floorplan first (make $(PARTITION)-floorplan)"; exit 1
+endif
 
 $(B)/2_1_floorplan.odb: $(B)/2_1_floorplan.sha
 	$(call run_openroad,floorplan)

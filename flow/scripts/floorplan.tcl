@@ -24,7 +24,7 @@ set core_y1 [expr {double([$core yMax]) / $dbu}]
 
 # MACROS
 # The SRAMs are found by master and taken in the order of FLOORPLAN_MACRO_ORDER, which names
-# instance patterns from south to north (tag bank) or from west to east (bus interface).
+# instance patterns from south to north in a stack, or from west to east in the bus interface's corners.
 set srams {}
 foreach pattern $::env(FLOORPLAN_MACRO_ORDER) {
   foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} [$block getInsts]] {
@@ -48,15 +48,28 @@ switch $level {
     }
   }
   hca_bus_if {
-    # Both SRAMs sit against the north edge, in its corners, and their pins face each other across
-    # the channel between them, from which the data path runs south.
-    lassign $srams west east
-    set height [expr {[[$west getMaster] getHeight] / double($dbu)}]
-    set width [expr {[[$east getMaster] getWidth] / double($dbu)}]
-    # Placement snaps to the track grid, so one track of margin keeps the SRAMs inside the core.
-    set y [expr {$core_y1 - $height - 0.048}]
-    place_macro -macro_name [$west getName] -location [list $core_x0 $y] -orientation MY
-    place_macro -macro_name [$east getName] -location [list [expr {$core_x1 - $width - 0.048}] $y] -orientation R0
+    if {[info exists ::env(FLOORPLAN_MACRO_STACK)] && $::env(FLOORPLAN_MACRO_STACK)} {
+      # Both SRAMs are stacked down from the north edge on the west side and mirrored, so that each has
+      # its own escape east into the logic. The stack stands one halo off the west edge, because the west
+      # pins behind it climb to M6 there and cross over it.
+      set x [expr {$core_x0 + $halo}]
+      set y [expr {$core_y1 - 0.048}]
+      foreach inst [lreverse $srams] {
+        set y [expr {$y - [[$inst getMaster] getHeight] / double($dbu)}]
+        place_macro -macro_name [$inst getName] -location [list $x $y] -orientation MY
+        set y [expr {$y - $::env(FLOORPLAN_MACRO_GAP)}]
+      }
+    } else {
+      # Both SRAMs sit against the north edge, in its corners, and their pins face each other across
+      # the channel between them, from which the data path runs south.
+      lassign $srams west east
+      set height [expr {[[$west getMaster] getHeight] / double($dbu)}]
+      set width [expr {[[$east getMaster] getWidth] / double($dbu)}]
+      # Placement snaps to the track grid, so one track of margin keeps the SRAMs inside the core.
+      set y [expr {$core_y1 - $height - 0.048}]
+      place_macro -macro_name [$west getName] -location [list $core_x0 $y] -orientation MY
+      place_macro -macro_name [$east getName] -location [list [expr {$core_x1 - $width - 0.048}] $y] -orientation R0
+    }
   }
 }
 
@@ -110,6 +123,7 @@ set middle [expr {($die_x0 + $die_x1) / 2.0}]
 set clock_x [on_track $middle]
 place_pin -pin_name clk -layer M5 -location [list $clock_x $die_y0] -pin_size {0.024 0.2} -force_to_die_boundary
 set exclude [list -exclude bottom:[expr {$clock_x - 0.5}]-[expr {$clock_x + 0.5}]]
+set pins_placed 0
 
 switch $level {
   hca_tag_bank {
@@ -124,42 +138,68 @@ switch $level {
     pin_group top $logic_x $east {lkp_* rsp_* da_*}
   }
   hca_bus_if {
-    set sram_y [expr {[[[lindex $srams 0] getBBox] yMin] / double($dbu) - $halo}]
-    # South: the 256-bit data paths straight above the top's fabric data pins, which span
-    # FLOORPLAN_DATA_PINS, and the fabric's address and response channel east of them.
-    lassign $::env(FLOORPLAN_DATA_PINS) data_x0 data_x1
-    set data_middle [expr {($data_x0 + $data_x1) / 2.0}]
-    pin_group bottom $data_x0 $data_middle {din_*}
-    pin_group bottom $data_middle $data_x1 {dout_*}
-    pin_group bottom [expr {$data_x1 + 1}] [expr {$die_x1 - 1}] {snp_* cresp_* presp_* req_*}
-    # West: the four bank channels, with reset, configuration, scan and events above them
-    pin_group left 1 [expr {$sram_y - 16}] {bq_* fill_done_* co_left_* iv_credit*}
-    pin_group left [expr {$sram_y - 15}] $sram_y {rst_n cfg_* scan_en scan_in* scan_out* evt_*}
-    # East: both data paths and the data-array commands below the east SRAM, from south to north in the
-    # order of the top's east pins, so that no wire crosses another in the east band. The span starts
-    # 10 um up, because the south pins' registers crowd the corner and the lowest data inputs missed
-    # setup there in revision B.
-    set east_pins {}
-    foreach pattern {dr_* dw_* dac_*} {
-      set group {}
-      foreach bterm [$block getBTerms] {
-        if {[string match $pattern [$bterm getName]]} {
-          lappend group [$bterm getName]
+    if {[info exists ::env(FLOORPLAN_PIN_REFERENCE)]} {
+      # Revision B keeps revision A's north, south and west pins in place and its east pins at their
+      # heights, so they are copied from revision A's floorplan. Only the clock pin moves, to the middle.
+      set reference [odb::dbDatabase_create]
+      odb::read_db $reference $::env(FLOORPLAN_PIN_REFERENCE)
+      set reference_block [[$reference getChip] getBlock]
+      set reference_x1 [[$reference_block getDieArea] xMax]
+      foreach bterm [$reference_block getBTerms] {
+        if {[$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND}} {
+          continue
         }
+        set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        if {[$box xMax] == $reference_x1} {
+          set x $die_x1
+        }
+        place_pin -pin_name [$bterm getName] -layer [[$box getTechLayer] getName] -location [list $x $y] \
+          -pin_size [list [expr {double([$box getDX]) / $dbu}] [expr {double([$box getDY]) / $dbu}]] -force_to_die_boundary
       }
-      lappend east_pins {*}[lsort -dictionary $group]
-    }
-    set east_start 10.0
-    set step [expr {($sram_y - $east_start) / ([llength $east_pins] - 1)}]
-    set index 0
-    foreach name $east_pins {
-      set y [on_track [expr {$east_start + $index * $step}]]
-      place_pin -pin_name $name -layer M4 -location [list $die_x1 $y] -pin_size {0.084 0.024} -force_to_die_boundary
-      incr index
+      odb::dbDatabase_destroy $reference
+      set pins_placed 1
+    } else {
+      set sram_y [expr {[[[lindex $srams 0] getBBox] yMin] / double($dbu) - $halo}]
+      # South: the 256-bit data paths straight above the top's fabric data pins, which span
+      # FLOORPLAN_DATA_PINS, and the fabric's address and response channel east of them.
+      lassign $::env(FLOORPLAN_DATA_PINS) data_x0 data_x1
+      set data_middle [expr {($data_x0 + $data_x1) / 2.0}]
+      pin_group bottom $data_x0 $data_middle {din_*}
+      pin_group bottom $data_middle $data_x1 {dout_*}
+      pin_group bottom [expr {$data_x1 + 1}] [expr {$die_x1 - 1}] {snp_* cresp_* presp_* req_*}
+      # West: the four bank channels, with reset, configuration, scan and events above them
+      pin_group left 1 [expr {$sram_y - 16}] {bq_* fill_done_* co_left_* iv_credit*}
+      pin_group left [expr {$sram_y - 15}] $sram_y {rst_n cfg_* scan_en scan_in* scan_out* evt_*}
+      # East: both data paths and the data-array commands below the east SRAM, from south to north in the
+      # order of the top's east pins, so that no wire crosses another in the east band. The span starts
+      # 10 um up, because the south pins' registers crowd the corner and the lowest data inputs missed
+      # setup there in revision B.
+      set east_pins {}
+      foreach pattern {dr_* dw_* dac_*} {
+        set group {}
+        foreach bterm [$block getBTerms] {
+          if {[string match $pattern [$bterm getName]]} {
+            lappend group [$bterm getName]
+          }
+        }
+        lappend east_pins {*}[lsort -dictionary $group]
+      }
+      set east_start 10.0
+      set step [expr {($sram_y - $east_start) / ([llength $east_pins] - 1)}]
+      set index 0
+      foreach name $east_pins {
+        set y [on_track [expr {$east_start + $index * $step}]]
+        place_pin -pin_name $name -layer M4 -location [list $die_x1 $y] -pin_size {0.084 0.024} -force_to_die_boundary
+        incr index
+      }
     }
   }
 }
-place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks {*}$exclude
+if {!$pins_placed} {
+  place_pins -hor_layers {M4} -ver_layers {M5} -min_distance 2 -min_distance_in_tracks {*}$exclude
+}
 
 # UTILIZATION
 set area [area_summary]
