@@ -98,6 +98,12 @@ checks-fail:
 	  SCAN_CHAINS=$(call scan_chains_of,hca_tag_bank) openroad -no_init -no_splash -exit flow/check/check_floorplan.tcl \
 	  >$(CHECK_CASES)/floorplan.log
 	grep '^FAIL macros/' $(CHECK_CASES)/floorplan.log
+	SOURCE=build/hca_bus_if_revb/3_place.odb TARGET=$(CHECK_CASES)/hca_bus_if_revb_shifted.odb \
+	  openroad -no_init -no_splash -exit tests/cases/checks/pin_shift.tcl >$(CHECK_CASES)/pin_shift.log
+	! LEVEL=hca_bus_if REVISION=B ODB=$(CHECK_CASES)/hca_bus_if_revb_shifted.odb REFERENCE_ODB=build/hca_bus_if/2_1_floorplan.odb \
+	  TOP_LAYER=M6 CHAINS=build/hca_bus_if_revb/scan_chains.txt SCAN_CHAINS=$(call scan_chains_of,hca_bus_if) \
+	  openroad -no_init -no_splash -exit flow/check/check_floorplan.tcl >$(CHECK_CASES)/floorplan_revb.log
+	grep '^FAIL revision_b/pins: 1 pins moved' $(CHECK_CASES)/floorplan_revb.log
 	sed 's/get_ports {snp_\* cresp_\*}/get_ports {snoop_\* cresp_\*}/' flow/sdc/hca_tag_bank.sdc >$(CHECK_CASES)/hca_tag_bank_unmatched.sdc
 	! $(check_env) LEVEL=hca_tag_bank BUILD_DIR=build/hca_tag_bank SDC_FILE=$(CHECK_CASES)/hca_tag_bank_unmatched.sdc \
 	  STAGE=3_place.odb MACROS=fakeram_256x128 openroad -no_init -no_splash -exit flow/check/check_constraints.tcl \

@@ -13,10 +13,16 @@ check_env = PLATFORM_DIR=$(PLATFORM_DIR) LIB_DIR=$(LIB_DIR) THREADS=4 SIGNOFF_MO
   DONT_USE="$(shell sed -n 's/^DONT_USE = //p' flow/common.cfg)"
 scan_chains_of = $(shell sed -n 's/^SCAN_CHAINS = //p' flow/$(1).cfg)
 
-.PHONY: check-floorplan-hca_tag_bank check-floorplan-hca_bus_if check-floorplan-hca_top check-floorplan-hca_top_revb
+.PHONY: check-floorplan-hca_tag_bank check-floorplan-hca_bus_if check-floorplan-hca_bus_if_revb \
+  check-floorplan-hca_top check-floorplan-hca_top_revb
 check-floorplan-hca_tag_bank check-floorplan-hca_bus_if: check-floorplan-%:
 	LEVEL=$* ODB=build/$*/3_place.odb TOP_LAYER=M6 CHAINS=build/$*/scan_chains.txt \
 	  SCAN_CHAINS=$(call scan_chains_of,$*) $(OPENROAD) flow/check/check_floorplan.tcl
+
+check-floorplan-hca_bus_if_revb:
+	LEVEL=hca_bus_if REVISION=B ODB=build/hca_bus_if_revb/3_place.odb REFERENCE_ODB=build/hca_bus_if/2_1_floorplan.odb \
+	  TOP_LAYER=M6 CHAINS=build/hca_bus_if_revb/scan_chains.txt SCAN_CHAINS=$(call scan_chains_of,hca_bus_if) \
+	  $(OPENROAD) flow/check/check_floorplan.tcl
 
 check-floorplan-hca_top:
 	LEVEL=hca_top REVISION=A ODB=build/hca_top/3_place.odb TOP_LAYER=M7 CHAINS=build/hca_top/scan_chains.txt \
@@ -27,7 +33,8 @@ check-floorplan-hca_top_revb:
 	  TOP_LAYER=M7 CHAINS=build/hca_top_revb/scan_chains.txt SCAN_CHAINS=14 \
 	  $(OPENROAD) flow/check/check_floorplan.tcl
 
-check-floorplan: check-floorplan-hca_tag_bank check-floorplan-hca_bus_if check-floorplan-hca_top check-floorplan-hca_top_revb
+check-floorplan: check-floorplan-hca_tag_bank check-floorplan-hca_bus_if check-floorplan-hca_bus_if_revb \
+  check-floorplan-hca_top check-floorplan-hca_top_revb
 
 .PHONY: check-constraints-hca_tag_bank check-constraints-hca_bus_if
 check-constraints-hca_tag_bank check-constraints-hca_bus_if: check-constraints-%:

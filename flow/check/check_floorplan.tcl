@@ -1,5 +1,5 @@
 # Holds a placed level to the floorplan and scan targets of the specification.
-# Env: LEVEL, ODB, REVISION (top: A or B), REFERENCE_ODB (top B: revision A's database),
+# Env: LEVEL, ODB, REVISION (top and bus interface: A or B), REFERENCE_ODB (revision B: revision A's database),
 # CHAINS (scan chain report), SCAN_CHAINS (planned count), TOP_LAYER (highest routing layer).
 
 set failures 0
@@ -53,6 +53,7 @@ set channel_limit 12.0
 set chain_limit 400
 set revision_a_width 440.0
 set revision_b_width 426.8
+set stack_offset 2.0
 
 set revision A
 if {[info exists ::env(REVISION)] && $::env(REVISION) ne ""} {
@@ -184,6 +185,39 @@ proc check_chains {expected} {
   result [expr {$total == $flops}] "scan/flops" "$total flops in chains, $flops scan flops placed"
 }
 
+# PINS OF REVISION A
+# Every pin of the reference database but those in skip keeps its place, and an east pin its height.
+proc check_reference_pins {skip} {
+  set reference_file [need REFERENCE_ODB]
+  if {![file exists $reference_file]} {
+    result 0 "revision_b/reference" "no database $reference_file"
+    return
+  }
+  set reference_db [odb::dbDatabase_create]
+  odb::read_db $reference_db $reference_file
+  set reference_block [[$reference_db getChip] getBlock]
+  set moved {}
+  foreach bterm [$reference_block getBTerms] {
+    set name [$bterm getName]
+    if {![dict exists $::pins $name] || $name in $skip} {
+      continue
+    }
+    set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+    set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+    set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+    set pin [dict get $::pins $name]
+    if {[dict get $pin side] eq "east"} {
+      set same [expr {abs([dict get $pin y] - $y) < 0.001}]
+    } else {
+      set same [expr {abs([dict get $pin x] - $x) < 0.001 && abs([dict get $pin y] - $y) < 0.001}]
+    }
+    if {!$same} {
+      lappend moved $name
+    }
+  }
+  result [expr {![llength $moved]}] "revision_b/pins" "[llength $moved] pins moved [lrange $moved 0 4]"
+}
+
 switch -glob $level {
   hca_tag_bank -
   hca_bus_if {
@@ -213,11 +247,21 @@ switch -glob $level {
         # Stacked on the west side, mirrored so that the pins face east
         set ok [expr {[$inst getOrient] eq "MY" && [um [$box xMin]] - [um [$core xMin]] <= 0.5}]
         result $ok "macros/$name" "[$inst getOrient] at x [um [$box xMin]], wanted MY on the west edge"
+      } elseif {$revision eq "B"} {
+        # Stacked down from the north edge, one halo off the west edge, mirrored so that the pins face east
+        set west [expr {[um [$box xMin]] - [um [$core xMin]]}]
+        set ok [expr {[$inst getOrient] eq "MY" && $west <= $stack_offset + 0.5}]
+        result $ok "macros/$name" "[$inst getOrient] at x [um [$box xMin]], wanted MY within $stack_offset um of the west edge"
       } else {
         # Along the north edge, with the data path below
         set ok [expr {[um [$core yMax]] - [um [$box yMax]] <= 0.5}]
         result $ok "macros/$name" "top edge [um [$box yMax]], core top [um [$core yMax]]"
       }
+    }
+    if {$level eq "hca_bus_if" && $revision eq "B"} {
+      set top [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] yMax]}]]
+      result [expr {[um [$core yMax]] - $top <= 0.5}] "macros/stack" "top edge $top, core top [um [$core yMax]]"
+      check_reference_pins clk
     }
     check_chains [need SCAN_CHAINS]
   }
@@ -314,34 +358,7 @@ switch -glob $level {
 
     # Revision B keeps the north, south and west pins of revision A, and the east pins' order and heights.
     if {$revision eq "B"} {
-      set reference_file [need REFERENCE_ODB]
-      if {![file exists $reference_file]} {
-        result 0 "revision_b/reference" "no database $reference_file"
-      } else {
-        set reference_db [odb::dbDatabase_create]
-        odb::read_db $reference_db $reference_file
-        set reference_block [[$reference_db getChip] getBlock]
-        set moved {}
-        foreach bterm [$reference_block getBTerms] {
-          set name [$bterm getName]
-          if {![dict exists $pins $name]} {
-            continue
-          }
-          set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
-          set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
-          set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
-          set pin [dict get $pins $name]
-          if {[dict get $pin side] eq "east"} {
-            set same [expr {abs([dict get $pin y] - $y) < 0.001}]
-          } else {
-            set same [expr {abs([dict get $pin x] - $x) < 0.001 && abs([dict get $pin y] - $y) < 0.001}]
-          }
-          if {!$same} {
-            lappend moved $name
-          }
-        }
-        result [expr {![llength $moved]}] "revision_b/pins" "[llength $moved] pins moved [lrange $moved 0 4]"
-      }
+      check_reference_pins {}
     }
     if {[info exists ::env(CHAINS)] && $::env(CHAINS) ne ""} {
       check_chains [need SCAN_CHAINS]
