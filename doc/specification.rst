@@ -786,7 +786,8 @@ top can cross a partition only vertically on M7.
    * - bus interface
      - 320 to 430
      - 24 to 210
-     - SRAMs in its north corners, data path below them
+     - SRAMs in its north corners (revision B: stacked on its west side),
+       data path below them
    * - east band
      - 430 to 440
      - 24 to 220
@@ -868,7 +869,12 @@ edge, 170 um of the 174 um core height with the gap between them, and are
 mirrored so that their pins face east into the logic beside them. In the bus
 interface the two 64x256 SRAMs (33.25 x 46.8 um each) sit in its north
 corners with their pins facing each other, and the data path runs south from
-the gap between them to the fabric data pins.
+the gap between them to the fabric data pins. Revision B's outline narrows
+that gap from 41 to 28 um, too little for the 1,042 SRAM pins that escape
+through it, so there the SRAMs stack down from the north edge on the west
+side, the castout RAM below the fill RAM, 2 um in from the core edge and
+mirrored so that each has its own escape east into the logic. The west pins
+behind the stack cross it on M5 and M6, which the SRAMs leave free.
 
 No bank lies in the east 3% of the die, so the bank database serves both
 revisions unchanged.
@@ -992,9 +998,11 @@ Clocking
 ``clk`` enters at the southwest corner from the cluster spine, far from the
 east-side loads. The top builds a trunk along the south band to each
 partition's clock pin at the middle of its south edge (x = 52, 128, 204 and
-280 um for the banks, 375 um for the bus interface in revision A and 368.4 um
-in revision B). The trunk taps are balanced against the partitions' own
-insertion delays. Measured flat, the targets at every register are:
+280 um for the banks, 375 um for the bus interface). Revision B of the bus
+interface keeps revision A's clock pin, 6.6 um east of its own middle,
+because revision A's fabric data pins take every other track there. The
+trunk taps are balanced against the partitions' own insertion delays.
+Measured flat, the targets at every register are:
 
 - insertion delay at most 595 ps for ``clk`` and 714 ps for ``clk_axi``,
   matching the cores and the data arrays,

@@ -140,13 +140,15 @@ switch $level {
   hca_bus_if {
     if {[info exists ::env(FLOORPLAN_PIN_REFERENCE)]} {
       # Revision B keeps revision A's north, south and west pins in place and its east pins at their
-      # heights, so they are copied from revision A's floorplan. Only the clock pin moves, to the middle.
+      # heights, so they are copied from revision A's floorplan. The clock pin is copied too, 6.6 um east
+      # of this outline's middle, because revision A's fabric data pins take every other track there and
+      # the clock needs the tracks beside it free.
       set reference [odb::dbDatabase_create]
       odb::read_db $reference $::env(FLOORPLAN_PIN_REFERENCE)
       set reference_block [[$reference getChip] getBlock]
       set reference_x1 [[$reference_block getDieArea] xMax]
       foreach bterm [$reference_block getBTerms] {
-        if {[$bterm getName] eq "clk" || [$bterm getSigType] in {POWER GROUND}} {
+        if {[$bterm getSigType] in {POWER GROUND}} {
           continue
         }
         set box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
