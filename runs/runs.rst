@@ -419,6 +419,39 @@ table.
      - 0
      - 46,024 cells
      - clock_pin_slew_eco
+   * - P37
+     - hca_bus_if B
+     - SRAMs stacked on the west side, revision A's pins
+     - place
+     - 15.6
+     - 0
+     - -5.4
+     - not run
+     - not run
+     - 41,572 cells, 54.6%
+     - bus_if_revb_stack
+   * - P37
+     - hca_bus_if B
+     - as above
+     - cts
+     - 4.9
+     - 0
+     - 4.2
+     - not run
+     - not run
+     - 45,158 cells, 57.6%
+     - bus_if_revb_stack
+   * - P37
+     - hca_bus_if B
+     - as above
+     - global route, repaired
+     - -19.5
+     - -19.5
+     - 10.0
+     - 0
+     - 19,279 after 2 iterations, running
+     - 46,124 cells, 58.5%
+     - bus_if_revb_stack
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

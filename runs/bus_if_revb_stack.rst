@@ -1,0 +1,178 @@
+Revision B of the bus interface: SRAMs stacked on the west side
+================================================================
+
+Revision B of the bus interface is 96.8 x 186 um and has revision A's
+netlist. With both SRAMs in the north corners, as in revision A, the channel
+between their pin edges is 28 um wide, and global routing overflowed at its
+mouth (runs P28 and P29, ``bus_if_revb_channel.rst``), since the 1,042 SRAM
+pins of both RAMs face that channel. The routing stage then spent three hours
+in slew repair on the congested route and failed in detailed placement.
+
+Floorplan
+---------
+
+Run P37 stacks both SRAMs down from the north edge on the west side, the
+castout RAM below the fill RAM, both mirrored so that their pins face east.
+Each RAM then has its own 47 um pin edge, and the logic east of the stack is
+60 um wide.
+
+.. list-table::
+   :header-rows: 1
+
+   * - SRAM
+     - orientation
+     - x (um)
+     - y (um)
+   * - ``u_fill.u_fill_ram.u_ram``
+     - MY
+     - 3.08 to 36.33
+     - 137.86 to 184.66
+   * - ``u_dout.u_castout_ram.u_ram``
+     - MY
+     - 3.08 to 36.33
+     - 88.90 to 135.70
+
+The castout RAM is the lower one because it is written from the lower east
+pins (``dr_*``, 10 to 71 um) and read out to the south pins (``dout_*``).
+The gap between the RAMs is 2.16 um, as in the tag bank.
+
+Revision A's west pins lie between 81 and 136 um, so 295 of the 352 west
+pins are behind the stack. The SRAMs block M1 to M4 only, so these nets rise
+to M5 and M6 at the pin and cross over the RAMs. The stack therefore stands
+2 um (one halo) in from the core edge, which leaves the pins 3 um of routing
+space before the RAM's obstruction.
+
+Pins
+----
+
+The top requires revision B's north, south and west pins at revision A's
+coordinates and its east pins at revision A's heights. ``place_pins`` does
+not keep them: on the floorplan of the commit this branch starts from, it put
+revision B's fabric data outputs (``dout_*``) up to 20 um from revision A's.
+Revision B therefore copies every pin from revision A's floorplan database
+(``FLOORPLAN_PIN_REFERENCE``), and the east pins move to the new edge. The
+east pins keep revision A's span, 10 to 135.85 um, wherever the SRAMs are.
+
+The clock pin is copied too. At the middle of revision B's south edge
+(48.4 um) it would sit one track from two fabric data pins, which take every
+other M5 track there, and the top's pin access needs the tracks beside the
+clock pin free. Revision A's clock pin at 55.02 um lies in the 1 um gap that
+revision A left for it, 6.6 um east of revision B's middle. The top's trunk
+gives each partition clock pin a driver below the pin wherever it lies, so at
+375 um in the top it is now the same in both revisions.
+
+``make check-floorplan-hca_bus_if_revb`` (new) passes 12 of 12 on the P37
+placement, among them ``revision_b/pins: 0 pins moved`` against revision A's
+floorplan. It failed as intended on two bad inputs: one west pin moved two
+tracks (``FAIL revision_b/pins: 1 pins moved {bq_valid[0]}``, now a case in
+``checks-fail``) and the castout RAM turned to R0 (``FAIL macros/...``).
+
+Results
+-------
+
+.. code-block:: text
+
+   place   setup WNS 15.6 ps, TNS 0.0 ps (slow), hold WNS -5.4 ps (fast, ideal clock), utilization 54.6%
+   cts     setup WNS 4.9 ps, TNS 0.0 ps (slow), hold WNS 4.2 ps (fast), utilization 57.6%, cells 45158
+   route   repair_design: Inserted 527 buffers in 293 nets (343 slew violations)
+           repair_timing -setup: final WNS -19.462 ps, TNS -19.5 ps, 38 buffers, 544 resized (evt_prio)
+           repair_timing -hold: Inserted 386 hold buffers, final WNS 10.007 ps
+           detailed_placement: Total Placement Failures: 0
+
+Both global routes of the routing stage, before and after the repair, ended
+with no overflowing gcell, and the stage now runs without
+``-allow_congestion``. Before that, trial global routes outside the flow,
+with the stage's layers and adjustment, ran on a first placement of the same
+stack whose clock pin still stood at the middle. On the placed database they
+needed 10 extra iterations to clear the overflow and after the tree 17, and
+usage after the tree was 61% on M3, 44% on M5 and 7% on M6.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - SRAMs
+     - stage
+     - setup WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - utilization
+   * - P28
+     - north corners
+     - global route, repaired
+     - -16.0
+     - -16.0
+     - -2.0
+     - 74 gcells, 111 tracks
+     - not run (DPL-0036)
+     - 57.6% after the tree
+   * - P37
+     - west stack
+     - place
+     - 15.6
+     - 0
+     - -5.4 (ideal clock)
+     - not run
+     - not run
+     - 54.6%
+   * - P37
+     - west stack
+     - cts
+     - 4.9
+     - 0
+     - 4.2
+     - not run
+     - not run
+     - 57.6%
+   * - P37
+     - west stack
+     - global route, repaired
+     - -19.5
+     - -19.5
+     - 10.0
+     - 0
+     - 19,279 after iteration 1 (running)
+     - 58.5%
+
+The one endpoint left under zero at global route is the output
+``evt_prio`` (west edge, 121.5 um), whose register cannot stand next to its
+pin behind the stack. In the trial global route of the first placement
+(-76.8 ps with ideal clocks) the worst paths ran from the fill buffer's hold
+select to the ``dw_data`` registers and from the agent id to the backoff
+table, neither of them at the SRAMs.
+
+Detailed routing started from the repaired global route (``5_1_grt.odb``)
+and was still running when this note was written. Its first iterations
+against revision A's on the same flow and thread count (the routing run of
+revision A that was going on beside it):
+
+.. code-block:: text
+
+   iteration       revision B (P37)    revision A
+   0               40,993              27,977
+   1               19,279               7,923
+
+Each iteration took about 33 minutes. Revision B carries more violations on
+M4 to M6 (M4 eolKeepOut 1,891 and M6 30 after iteration 1), the layers on
+which the west pins' nets cross the stack, and its cells fill 58.5% of the
+core against 51% in revision A. Where the violations lie was not read, since
+the router writes its report only at the end. Whether the router clears
+them, and the routed setup and hold, are not known yet, so revision B still
+has no routed database.
+
+The placed layout is in ``hca_bus_if_revb_place.png``.
+
+Not run
+-------
+
+- Detailed routing to its end, and so the routed DRC count and the routed
+  setup and hold.
+- The ECO, final, views and sign-off stages of revision B, and revision B of
+  the top on revision B's views.
+- ``make checks-fail`` as a whole: its new case was run alone.
+- A design review of the changed floorplan.
+- The utilization target of 56% holds at placement (54.6%), where the check
+  reads it. After the tree and the repairs revision B stands at 57.6% and
+  58.5% (P28 stood at 57.6% after the tree).
