@@ -11,7 +11,7 @@ in slew repair on the congested route and failed in detailed placement.
 Floorplan
 ---------
 
-Run P37 stacks both SRAMs down from the north edge on the west side, the
+Run P40 stacks both SRAMs down from the north edge on the west side, the
 castout RAM below the fill RAM, both mirrored so that their pins face east.
 Each RAM then has its own 47 um pin edge, and the logic east of the stack is
 60 um wide.
@@ -61,7 +61,7 @@ revision A left for it, 6.6 um east of revision B's middle. The top's trunk
 gives each partition clock pin a driver below the pin wherever it lies, so at
 375 um in the top it is now the same in both revisions.
 
-``make check-floorplan-hca_bus_if_revb`` (new) passes 12 of 12 on the P37
+``make check-floorplan-hca_bus_if_revb`` (new) passes 12 of 12 on the P40
 placement, among them ``revision_b/pins: 0 pins moved`` against revision A's
 floorplan. It failed as intended on two bad inputs: one west pin moved two
 tracks (``FAIL revision_b/pins: 1 pins moved {bq_valid[0]}``, now a case in
@@ -108,7 +108,7 @@ usage after the tree was 61% on M3, 44% on M5 and 7% on M6.
      - 74 gcells, 111 tracks
      - not run (DPL-0036)
      - 57.6% after the tree
-   * - P37
+   * - P40
      - west stack
      - place
      - 15.6
@@ -117,7 +117,7 @@ usage after the tree was 61% on M3, 44% on M5 and 7% on M6.
      - not run
      - not run
      - 54.6%
-   * - P37
+   * - P40
      - west stack
      - cts
      - 4.9
@@ -126,14 +126,14 @@ usage after the tree was 61% on M3, 44% on M5 and 7% on M6.
      - not run
      - not run
      - 57.6%
-   * - P37
+   * - P40
      - west stack
      - global route, repaired
      - -19.5
      - -19.5
      - 10.0
      - 0
-     - 19,279 after iteration 1 (running)
+     - 19,671 in iteration 2, stopped
      - 58.5%
 
 The one endpoint left under zero at global route is the output
@@ -144,23 +144,30 @@ select to the ``dw_data`` registers and from the agent id to the backoff
 table, neither of them at the SRAMs.
 
 Detailed routing started from the repaired global route (``5_1_grt.odb``)
-and was still running when this note was written. Its first iterations
+and was stopped in its third iteration (19,671 violations at 30% of it),
+about 1.7 hours in, to free the cores for revision A's sign-off runs. Its
+iterations
 against revision A's on the same flow and thread count (the routing run of
 revision A that was going on beside it):
 
 .. code-block:: text
 
-   iteration       revision B (P37)    revision A
+   iteration       revision B (P40)    revision A
    0               40,993              27,977
    1               19,279               7,923
+   2               19,671 at 30%,       6,984
+                   stopped
+   3                                    705
 
 Each iteration took about 33 minutes. Revision B carries more violations on
 M4 to M6 (M4 eolKeepOut 1,891 and M6 30 after iteration 1), the layers on
 which the west pins' nets cross the stack, and its cells fill 58.5% of the
 core against 51% in revision A. Where the violations lie was not read, since
-the router writes its report only at the end. Whether the router clears
-them, and the routed setup and hold, are not known yet, so revision B still
-has no routed database.
+the router writes its report only at the end. Revision A needed a fourth
+iteration to fall under a thousand and ended with none after the router's
+guide iterations, so the stopped run tells nothing yet: whether this
+floorplan routes clean is not known, and revision B still has no routed
+database.
 
 The placed layout is in ``hca_bus_if_revb_place.png``.
 

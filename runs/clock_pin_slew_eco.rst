@@ -112,5 +112,29 @@ fix belongs before the tree: keep each gate's registers together in
 placement, or give far registers a clock gate of their own. Both mean
 placing and routing the bus interface again, which was not run.
 
+Run P38 gave those registers a clock gate of their own. Before the tree is
+built, ``cts.tcl`` now copies a clock gate for every group of its registers
+that lies more than ``CTS_GATE_CLONE_REACH`` (50 um in the bus interface) from
+the median of the gate's registers, places the copy at the group's centre
+and feeds it the gate's clock, enable and test enable. Sign-off's
+equivalence check proves clock gates as enables, so the copies change no
+function. On the rebuilt placement the step made 46 copies for 162
+registers, among them ``u_snoop.g_block[6]`` (``block_addr[253]``) and
+``u_table.g_backoff[3]`` (``entry_wake``):
+
+.. code-block:: text
+
+   clone u_table.g_backoff\[3\].u_gate.u_icg_clone10 of u_table.g_backoff\[3\].u_gate.u_icg:
+     2 of 14 registers, at 47.4 12.2 um, gate's median 48.5 141.5 um
+   gate clones: 46, registers moved to them: 162
+   trim: 8 buffers; latest register 269.3 ps (slow, placement estimate)
+   eco_clock: 0 clock nets with pins over 50 ps
+
+The clock ECO then found no register clock pin over 50 ps at TT, so it added
+nothing. The first whole sign-off run of P38 passed clocks, port skew
+included, and failed only because the pending rows for clocks and hold no
+longer had anything under them; the rows were removed and the run repeated
+(see the run table).
+
 The tag bank has no pin over 50 ps, so its ECO stage saves the routed
 database unchanged.

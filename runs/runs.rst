@@ -419,7 +419,7 @@ table.
      - 0
      - 46,024 cells
      - clock_pin_slew_eco
-   * - P37
+   * - P40
      - hca_bus_if B
      - SRAMs stacked on the west side, revision A's pins
      - place
@@ -430,7 +430,7 @@ table.
      - not run
      - 41,572 cells, 54.6%
      - bus_if_revb_stack
-   * - P37
+   * - P40
      - hca_bus_if B
      - as above
      - cts
@@ -441,7 +441,7 @@ table.
      - not run
      - 45,158 cells, 57.6%
      - bus_if_revb_stack
-   * - P37
+   * - P40
      - hca_bus_if B
      - as above
      - global route, repaired
@@ -449,7 +449,7 @@ table.
      - -19.5
      - 10.0
      - 0
-     - 19,279 after 2 iterations, running
+     - 19,671 in the third iteration, stopped
      - 46,124 cells, 58.5%
      - bus_if_revb_stack
 

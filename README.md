@@ -19,7 +19,7 @@ sign-off run (P30) failed on seven checks, each of which has a change in the
 flow or the constraints; the top rebuilt with them (run P32) fails on three:
 hold (-8.8 ps at FF), slew on two nets and levels. Revision
 B of the bus interface, with its SRAMs now stacked on the west side, routes
-globally with no overflow (run P37) but has no views yet, so revision B of the
+globally with no overflow (run P40) but has no views yet, so revision B of the
 top is routed on a placeholder (run P33). The open items stand in
 [signoff/pending](signoff/pending).
 
@@ -49,9 +49,9 @@ sign-off gate-level check starts registers at random
 | tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
 | bus interface, whole sign-off | SIGNOFF PASS | revision A FAIL: 25 checks pass, clock slew 56.5 ps at most (limit 60) after the clock ECO; port skew 71.9 ps at SS on 3 of 8,841 registers (limit 62.5); hold -0.3 ps at FF on one scan input; revision B not routed | run P34 (commit `6726db6`), runs P31, P28 |
 | top, whole sign-off | SIGNOFF PASS | revision A FAIL on P32: 26 checks pass (drc, lvs, equiv, gatesim, mutants, ir, power 99.8 mW, setup +36.5 ps); hold -8.8 ps at FF on 8 endpoints, slew on 2 pins (worst 367 ps), levels (no partition passes) | run P32 (commit `6726db6`); P30 failed on seven checks |
-| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +15.6 (B), top +150.7 (A, real views) | runs P25, P32, P37 and the bus interface's rebuild, placement reports |
+| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +15.6 (B), top +150.7 (A, real views) | runs P25, P32, P40 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
-| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.0% routed (A), 54.6% placed (B) | placement reports, runs P34, P37 |
+| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.0% routed (A), 54.6% placed (B) | placement reports, runs P34, P40 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
 | SLVT share | at most 32% | bank 9.6%, bus interface 16.2%, top 8.5% (A) and 8.3% (B), routed | runs P25, P34, P32, P33 |
@@ -113,7 +113,7 @@ Open:
 - The bus interface, revision B: in revision A's floorplan global routing
   overflowed at the mouth of the 28 um channel between its two SRAMs (runs
   P28, P29, [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)).
-  With both SRAMs stacked on the west side (run P37,
+  With both SRAMs stacked on the west side (run P40,
   [runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)) both global
   routes end with no overflow and the repair leaves setup at -19.5 ps on one
   output port. Its detailed route had not finished (19,279 violations after
