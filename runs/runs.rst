@@ -419,6 +419,28 @@ table.
      - 0
      - 46,024 cells
      - clock_pin_slew_eco
+   * - P37
+     - hca_tag_bank
+     - P25 rebuilt from a clean build folder, bench of 2e189ca
+     - final, whole sign-off (SIGNOFF PASS)
+     - 28.1 (sign-off 35.8)
+     - 0
+     - 5.6 (sign-off 5.6)
+     - 0
+     - 0
+     - 24,540 cells, 51.1%
+     - clock_pin_slew_eco
+   * - P38
+     - hca_bus_if A
+     - clock-gate copies for far registers (46 for 162), rebuilt from synthesis
+     - final, whole sign-off (SIGNOFF PASS)
+     - 19.4 (sign-off 19.4)
+     - 0
+     - 5.2 (sign-off 5.2)
+     - 0
+     - 0
+     - 46,316 cells, 51.2%, 16.0% SLVT
+     - clock_pin_slew_eco
    * - P40
      - hca_bus_if B
      - SRAMs stacked on the west side, revision A's pins

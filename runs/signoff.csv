@@ -6,18 +6,18 @@ hca_bus_if,bench_lines_fab_out_per_kcycle,500
 hca_bus_if,bench_lookups_per_kcycle,3000
 hca_bus_if,bench_snoop_latency_max,6
 hca_bus_if,bench_snoops_per_kcycle,1000
-hca_bus_if,cell_area_um2,6909.13
+hca_bus_if,cell_area_um2,6957.98
 hca_bus_if,core_area_um2,19799.1
 hca_bus_if,die_area_um2,20460
 hca_bus_if,excepted_endpoints,0
 hca_bus_if,exceptions,1
-hca_bus_if,hold_slack_ns,-0.000339
+hca_bus_if,hold_slack_ns,0.005166
 hca_bus_if,period_ns,1.25
-hca_bus_if,power_mw,21.0324
-hca_bus_if,setup_slack_ns,0.003298
+hca_bus_if,power_mw,21.3825
+hca_bus_if,setup_slack_ns,0.019377
 hca_bus_if,synth_cells,38239
-hca_bus_if,timed_endpoints,47323
-hca_bus_if,wire_length_um,558358
+hca_bus_if,timed_endpoints,47461
+hca_bus_if,wire_length_um,553382
 hca_tag_bank,bench_lines_da_in_per_kcycle,500
 hca_tag_bank,bench_lines_da_out_per_kcycle,500
 hca_tag_bank,bench_lines_fab_in_per_kcycle,500
