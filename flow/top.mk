@@ -49,6 +49,8 @@ TOP_ECO_NEIGHBOUR_REACH := 2
 # Nets over TOP_ECO_SLEW_LIMIT ps at SS once extracted get a repeater (sign-off's limit is 320 ps).
 TOP_ECO_SLEW_LIMIT := 290
 TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_L
+# A round with repeaters routes every signal net again (see eco_top_apply.tcl).
+TOP_ECO_REROUTE_ALL := 1
 
 TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv rtl/hca_check_enable.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))

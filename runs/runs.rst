@@ -429,7 +429,7 @@ table.
      - 0
      - 0
      - 24,540 cells, 51.1%
-     - clock_pin_slew_eco
+     - none
    * - P38
      - hca_bus_if A
      - clock-gate copies for far registers (46 for 162), rebuilt from synthesis
@@ -441,6 +441,28 @@ table.
      - 0
      - 46,316 cells, 51.2%, 16.0% SLVT
      - clock_pin_slew_eco
+   * - P39
+     - hca_top A
+     - views of P37 and P38, ECO with repeaters
+     - place
+     - 61.4
+     - 0
+     - -24.7 (ideal clock)
+     - not run
+     - not run
+     - 25,643 top cells, 9.3% SLVT
+     - top_signoff
+   * - P39
+     - hca_top A
+     - as above
+     - global route, then detailed route
+     - -10.1 (global route)
+     - -11.6
+     - 0.9
+     - 0
+     - 0
+     - 25,643 top cells
+     - top_signoff
    * - P40
      - hca_bus_if B
      - SRAMs stacked on the west side, revision A's pins

@@ -128,3 +128,62 @@ clocks and routing pass in both. The top's figures are now in
 ``runs/signoff.csv``. A second round of the hold ECO, without the wide
 reroute, and a repeater on the two long nets are the next steps; neither was
 run.
+
+Rebuild on the signed-off partitions
+------------------------------------
+
+Run P39 rebuilt revision A of the top from synthesis on the views of the tag
+bank of P37 and the bus interface of P38, each written one corner a session.
+
+.. code-block:: text
+
+   place        setup +61.4 ps (SS), 25,643 top cells, 9.3% SLVT
+   cts          setup +22.1 ps, hold +9.7 ps
+   global route overflow 0; setup -10.1 ps (SS), hold +0.9 ps (FF)
+                clk flat: 441.5 to 529.6 ps at SS (skew 88.0), 278.7 to 354.7 ps at FF (76.0)
+   route        0 DRC markers
+
+The bus interface's registers now span 447.6 to 529.7 ps at SS behind the
+top's clock pin, against 96 ps of spread in P32, and the flat skew on the
+global route's estimates is under the 100 ps target for the first time on
+real views. The routed and extracted figure is not measured yet.
+
+The ECO stage now lists, in its slow session, every net whose slowest pin
+is over 290 ps of slew once extracted, and gives each a repeater halfway
+between its driver and its loads. The first round found 381 such nets and
+356 hold endpoints under 10 ps (worst -7.8 ps at FF). The nets are nearly
+all partition inputs, for example:
+
+.. code-block:: text
+
+   Net net6287   Wire capacitance: 79.479   Total capacitance: 80.807
+     place6301/Y output (BUFx4_ASAP7_75t_L) (87, 22)
+     u_bus_if/bq_tid[4] input (hca_bus_if) 1.328 (320, 126)
+   ^ u_bus_if/bq_tid[4] (hca_bus_if)   slew 1438.6 ps, wire delay 478.6 ps
+
+   max slew (report_check_types, same session)
+   input835/Y   limit 320.00   slew 321.39   -1.39 (VIOLATED)
+
+``report_check_types`` lists only the top's own pins, and sign-off's
+electrical check of P32 did too, so the SDC's 320 ps limit reaches no pin of
+a partition, and the routing stage's repair left these nets alone. The path
+above still meets setup by 403 ps, because the partition's view clips the
+input slew to its table, but each partition was signed off on the input
+budget of a BUFx4 at its pin. Those slews break that budget, which the
+partitions' own sign-off cannot see and flat timing would.
+
+The round's repeaters landed where their midpoints fell, often over a
+partition, and legalisation moved some by up to 90 um. The incremental
+detailed route, with the wires of every cell within 2 um of a new or moved
+one opened (about 10,000 violations in its first pass), then stopped after
+40 minutes with ``DRT-1231`` on ``g_core[3].u_port.g_queue[2].u_fifo.entry[1][20]_reg/SI``.
+A round that adds repeaters now opens every signal net but the clock's and
+routes them again from the new global route, which the sign-off command's
+closing notes report as about 20 minutes with slack within 7 ps; the second
+round then takes what the reroute moved. That rerun had not finished when
+this record was written, so P39 has no final database and no sign-off run.
+
+Not done: a slew limit on the partitions' input pins in the top's own
+constraints, so that the routing stage repairs these nets before the ECO
+stage; repeaters placed off the partitions' outlines rather than where
+legalisation puts them.

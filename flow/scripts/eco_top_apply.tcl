@@ -139,6 +139,16 @@ if {[llength $fixes] + [llength $long_nets] > 0} {
       }
     }
   }
+  # With repeaters, legalisation moves cells far enough that wires passing over a pin left it with no
+  # access point (DRT-1231 on a FIFO register's SI pin of the rebuilt top), so every signal net but the
+  # clock's is then routed again from the new guides.
+  if {$::env(TOP_ECO_REROUTE_ALL) && $repeaters > 0} {
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getSigType] ne "CLOCK"} {
+        dict set rework [$net getName] $net
+      }
+    }
+  }
   foreach net [dict values $rework] {
     set wire [$net getWire]
     if {$wire ne "NULL"} {

@@ -10,24 +10,25 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
 ![Revision A of the top after detailed routing and its ECO stage, run P32 (density map, partitions in red)](runs/hca_top_final.png)
 
-**The design is not signed off.** No level has a `SIGNOFF PASS` yet. The tag
-bank passes every sign-off check but mutants (`SIGNOFF OPEN`, run P25). The
-bus interface (revision A) is open on clocks: its clock-pin slew now passes,
-but three registers behind the new clock buffers sit 72 ps after the block's
-mean clock arrival at SS, against 62.5 ps (run P34). The top's first whole
-sign-off run (P30) failed on seven checks, each of which has a change in the
-flow or the constraints; the top rebuilt with them (run P32) fails on three:
-hold (-8.8 ps at FF), slew on two nets and levels. Revision
-B of the bus interface, with its SRAMs now stacked on the west side, routes
-globally with no overflow (run P40) but has no views yet, so revision B of the
-top is routed on a placeholder (run P33). The open items stand in
-[signoff/pending](signoff/pending).
+**The design is not signed off.** Both partitions are: the tag bank (run
+P37) and revision A of the bus interface (run P38) end their whole sign-off
+runs in `SIGNOFF PASS`. The top is not. Its last whole sign-off run (P32, on
+older partition views) failed on hold (-8.8 ps at FF), slew on two nets and
+levels. Rebuilt on the signed-off partitions (run P39), it routes with no
+violation, but its ECO stage found 381 nets whose slew into the partitions'
+pins reaches 1.5 ns, which no limit in the timer covers, and the repeaters
+and reroute for them had not finished when these figures were taken, so P39
+has no sign-off run. Revision B of the bus interface, with its SRAMs now
+stacked on the west side, routes globally with no overflow (run P40) but has
+not been routed in detail, so revision B of the top is routed on a placeholder
+(run P33). The open items stand in [signoff/pending](signoff/pending).
 
 The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
-The tag bank's P25 was built from commit `299fc44` (RTL of `6510fcc`). The bus
-interface's P34 and the top's P32 were built by the flow of commit `6726db6`,
-the top on the bus interface's views of run P27, and P30 by the flow of
-`83fedee` with the scan budget of its run record. Flow figures are the flow's
+The tag bank's P37 and the bus interface's P38 were built from an empty build
+folder by the flow of commit `1e4c3ef` and signed off with the bench of
+`2e189ca`. The top's P32 was built by the flow of commit `6726db6` on the bus
+interface's views of run P27, and P30 by the flow of `83fedee` with the scan
+budget of its run record. Flow figures are the flow's
 own reports unless they say sign-off.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
@@ -45,21 +46,21 @@ sign-off gate-level check starts registers at random
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench run test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench run test=workload |
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 25 (16), bus interface 27 (14) | sign-off mutants check; the bank is open |
-| tag bank, whole sign-off | SIGNOFF PASS | OPEN: 26 checks pass, mutants open; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P25, commit `c94cc32` |
-| bus interface, whole sign-off | SIGNOFF PASS | revision A FAIL: 25 checks pass, clock slew 56.5 ps at most (limit 60) after the clock ECO; port skew 71.9 ps at SS on 3 of 8,841 registers (limit 62.5); hold -0.3 ps at FF on one scan input; revision B not routed | run P34 (commit `6726db6`), runs P31, P28 |
+| mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | sign-off mutants check; top from P32, before the bench's last change |
+| tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P37 |
+| bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60); revision B not routed in detail | run P38; runs P40, P28 |
 | top, whole sign-off | SIGNOFF PASS | revision A FAIL on P32: 26 checks pass (drc, lvs, equiv, gatesim, mutants, ir, power 99.8 mW, setup +36.5 ps); hold -8.8 ps at FF on 8 endpoints, slew on 2 pins (worst 367 ps), levels (no partition passes) | run P32 (commit `6726db6`); P30 failed on seven checks |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +15.6 (B), top +150.7 (A, real views) | runs P25, P32, P40 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
-| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.0% routed (A), 54.6% placed (B) | placement reports, runs P34, P40 |
+| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.6% placed (B) | placement reports, runs P38, P40 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
-| SLVT share | at most 32% | bank 9.6%, bus interface 16.2%, top 8.5% (A) and 8.3% (B), routed | runs P25, P34, P32, P33 |
+| SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.5% (A) and 8.3% (B), routed | runs P37, P38, P32, P33 |
 | scan chains | at most 400 flops | longest 374, chains 11 (bank), 26 (bus interface), 14 (top) | scan_chains.txt |
-| clock skew, flat | at most 100 ps | 147.7 ps at SS and 108.5 ps at FF over every register of the die; the bus interface's own tree spans 96 ps at SS | run P32, one corner per session; open |
-| clk insertion delay, flat | at most 595 ps | 581.1 ps at SS | run P32, one corner per session |
+| clock skew, flat | at most 100 ps | 147.7 ps at SS and 108.5 ps at FF over every register of the die after routing (P32); 88.0 ps at SS and 76.0 ps at FF at P39's global route, on estimated wires | runs P32, P39, one corner per session; open |
+| clk insertion delay, flat | at most 595 ps | 581.1 ps at SS (P32); 529.7 ps at P39's global route | runs P32, P39, one corner per session |
 | clk_axi insertion delay | at most 714 ps | 467.1 ps mean at SS (P30) | sign-off clocks check of P30 |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.29% (sign-off) | runs P25, P27, P30 |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.29% (sign-off) | runs P37, P38, P30 |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
 
 ## What is closed and what is open
@@ -75,17 +76,19 @@ Closed:
   frozen.
 - The self-checking testbench with a reference model and eleven runs; every
   run passes and the workload meets every throughput goal. The mutant bars
-  are met at the top and the bus interface.
-- The tag bank through routing, ECO, GDS and views, with every sign-off check
-  but mutants passing (run P25), its clock pin inside its outline so that its
-  abstract gives the top access to every pin.
+  are met at every level; the bench checks the victim order and snoops
+  during a core reset's tag clear, which caught two of the tag bank's
+  survivors.
+- The tag bank, signed off: `SIGNOFF PASS` on its whole run (P37), rebuilt
+  from an empty build folder, with its clock pin inside its outline so that
+  its abstract gives the top access to every pin.
+- The bus interface, revision A, signed off: `SIGNOFF PASS` on its whole run
+  (P38). Registers placed far from their clock gate's others now get a copy
+  of the gate before the tree is built (46 copies), which took the port skew
+  from 72 to 28.2 ps ([runs/clock_pin_slew_eco.rst](runs/clock_pin_slew_eco.rst)).
 - The partitions' floorplans: clock pins on a track inside the outline, the
   bus interface's east pins in bit order facing the top, and a bus-interface
   tree of 290 ps and 55 ps spread at placement.
-- The bus interface's clock-pin slew: an ECO step buffers registers placed
-  far from their clock gate's others, and no register clock pin is over
-  60 ps at TT (worst 56.5 ps, run P34;
-  [runs/clock_pin_slew_eco.rst](runs/clock_pin_slew_eco.rst)).
 - Revision A of the top routed to GDS on the real views of both partitions,
   with a hold ECO stage on the routed database, no router violation and
   a first whole sign-off run (P30) whose lvs, drc, equiv, gatesim, mutants,
@@ -96,44 +99,47 @@ Closed:
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level. The last
-  rehearsal on a clean clone (commit `6726db6`, empty HOME) passed in 2,236 s
-  on four cores shared with flow runs.
+  rehearsal on a clean clone (commit `3afa8d8`, empty HOME) passed in 2,241 s
+  on five cores shared with flow runs.
 
 Open:
 
-- The tag bank's mutant bar (25 of 30): the five survivors are listed in
-  `signoff/pending` with the reason no port shows them.
-- The bus interface, revision A (run P34): three registers behind the new
-  clock buffers are clocked 72 ps after the block's mean arrival at SS
-  (limit 62.5 ps), and one scan input misses hold by 0.3 ps at FF. Hold swaps
-  may now use cells with 50 ps of setup, which took that pin to +5.7 ps in
-  the flow (P35, not signed off). Three placements of the clock buffer (P31,
-  P34, P36) left the port skew at 72 to 81 ps: the registers lie 100 um from
-  their clock gate's others, and the fix needs a new placement and tree.
 - The bus interface, revision B: in revision A's floorplan global routing
   overflowed at the mouth of the 28 um channel between its two SRAMs (runs
   P28, P29, [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)).
   With both SRAMs stacked on the west side (run P40,
   [runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)) both global
   routes end with no overflow and the repair leaves setup at -19.5 ps on one
-  output port. Its detailed route had not finished (19,279 violations after
-  two iterations, against 7,923 for revision A), so it has no routed
+  output port. Its detailed route was stopped in its third iteration at
+  19,671 violations (revision A had 6,984 at that point), so it has no routed
   database, views, GDS or sign-off yet.
-- The top, revision A: the rebuild P32 fails sign-off on hold (-8.8 ps at
-  FF, 8 endpoints, after its ECO stage rerouted 6,324 nets), slew on two
-  long nets (worst 367 ps) and levels; 26 checks pass. Flat clock skew is 147.7 ps at SS (target
-  100 ps over every register of the die): the bus interface's own tree spans
-  96 ps, and the two north taps above it are fed by 200 um wires across it.
-  The tap feed ``clock_delay_236887/A`` read 334 ps of slew at TT in P30.
-- The top, revision B: no bus-interface views, so no sign-off run.
+- The top, revision A. Its last whole sign-off run (P32) failed on hold
+  (-8.8 ps at FF, 8 endpoints), slew on two long nets (worst 367 ps) and
+  levels. The rebuild on the signed-off partitions (P39) routed with no
+  violation, and its first ECO round found 356 endpoints under 10 ps of
+  hold (worst -7.8 ps at FF) and 381 nets over 290 ps of slew, nearly all
+  into partition pins (up to 1.5 ns at the bus interface's), where neither
+  the flow's repair nor sign-off's electrical check sees a limit
+  ([runs/top_signoff.rst](runs/top_signoff.rst)). The round's incremental
+  detailed route stopped with `DRT-1231` after 40 minutes; the stage now
+  routes every signal net again when it adds repeaters, and that rerun had
+  not finished. P39 has no sign-off run, and `levels` can pass only on a
+  run after it, now that both partitions pass.
+- Flat clock skew over every register of the die was 147.7 ps at SS after
+  routing in P32 (target 100 ps). P39 reads 88.0 ps at SS on its global
+  route, where the bus interface's own tree now spans 82 ps; its routed
+  figure is not measured yet.
+- The top, revision B: no routed bus-interface views, so no sign-off run.
 - Flat timing on the final netlists of revision A ran once and failed
   ([runs/flat_timing.rst](runs/flat_timing.rst)): clk latest 600.2 ps at SS
   (one of the bus interface's ECO'd registers), skew 176.2 ps, hold -8.8 ps
   at FF. The script leaves 974 boundary drivers without parasitics and reads
   clk_axi about 460 ps later than sign-off does; both are weaknesses of the
   script, not resolved.
-- A whole `make signoff` from a clean checkout, and the IR-drop split over
-  both revisions.
+- A whole `make signoff` from a clean checkout. Its partition half was run
+  in this form: both partitions were built from an empty build folder and
+  signed off (P37, P38). The top and revision B were not, nor the IR-drop
+  split over both revisions.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
 - The ECO stages repeat the partitions' filler list and the top's rerouting
@@ -155,7 +161,7 @@ checks, `signoff run --early` on every level, and the settings check.
 | `make ci` | the checks above |
 | `make model` | both Murphi models, five minutes at most each |
 | `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, final, views); the eco stage buffers slow register clock pins, then makes threshold swaps |
-| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route`, `make top-eco` and `make top-final` route it, repair its hold and write its GDS (`make top-revb-final` for revision B) |
+| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route`, `make top-eco` and `make top-final` route it, repair its hold and long nets in two ECO rounds and write its GDS (`make top-revb-final` for revision B) |
 | `make signoff` | every level from a clean checkout, then the sign-off command on each and the project's checks; it has not been run whole |
 | `make check-floorplan`, `make check-settings`, `make checks`, `make checks-fail` | the project's own checks, and each of them failing on its bad input |
 | `make gate-sim` | the stride and core-reset runs on the final netlists of all three levels together |
