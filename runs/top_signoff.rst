@@ -180,10 +180,27 @@ one opened (about 10,000 violations in its first pass), then stopped after
 A round that adds repeaters now opens every signal net but the clock's and
 routes them again from the new global route, which the sign-off command's
 closing notes report as about 20 minutes with slack within 7 ps; the second
-round then takes what the reroute moved. That rerun had not finished when
-this record was written, so P39 has no final database and no sign-off run.
+round then takes what the reroute moved. That rerun routed clean:
+
+.. code-block:: text
+
+   round 1   356 hold buffers (HB4xp67_ASAP7_75t_R), 381 repeaters, 1143 cells placed or moved,
+             30884 nets routed again; detailed route 0 violations after 16 minutes a first iteration
+   round 2   analysis of the round-1 database (extracted, each corner alone):
+             219 endpoints under 10 ps of hold, worst -53.0 ps at FF
+               g_array[3].u_command.u_fifo.entry[1][12]_reg/SI (109 in the data-array command
+               FIFOs, 80 in the core port FIFOs, 13 at bus-interface pins)
+             setup WNS +57.2 ps (SS); 200 nets still over 290 ps, worst 863 ps at u_bus_if/scan_in[20]
+
+The repeaters sped up the paths into the partitions, and the rerouted clock
+nets of moved cells shifted the north taps' registers again, so hold is now
+worse than before the round. A single repeater also leaves the longest scan
+nets over the limit. The second round, with its own hold buffers and
+repeaters and another full reroute, was still running when this record was
+written, so P39 has no final database and no sign-off run.
 
 Not done: a slew limit on the partitions' input pins in the top's own
-constraints, so that the routing stage repairs these nets before the ECO
-stage; repeaters placed off the partitions' outlines rather than where
-legalisation puts them.
+constraints, so that the routing stage buffers these nets, with its
+estimates and before the hold repair, instead of the ECO stage; repeaters
+placed off the partitions' outlines rather than where legalisation puts
+them; clock nets kept out of the ECO's reroute.
