@@ -463,6 +463,17 @@ table.
      - 0
      - 25,643 top cells
      - top_signoff
+   * - P39
+     - hca_top A
+     - two ECO rounds, 582 hold buffers, 581 repeaters, full reroutes
+     - final, GDS (no sign-off)
+     - 25.7 (SS alone)
+     - 0
+     - -57.8 (FF alone)
+     - 0
+     - 0
+     - 29,565 top cells, 8.2% SLVT
+     - top_signoff
    * - P40
      - hca_bus_if B
      - SRAMs stacked on the west side, revision A's pins

@@ -195,11 +195,27 @@ round then takes what the reroute moved. That rerun routed clean:
 The repeaters sped up the paths into the partitions, and the rerouted clock
 nets of moved cells shifted the north taps' registers again, so hold is now
 worse than before the round. A single repeater also leaves the longest scan
-nets over the limit. The second round, with its own hold buffers and
-repeaters and another full reroute, was still running when this record was
-written, so P39 has no final database and no sign-off run.
+nets over the limit. The second round then ran to the end, and the top was written to its final
+database and GDS:
 
-Not done: a slew limit on the partitions' input pins in the top's own
+.. code-block:: text
+
+   round 2   226 hold buffers, 200 repeaters, 895 cells placed or moved, 31283 nets routed again;
+             detailed route 0 violations
+   final     setup WNS +25.7 ps (SS), hold WNS -57.8 ps, TNS -1273.8 ps (FF), each corner alone
+             g_array[0].u_command.u_fifo.entry[0][10]_reg to ...entry[1][12]_reg
+   slew      eco_repeater_2879743/A 484 ps, clock_tap_north_08/A 434 ps (limit 320)
+   clk flat  451.9 to 579.8 ps at SS (skew 127.8), 304.1 to 418.1 ps at FF (114.0)
+
+Two rounds of full reroutes made the top worse than P32. The reroutes
+opened the clock nets of every moved cell, so the feed of tap ``north_08``
+above the bus interface now reads 434 ps of slew, and the data-array command
+FIFOs under it miss hold by up to 57.8 ps. Repeaters legalised far from
+their midpoints leave their own inputs over the limit. P39 was not signed
+off; the ECO approach, not the partitions, is what failed here, and P32
+remains the top's last whole sign-off run.
+
+The fix belongs before the ECO stage. Not done: a slew limit on the partitions' input pins in the top's own
 constraints, so that the routing stage buffers these nets, with its
 estimates and before the hold repair, instead of the ECO stage; repeaters
 placed off the partitions' outlines rather than where legalisation puts

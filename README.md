@@ -16,9 +16,9 @@ runs in `SIGNOFF PASS`. The top is not. Its last whole sign-off run (P32, on
 older partition views) failed on hold (-8.8 ps at FF), slew on two nets and
 levels. Rebuilt on the signed-off partitions (run P39), it routes with no
 violation, but its ECO stage found 381 nets whose slew into the partitions'
-pins reaches 1.5 ns, which no limit in the timer covers, and the repeaters
-and reroute for them had not finished when these figures were taken, so P39
-has no sign-off run. Revision B of the bus interface, with its SRAMs now
+pins reaches 1.5 ns, which no limit in the timer covers. Two ECO rounds of
+repeaters and full reroutes took it to GDS with setup +25.7 ps but hold
+-57.8 ps at FF, worse than P32, so P39 was not signed off. Revision B of the bus interface, with its SRAMs now
 stacked on the west side, routes globally with no overflow (run P40) but has
 not been routed in detail, so revision B of the top is routed on a placeholder
 (run P33). The open items stand in [signoff/pending](signoff/pending).
@@ -26,7 +26,8 @@ not been routed in detail, so revision B of the top is routed on a placeholder
 The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
 The tag bank's P37 and the bus interface's P38 were built from an empty build
 folder by the flow of commit `1e4c3ef` and signed off with the bench of
-`2e189ca`. The top's P32 was built by the flow of commit `6726db6` on the bus
+`2e189ca`. The top's P39 was built by the flow of commit `e16c99d` on the views of P37
+and P38. The top's P32 was built by the flow of commit `6726db6` on the bus
 interface's views of run P27, and P30 by the flow of `83fedee` with the scan
 budget of its run record. Flow figures are the flow's
 own reports unless they say sign-off.
@@ -57,8 +58,8 @@ sign-off gate-level check starts registers at random
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
 | SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.5% (A) and 8.3% (B), routed | runs P37, P38, P32, P33 |
 | scan chains | at most 400 flops | longest 374, chains 11 (bank), 26 (bus interface), 14 (top) | scan_chains.txt |
-| clock skew, flat | at most 100 ps | 147.7 ps at SS and 108.5 ps at FF over every register of the die after routing (P32); 88.0 ps at SS and 76.0 ps at FF at P39's global route, on estimated wires | runs P32, P39, one corner per session; open |
-| clk insertion delay, flat | at most 595 ps | 581.1 ps at SS (P32); 529.7 ps at P39's global route | runs P32, P39, one corner per session |
+| clock skew, flat | at most 100 ps | 127.8 ps at SS and 114.0 ps at FF over every register of the die after routing and ECO (P39; P32 147.7 and 108.5); 88.0 ps at SS at P39's global route | runs P32, P39, one corner per session; open |
+| clk insertion delay, flat | at most 595 ps | 579.8 ps at SS (P39), 581.1 ps (P32) | runs P32, P39, one corner per session |
 | clk_axi insertion delay | at most 714 ps | 467.1 ps mean at SS (P30) | sign-off clocks check of P30 |
 | static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.29% (sign-off) | runs P37, P38, P30 |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
@@ -121,14 +122,17 @@ Open:
   into partition pins (up to 1.5 ns at the bus interface's), where neither
   the flow's repair nor sign-off's electrical check sees a limit
   ([runs/top_signoff.rst](runs/top_signoff.rst)). The round's incremental
-  detailed route stopped with `DRT-1231` after 40 minutes; the stage now
-  routes every signal net again when it adds repeaters, and that rerun had
-  not finished. P39 has no sign-off run, and `levels` can pass only on a
-  run after it, now that both partitions pass.
+  detailed route stopped with `DRT-1231`; with every signal net rerouted,
+  two rounds (582 hold buffers, 581 repeaters) reached GDS with no router
+  violation, setup +25.7 ps (SS) and hold -57.8 ps (FF, data-array command
+  FIFOs under the clock tap `north_08`, whose feed the reroute slowed to
+  434 ps of slew). P39 has no sign-off run; `levels` can pass on a top run
+  now that both partitions pass. The long partition nets want a slew limit
+  in the routing stage rather than the ECO stage.
 - Flat clock skew over every register of the die was 147.7 ps at SS after
-  routing in P32 (target 100 ps). P39 reads 88.0 ps at SS on its global
-  route, where the bus interface's own tree now spans 82 ps; its routed
-  figure is not measured yet.
+  routing in P32 and 127.8 ps in P39 after its ECO (target 100 ps). P39 read
+  88.0 ps at SS on its global route, where the bus interface's own tree now
+  spans 82 ps.
 - The top, revision B: no routed bus-interface views, so no sign-off run.
 - Flat timing on the final netlists of revision A ran once and failed
   ([runs/flat_timing.rst](runs/flat_timing.rst)): clk latest 600.2 ps at SS
