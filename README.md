@@ -8,7 +8,7 @@ built in ASAP7 for 1.25 ns at the slow corner (SS, 0.63 V, 100 C) as three
 levels: the tag bank `hca_tag_bank` (hardened once, placed four times), the
 bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
-![Revision A of the top after detailed routing and its ECO stage, run P32 (density map, partitions in red)](runs/hca_top_final.png)
+![Revision A of the top after detailed routing and its two ECO rounds, run P39 (density map, partitions in red; written by flow/scripts/image_top.tcl with TOP_IMAGE_STAGE=6_final)](runs/hca_top_p39_final.png)
 
 **The design is not signed off.** Both partitions are: the tag bank (run
 P37) and revision A of the bus interface (run P38) end their whole sign-off
