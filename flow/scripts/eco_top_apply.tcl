@@ -54,7 +54,36 @@ if {[llength $fixes] + [llength $long_nets] > 0} {
 
   # REPEATERS
   # Each long net gets one repeater halfway between its driver and the centre of its loads, which
-  # then drives every load.
+  # then drives every load. A midpoint over a partition is moved to the partition's nearest edge,
+  # since legalisation otherwise carried P39's repeaters up to 90 um from where they were put.
+  set blocks {}
+  set clear [expr {2 * [$block getDbUnitsPerMicron]}]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend blocks [list [expr {[$box xMin] - $clear}] [expr {[$box yMin] - $clear}] \
+        [expr {[$box xMax] + $clear}] [expr {[$box yMax] + $clear}]]
+    }
+  }
+  # Partitions lie a channel apart, so a point moved out of one is tried against all of them again.
+  proc off_partitions {x y blocks} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+      set inside 0
+      foreach box $blocks {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+          set moves [list [list [expr {$x - $x0}] $x0 $y] [list [expr {$x1 - $x}] $x1 $y] \
+            [list [expr {$y - $y0}] $x $y0] [list [expr {$y1 - $y}] $x $y1]]
+          lassign [lindex [lsort -integer -index 0 $moves] 0] distance x y
+          set inside 1
+        }
+      }
+      if {!$inside} {
+        break
+      }
+    }
+    return [list $x $y]
+  }
   set repeaters 0
   foreach entry $long_nets {
     lassign $entry name worst_pin slew
@@ -82,6 +111,7 @@ if {[llength $fixes] + [llength $long_nets] > 0} {
     lassign [$driver getAvgXY] found dx dy
     set x [expr {($dx + $lx / $count) / 2}]
     set y [expr {($dy + $ly / $count) / 2}]
+    lassign [off_partitions $x $y $blocks] x y
     insert_buffer -buffer_cell $::env(TOP_ECO_REPEATER) -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_repeater_$repeaters \
       -net_name eco_repeater_net_$repeaters
