@@ -62,6 +62,8 @@ check-flat-timing:
 
 # FAILING CASES
 # Each check must fail on its bad input, and each rule here passes only if it does.
+# The flat timing's parasitic and clock cases edit the SPEFs of the sign-off runs in build/signoff.
+flat_case = FLAT_TOP=hca_top FLAT_PARTITIONS="hca_tag_bank hca_bus_if"
 checks-fail:
 	mkdir -p $(CHECK_CASES)
 	SOURCE=build/hca_tag_bank/3_place.odb TARGET=$(CHECK_CASES)/hca_tag_bank_place.v \
@@ -88,6 +90,18 @@ checks-fail:
 	! SIGNOFF_DIR=$(CHECK_CASES)/flat flow/check/check_flat_timing.sh hca_top hca_tag_bank hca_bus_if >$(CHECK_CASES)/flat.log
 	grep '^PASS flat timing hca_top func SS: 4 instances of hca_tag_bank' $(CHECK_CASES)/flat.log
 	grep '^FAIL flat timing hca_top func SS: .*SS.spef is missing' $(CHECK_CASES)/flat.log
+	tests/cases/checks/flat_spef_cases.sh build/signoff $(CHECK_CASES)/flat_spef
+	! $(flat_case) SIGNOFF_DIR=$(CHECK_CASES)/flat_spef/boundary_half FLAT_MODE=shift FLAT_CORNER=SS \
+	  sta -no_init -no_splash -exit flow/check/check_flat_timing.tcl >$(CHECK_CASES)/flat_boundary_half.log
+	grep '^FAIL flat timing hca_top shift SS: parasitics on every driver with a load (0 without, 4 in part' \
+	  $(CHECK_CASES)/flat_boundary_half.log
+	! $(flat_case) SIGNOFF_DIR=$(CHECK_CASES)/flat_spef/boundary_whole FLAT_MODE=shift FLAT_CORNER=FF \
+	  sta -no_init -no_splash -exit flow/check/check_flat_timing.tcl >$(CHECK_CASES)/flat_boundary_whole.log
+	grep '^FAIL flat timing hca_top shift FF: parasitics on every driver with a load (1 without, 3 in part' \
+	  $(CHECK_CASES)/flat_boundary_whole.log
+	! $(flat_case) SIGNOFF_DIR=$(CHECK_CASES)/flat_spef/late_leaves FLAT_MODE=func FLAT_CORNER=SS \
+	  sta -no_init -no_splash -exit flow/check/check_flat_timing.tcl >$(CHECK_CASES)/flat_late_leaves.log
+	grep '^FAIL flat timing hca_top func SS: clk_axi insertion delay' $(CHECK_CASES)/flat_late_leaves.log
 	tests/cases/checks/settings_bad.sh $(CHECK_CASES)/settings
 	! tclsh flow/check/check_settings.tcl $(CHECK_CASES)/settings >$(CHECK_CASES)/settings.log
 	grep '^FAIL top/north_span' $(CHECK_CASES)/settings.log

@@ -83,8 +83,12 @@ foreach level $partitions {
 puts "leaf cells: [sta::network_leaf_instance_count]"
 
 # PARASITICS
-# The top's file holds the top's nets, and each partition's file is read below its instance. They are
-# read again after the SDC, whose loads would otherwise be timed without them.
+# The top's file is read first and each partition's file below its instance, where OpenSTA adds a port
+# net to the network of the net outside, joined at the hierarchical pin. The top must come first, since
+# its read replaces any network a net already has. Coupling is kept as capacitors, because a coupling
+# capacitor on a partition's port node is otherwise dropped as belonging to another net. Each file is
+# read once and before the SDC, whose port budgets need the clock arrivals, because a second read below
+# an instance adds to the networks already there.
 set spefs [list $folder/$top/parasitics/$corner.spef ""]
 dict for {instance level} $instances {
   lappend spefs $folder/$level/parasitics/$corner.spef $instance
@@ -96,37 +100,81 @@ foreach spef [lsort -unique [dict keys $spefs]] {
     set annotated 0
   }
 }
-proc read_parasitics {} {
-  global spefs annotated
-  if {!$annotated} {
-    return
-  }
+if {$annotated} {
   foreach {spef instance} $spefs {
     if {$instance eq ""} {
-      read_spef $spef
+      set read [read_spef -keep_capacitive_coupling $spef]
     } else {
-      read_spef -path $instance $spef
+      set read [read_spef -keep_capacitive_coupling -path $instance $spef]
+    }
+    if {!$read} {
+      stop "$name: $spef could not be read"
     }
   }
 }
-read_parasitics
 
 # CONSTRAINTS
 set ::SIGNOFF_MODE $mode
 set ::clock_tree_built 1
 source flow/sdc/hca_top.sdc
-read_parasitics
 
+# ANNOTATION
+# A driver without a load has no wire to extract, so it is listed in the work folder but not failed.
+# These are the clock tree's dummy loads (clkload*, no output net), tie cells left without a load and
+# unused input ports. Any other driver must have a network that reaches each of its loads.
 if {$annotated} {
   sta::redirect_string_begin
-  report_parasitic_annotation
+  report_parasitic_annotation -report_unannotated
   set report [sta::redirect_string_end]
   if {![regexp {Found (\d+) unannotated drivers} $report -> missing]
       || ![regexp {Found (\d+) partially unannotated drivers} $report -> partial]} {
     stop "$name: unparsed parasitic annotation report: $report"
   }
-  judge [expr {$missing == 0 && $partial == 0}] \
-    "$name: parasitics on every driven net ($missing drivers without, $partial in part)"
+  set unloaded {}
+  set unannotated {}
+  set section ""
+  foreach line [split $report \n] {
+    if {[regexp {^Found \d+ (\S+)} $line -> section]} {
+      continue
+    }
+    if {$section ne "unannotated" || ![regexp {^ (\S+)$} $line -> driver]} {
+      continue
+    }
+    set pin [sta::find_pin $driver]
+    if {$pin eq "NULL"} {
+      stop "$name: driver $driver of the annotation report not found"
+    }
+    set loads 0
+    set pins [$pin connected_pin_iterator]
+    while {[$pins has_next]} {
+      set other [$pins next]
+      if {[$other is_load] && ![$other is_hierarchical]} {
+        incr loads
+      }
+    }
+    $pins finish
+    if {$loads} {
+      lappend unannotated $driver
+    } else {
+      lappend unloaded $driver
+    }
+  }
+  if {[llength $unannotated] + [llength $unloaded] != $missing} {
+    stop "$name: [llength $unannotated] + [llength $unloaded] drivers listed, $missing counted"
+  }
+  set stream [open $work/${mode}_${corner}_unloaded.txt w]
+  puts $stream [join $unloaded \n]
+  close $stream
+  foreach driver [lrange $unannotated 0 9] {
+    puts "  without parasitics: $driver"
+  }
+  judge [expr {[llength $unannotated] == 0 && $partial == 0}] \
+    "$name: parasitics on every driver with a load ([llength $unannotated] without, $partial in part,\
+    [llength $unloaded] drivers without a load)"
+  if {$partial} {
+    set lines [split [string range $report [string first "Found $partial partially" $report] end] \n]
+    puts [join [lrange $lines 1 20] \n]
+  }
 }
 
 # SLACK
@@ -139,25 +187,45 @@ report_checks -path_delay max -group_path_count 5 -digits 1 > $work/${mode}_${co
 report_checks -path_delay min -group_path_count 5 -digits 1 > $work/${mode}_${corner}_hold.rpt
 
 # CLOCK TREE
-# Insertion delay and skew are taken from the registers' clock arrivals with the derates removed,
-# which is midway between early and late. The latency of clk_axi counts from the clk port.
+# Insertion delay and skew are taken from every register clock pin's rising clock arrival with the
+# derates removed, late for the latest and early for the earliest. report_clock_latency is not used,
+# because it adds a generated clock's source latency to arrivals that already hold it, so clk_axi got
+# the clk latency up to its gate twice.
 if {$mode eq "func"} {
   unset_timing_derate
-  sta::redirect_string_begin
-  report_clock_latency -include_internal_latency -digits 1
-  set lines [split [sta::redirect_string_end] \n]
+  set sinks {}
+  foreach pin [all_registers -clock_pins] {
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] > 1} {
+      stop "$name: [get_full_name $pin] has [llength $clocks] clocks"
+    }
+    if {[llength $clocks]} {
+      dict lappend sinks [get_name $clocks] $pin
+    }
+  }
   foreach {clock limit} {clk 595 clk_axi 714} {
-    set start [lsearch -exact $lines "Clock $clock"]
-    if {$start < 0 || [lindex $lines $start+1] ne "rise -> rise"} {
-      stop "$name: no rising-edge latency of $clock in the clock report"
+    if {![dict exists $sinks $clock]} {
+      stop "$name: no register is clocked by $clock"
     }
-    set latency [lsearch -inline -regexp [lrange $lines $start end] {^\s*\S+\s+\S+ latency$}]
-    set spread [lsearch -inline -regexp [lrange $lines $start end] {^\s*\S+ skew$}]
-    if {![regexp {^\s*(\S+)\s+(\S+) latency$} $latency -> early late] || ![regexp {^\s*(\S+) skew$} $spread -> skew]} {
-      stop "$name: unparsed latency of $clock: $latency / $spread"
+    set edge [sta::time_sta_ui [[get_clocks $clock] time rise]]
+    set latest ""
+    set earliest ""
+    foreach pin [dict get $sinks $clock] {
+      set late [expr {[get_property $pin arrival_max_rise] - $edge}]
+      set early [expr {[get_property $pin arrival_min_rise] - $edge}]
+      if {$latest eq "" || $late > $latest} {
+        set latest $late
+        set latest_pin [get_full_name $pin]
+      }
+      if {$earliest eq "" || $early < $earliest} {
+        set earliest $early
+      }
     }
-    judge [expr {$late <= $limit}] [format "%s: %s insertion delay %.1f ps at most (%.1f ps at least), limit %d ps" $name $clock $late $early $limit]
-    judge [expr {$skew <= 100}] [format "%s: %s skew %.1f ps, limit 100 ps" $name $clock $skew]
+    set registers [llength [dict get $sinks $clock]]
+    judge [expr {$latest <= $limit}] [format "%s: %s insertion delay %.1f ps at most (%s), %.1f ps at least,\
+      %d registers, limit %d ps" $name $clock $latest $latest_pin $earliest $registers $limit]
+    judge [expr {$latest - $earliest <= 100}] [format "%s: %s skew %.1f ps, limit 100 ps" $name $clock \
+      [expr {$latest - $earliest}]]
   }
 }
 
