@@ -150,6 +150,40 @@ proc clamp {value low high} {
   expr {min(max($value, $low), $high)}
 }
 
+# A north tap's feed runs up from the trunk, and the global router takes the
+# clock onto M5 only, which the partitions block. A north tap over a
+# partition therefore moves to the nearest gap between partitions, or past
+# their ends, so that its feed runs in that gap (on P41 a tap over the middle
+# of the bus interface left its feed 324 gcells of M5 over the partition).
+set gaps {}
+set edge 0.0
+foreach box [lsort -real -index 0 [lmap instance [$block getInsts] {
+    if {![[$instance getMaster] isBlock]} { continue }
+    set box [$instance getBBox]
+    list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]
+  }]] {
+  lassign $box left right
+  if {$left > $edge} {
+    lappend gaps [list $edge $left]
+  }
+  set edge [expr {max($edge, $right)}]
+}
+lappend gaps [list $edge $die_right]
+
+proc beside_partitions {x} {
+  global gaps
+  set best ""
+  foreach gap $gaps {
+    lassign $gap left right
+    set margin [expr {min(0.5, ($right - $left) / 2.0)}]
+    set place [clamp $x [expr {$left + $margin}] [expr {$right - $margin}]]
+    if {$best eq "" || abs($place - $x) < abs($best - $x)} {
+      set best $place
+    }
+  }
+  return $best
+}
+
 set tap_nets {}
 set tap_inputs {}
 set tap_names {}
@@ -169,6 +203,7 @@ foreach key [lsort [dict keys $tap_sinks]] {
     }
     north {
       set y [clamp $y [expr {$north_band_bottom + 1.0}] [expr {$die_top - 2.0}]]
+      set x [beside_partitions $x]
     }
     east {
       set x [clamp $x [expr {$east_band_left + 1.0}] [expr {$die_right - 2.0}]]

@@ -199,7 +199,7 @@ if {[llength $fixes] + [llength $long_nets] > 0} {
 
   set_routing_layers -signal M2-M7 -clock M4-M7
   set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
-  global_route -allow_congestion
+  global_route -resistance_aware -allow_congestion
   detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
 } else {
   puts $report "no endpoint under $::env(TOP_ECO_HOLD_MARGIN) ps of hold and no net over $::env(TOP_ECO_SLEW_LIMIT) ps of slew"

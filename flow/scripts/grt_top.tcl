@@ -30,8 +30,10 @@ proc overflow_of {path} {
 
 # The incremental route after repair writes its report over the first one,
 # so the first is kept under a name of its own.
+# Layers are chosen by resistance too, or long nets around the partitions stay on M2 and M3: on P41
+# fab_online's net ran 207 um on them and missed setup by 196 ps after repair.
 file delete -force $build/5_congestion.rpt $build/5_congestion_first.rpt
-global_route -allow_congestion -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
+global_route -resistance_aware -allow_congestion -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $build/5_congestion.rpt -verbose
 if {[file exists $build/5_congestion.rpt]} {
   file rename $build/5_congestion.rpt $build/5_congestion_first.rpt
@@ -45,7 +47,7 @@ unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing -hold -hold_margin $::env(TOP_ROUTE_HOLD_MARGIN)
 global_route -start_incremental
 detailed_placement
-global_route -end_incremental -allow_congestion -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
+global_route -end_incremental -resistance_aware -allow_congestion -congestion_iterations $::env(TOP_ROUTE_CONGESTION_ITERATIONS) \
   -congestion_report_file $build/5_congestion.rpt
 estimate_parasitics -global_routing
 
