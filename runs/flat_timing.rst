@@ -38,3 +38,48 @@ What we read from it:
   not taken as measured.
 
 Revision B was not run, since its bus interface has no final netlist.
+
+Second version of the script
+----------------------------
+
+Both weaknesses above were traced and fixed in ``check_flat_timing.tcl``.
+We ran it on copies of the sign-off outputs of the tag bank (P37) and the bus
+interface (P38) and on the top's flow outputs of P39 (``6_final.v`` and
+``6_final.spef``, given to both corners), with ``SIGNOFF_DIR`` pointing at the
+copies.
+
+- The drivers without parasitics were not boundary nets. All 967 of them
+  drive no load: 862 clock-tree dummy loads (``clkload*``, no output net),
+  70 tie cells left without a load and 35 unused input ports. ``read_spef
+  -path`` already adds a partition's port net to the network of the net
+  outside, joined at the hierarchical pin, and no driver was partly
+  annotated. Such drivers are now listed in the work folder and every other
+  driver must be annotated.
+- A coupling capacitor on a partition's port node was dropped as belonging
+  to another net, 4 to 5% of the inner half (``evt_hit[0]`` read 0.799 fF of
+  wire against 0.858 fF in the two files). The files are now read with
+  ``-keep_capacitive_coupling``. The second read after the SDC doubled every
+  partition network (8.55 fF against 4.28 fF on one clock leaf) and was
+  removed.
+- ``report_clock_latency`` adds clk_axi's source latency (394.3 ps at the
+  gate's output) to arrivals that already hold it. The script now takes each
+  register clock pin's own arrival. A hold path to ``axi_rresp[1]_reg``
+  reads 470.0 ps at its clock pin, as the script does.
+
+.. code-block:: text
+
+   func SS   setup +5.9 ps, hold -35.4 ps
+             clk 441.2 to 589.0 ps (skew 147.8), clk_axi 442.3 to 470.0 ps (27.6)
+   func FF   setup +228.8 ps, hold -57.8 ps (TNS -1317.3 ps)
+             clk 301.6 to 423.2 ps (skew 121.6), clk_axi 298.3 to 316.1 ps (17.8)
+   shift     setup passes; hold -35.4 ps (SS), -57.8 ps (FF)
+   every run: 0 drivers with a load unannotated, 967 drivers without a load
+
+The misses are the design's own (P39's hold after its ECO, and the flat clk
+skew). The FF figures here rest on SS extraction, since each level's FF and SS
+files are the same extraction. ``checks-fail`` makes three bad SPEF sets from
+the sign-off folders (the inner half of a boundary net removed, both halves
+removed, two clock leaves made 1000 times as resistive) and passes only if the
+script fails on each. Skew is the latest late arrival less the earliest early
+one with derates removed, which keeps about 15 ps of the clock gate's arc
+spread that sign-off's midpoint leaves out.
