@@ -257,10 +257,14 @@ derated by 10%, and is an estimate.
 Not delivered yet
 -----------------
 
-Nothing is signed off yet, and none of the views above has been built. In
-particular:
+Both partitions are signed off, and revision A of the block is built to GDS,
+netlist and SPEF, but the block itself is not signed off and its LEF abstract
+and Liberty views are not written yet. In particular:
 
-- neither revision has been routed, and there is no sign-off timing,
-  IR-drop or power result,
+- revision A misses hold by 7.8 ps at the fast corner on one input port path
+  and has 21 nets over the 320 ps slew limit, and its flat clock skew is
+  134 ps against 100 ps,
+- revision B's bus interface is not routed, so revision B of the block has
+  no views,
 - revision B waits for the approval of the east neighbor's redundancy columns,
   and both revisions are carried until then.

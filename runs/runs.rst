@@ -507,6 +507,61 @@ table.
      - 19,671 in the third iteration, stopped
      - 46,124 cells, 58.5%
      - bus_if_revb_stack
+   * - P41
+     - hca_top A
+     - views of P37 and P38 with pin limits, flow of f96ea27
+     - place, clock tree
+     - 79.5 (place), 7.9 (tree)
+     - 0
+     - 9.7 (tree)
+     - not run
+     - not run
+     - 26,456 top cells, 9.0% SLVT
+     - top_rebuild_limits
+   * - P41
+     - hca_top A
+     - as above
+     - global route, repaired (detailed route stopped)
+     - -196.2
+     - -196.2
+     - 5.4
+     - 324
+     - not run
+     - 26,456 top cells and repair
+     - top_rebuild_limits
+   * - P41b
+     - hca_top A
+     - north taps beside the partitions, resistance-aware layers, flow of 4a5ff52
+     - global route, repaired
+     - 2.1
+     - 0
+     - 3.8
+     - 0
+     - not run
+     - as above
+     - top_rebuild_limits
+   * - P41b
+     - hca_top A
+     - as above
+     - detailed route, first ECO round
+     - 54.7 (routed), 32.9 (after round 1)
+     - 0
+     - -57.7 (routed), -0.2 (after round 1)
+     - 0
+     - 0 (route), 0 (round 1)
+     - 458 hold buffers, 18 repeaters
+     - top_rebuild_limits
+   * - P41b
+     - hca_top A
+     - second ECO round, 583 hold buffers and 55 repeaters in all, full reroutes
+     - final, GDS
+     - 14.9 (SS alone)
+     - 0
+     - -7.8 (FF alone)
+     - 0
+     - 0
+     - 30,196 top cells, 8.1% SLVT
+     - top_rebuild_limits
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

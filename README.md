@@ -8,29 +8,30 @@ built in ASAP7 for 1.25 ns at the slow corner (SS, 0.63 V, 100 C) as three
 levels: the tag bank `hca_tag_bank` (hardened once, placed four times), the
 bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
-![Revision A of the top after detailed routing and its two ECO rounds, run P39 (density map, partitions in red; written by flow/scripts/image_top.tcl with TOP_IMAGE_STAGE=6_final)](runs/hca_top_p39_final.png)
+![Revision A of the top after detailed routing and its two ECO rounds, run P41b (density map, partitions in red; written by flow/scripts/image_top.tcl with TOP_IMAGE_STAGE=6_final)](runs/hca_top_p41b_final.png)
 
 **The design is not signed off.** Both partitions are: the tag bank (run
 P37) and revision A of the bus interface (run P38) end their whole sign-off
-runs in `SIGNOFF PASS`. The top is not. Its last whole sign-off run (P32, on
-older partition views) failed on hold (-8.8 ps at FF), slew on two nets and
-levels. Rebuilt on the signed-off partitions (run P39), it routes with no
-violation, but its ECO stage found 381 nets whose slew into the partitions'
-pins reaches 1.5 ns, which no limit in the timer covers. Two ECO rounds of
-repeaters and full reroutes took it to GDS with setup +25.7 ps but hold
--57.8 ps at FF, worse than P32, so P39 was not signed off. Revision B of the bus interface, with its SRAMs now
-stacked on the west side, routes globally with no overflow (run P40) but has
-not been routed in detail, so revision B of the top is routed on a placeholder
-(run P33). The open items stand in [signoff/pending](signoff/pending).
+runs in `SIGNOFF PASS`. The top is not. The partitions' timing views now
+limit the slew on their pins, so the top's repair buffers the long nets into
+them. Rebuilt on those views (run P41b), the top routes with no overflow and
+no violation, and two ECO rounds take it to GDS with setup +14.9 ps (SS) but
+hold -7.8 ps (FF) on one input port path and 21 pins over the 320 ps slew
+limit, made by the ECO's full reroutes. The flat clock skew is 133.8 ps at SS
+(limit 100). Revision B of the bus interface, with its SRAMs stacked on the
+west side, is in detailed routing, so revision B of the top is routed on a
+placeholder (run P33). The open items stand in
+[signoff/pending](signoff/pending).
 
 The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
 The tag bank's P37 and the bus interface's P38 were built from an empty build
 folder by the flow of commit `1e4c3ef` and signed off with the bench of
-`2e189ca`. The top's P39 was built by the flow of commit `e16c99d` on the views of P37
-and P38. The top's P32 was built by the flow of commit `6726db6` on the bus
-interface's views of run P27, and P30 by the flow of `83fedee` with the scan
-budget of its run record. Flow figures are the flow's
-own reports unless they say sign-off.
+`2e189ca`; their views were written again by the flow of `f96ea27`, which
+adds the pin limits. The top's P41b was built by the flow of commit `4a5ff52`
+on those views. The top's P32 was built by the flow of commit `6726db6` on the
+bus interface's views of run P27, and P30 by the flow of `83fedee` with the
+scan budget of its run record. Flow figures are the flow's own reports unless
+they say sign-off.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
 reason from a report, a review or a failing test. One such change followed:
@@ -56,10 +57,10 @@ sign-off gate-level check starts registers at random
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.6% placed (B) | placement reports, runs P38, P40 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
-| SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.5% (A) and 8.3% (B), routed | runs P37, P38, P32, P33 |
+| SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.1% (A) and 8.3% (B), routed | runs P37, P38, P41b, P33 |
 | scan chains | at most 400 flops | longest 374, chains 11 (bank), 26 (bus interface), 14 (top) | scan_chains.txt |
-| clock skew, flat | at most 100 ps | 127.8 ps at SS and 114.0 ps at FF over every register of the die after routing and ECO (P39; P32 147.7 and 108.5); 88.0 ps at SS at P39's global route | runs P32, P39, one corner per session; open |
-| clk insertion delay, flat | at most 595 ps | 579.8 ps at SS (P39), 581.1 ps (P32) | runs P32, P39, one corner per session |
+| clock skew, flat | at most 100 ps | 133.8 ps at SS and 87.6 ps at FF over every register of the die after routing and ECO (P41b; P39 127.8 and 114.0, P32 147.7 and 108.5); 84.9 ps at SS at P41b's global route | runs P32, P39, P41b, one corner per session; open |
+| clk insertion delay, flat | at most 595 ps | 516.8 ps at SS (P41b), 579.8 ps (P39) | runs P39, P41b, one corner per session |
 | clk_axi insertion delay | at most 714 ps | 467.1 ps mean at SS (P30) | sign-off clocks check of P30 |
 | static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.29% (sign-off) | runs P37, P38, P30 |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
@@ -100,7 +101,7 @@ Closed:
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level. The last
-  rehearsal on a clean clone (commit `3afa8d8`, empty HOME) passed in 2,241 s
+  rehearsal on a clean clone (commit `bf98210`, empty HOME) passed in 2,161 s
   on five cores shared with flow runs.
 
 Open:
@@ -111,35 +112,33 @@ Open:
   With both SRAMs stacked on the west side (run P40,
   [runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)) both global
   routes end with no overflow and the repair leaves setup at -19.5 ps on one
-  output port. Its detailed route was stopped in its third iteration at
-  19,671 violations (revision A had 6,984 at that point), so it has no routed
-  database, views, GDS or sign-off yet.
+  output port. A first detailed route was stopped in its third iteration at
+  19,671 violations (revision A had 6,984 at that point). Run again from the
+  same database, it went 40,993, 19,279, 20,268 and then down to 1,861
+  violations in its tenth iteration, and had not ended when this was
+  written, so revision B has no routed database, views, GDS or sign-off yet.
 - The top, revision A. Its last whole sign-off run (P32) failed on hold
   (-8.8 ps at FF, 8 endpoints), slew on two long nets (worst 367 ps) and
-  levels. The rebuild on the signed-off partitions (P39) routed with no
-  violation, and its first ECO round found 356 endpoints under 10 ps of
-  hold (worst -7.8 ps at FF) and 381 nets over 290 ps of slew, nearly all
-  into partition pins (up to 1.5 ns at the bus interface's), where neither
-  the flow's repair nor sign-off's electrical check sees a limit
-  ([runs/top_signoff.rst](runs/top_signoff.rst)). The round's incremental
-  detailed route stopped with `DRT-1231`; with every signal net rerouted,
-  two rounds (582 hold buffers, 581 repeaters) reached GDS with no router
-  violation, setup +25.7 ps (SS) and hold -57.8 ps (FF, data-array command
-  FIFOs under the clock tap `north_08`, whose feed the reroute slowed to
-  434 ps of slew). P39 has no sign-off run; `levels` can pass on a top run
-  now that both partitions pass. The long partition nets want a slew limit
-  in the routing stage rather than the ECO stage.
-- Flat clock skew over every register of the die was 147.7 ps at SS after
-  routing in P32 and 127.8 ps in P39 after its ECO (target 100 ps). P39 read
-  88.0 ps at SS on its global route, where the bus interface's own tree now
-  spans 82 ps.
+  levels. P39 showed that no limit reached the partitions' pins (381 nets of
+  up to 1.5 ns into them); the views now carry one, and with the north clock
+  taps kept off the partitions and resistance-aware layer assignment the
+  rebuild P41b routes with no overflow, setup +2.1 ps and hold +3.8 ps on the
+  global route ([runs/top_rebuild_limits.rst](runs/top_rebuild_limits.rst)).
+  Extraction after detailed routing then finds 440 endpoints under 10 ps of
+  hold (worst -57.7 ps) and 18 long nets. Each ECO round with repeaters
+  routes every signal net again, which makes new long nets, so two rounds end
+  at hold -7.8 ps and 21 pins over 320 ps (worst 515.9 ps). The ECO stage
+  needs a repeater step that keeps the other wires in place.
+- Flat clock skew over every register of the die: 133.8 ps at SS after
+  P41b's ECO (target 100 ps), 84.9 ps on its global route. The top's tree is
+  balanced on estimated wires, and extraction reads its registers about
+  40 ps earlier, while the partitions' insertion comes from their views.
 - The top, revision B: no routed bus-interface views, so no sign-off run.
-- Flat timing on the final netlists of revision A ran once and failed
-  ([runs/flat_timing.rst](runs/flat_timing.rst)): clk latest 600.2 ps at SS
-  (one of the bus interface's ECO'd registers), skew 176.2 ps, hold -8.8 ps
-  at FF. The script leaves 974 boundary drivers without parasitics and reads
-  clk_axi about 460 ps later than sign-off does; both are weaknesses of the
-  script, not resolved.
+- Flat timing: the script now annotates every driver that has a load and
+  measures clk_axi from each register's own clock arrival
+  ([runs/flat_timing.rst](runs/flat_timing.rst)). On the outputs of P37, P38
+  and P39 it fails on the design's hold (-57.8 ps at FF) and clk skew
+  (147.8 ps at SS); it has not been run on P41b's sign-off outputs.
 - A whole `make signoff` from a clean checkout. Its partition half was run
   in this form: both partitions were built from an empty build folder and
   signed off (P37, P38). The top and revision B were not, nor the IR-drop
