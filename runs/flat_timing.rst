@@ -83,3 +83,27 @@ removed, two clock leaves made 1000 times as resistive) and passes only if the
 script fails on each. Skew is the latest late arrival less the earliest early
 one with derates removed, which keeps about 15 ps of the clock gate's arc
 spread that sign-off's midpoint leaves out.
+
+Run on P41b
+-----------
+
+``flow/check/check_flat_timing.sh hca_top hca_tag_bank hca_bus_if`` on the
+sign-off outputs of P37, P38 and the top's P41b (``build/signoff``):
+
+.. code-block:: text
+
+   func SS   FAIL  setup -3.5 ps (TNS -20.7 ps), hold +18.3 ps
+                   clk 375.4 to 514.4 ps (skew 139.0, limit 100), clk_axi 396.4 to 422.4 ps (25.9)
+   func FF   PASS  setup +297.7 ps, hold +3.2 ps
+                   clk 246.9 to 332.9 ps (skew 86.0), clk_axi 254.6 to 270.5 ps (15.9)
+   shift SS  PASS  hold +18.3 ps
+   shift FF  PASS  hold +3.2 ps
+   every run: every driver with a load annotated, 965 drivers without a load
+
+The setup miss is on the core ports' inputs (``core3_req_valid`` to
+``g_core[3].u_port.u_input_fifo.entry[0][42]_reg``). The SDC refers each
+port budget to the register whose clock arrival lies nearest the mean of all
+registers it finds. Flat, that mean includes the partitions' registers, which
+stand later than the top's, so the flat run gives those inputs a later
+external delay than sign-off does (setup +39.2 ps there). The skew miss is the top's own registers standing
+early, as in the flow's clock report.

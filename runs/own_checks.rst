@@ -39,3 +39,16 @@ one output buffer made an inverter (``tests/cases/checks/gate_sim_invert.sed``),
 and that case is in ``checks-fail`` (runs/gate_level_runs.rst). The scan
 shift check passed on the bank's final database of run P23 (11 chains, 368
 shift cycles).
+
+On the top's P41b the SLVT check passed on the final databases of P37, P38
+and P41b (9.6%, 16.0% and 8.1%), and the scan shift check of the top passed
+through all 84 chains with the partitions' final netlists (438 shift cycles).
+Flat timing is in ``flat_timing.rst``. The IR-drop split was not run on
+P41b.
+
+The view stage now writes slew and load limits into each partition's
+Liberty view and stops when it cannot. Its limit step, run alone in tclsh on
+a copy of the bank's P37 slow view, wrote the same 146 inputs and 138 outputs
+as the flow, stopped with ``FLW-61 ... has no load table template`` when the
+load templates were renamed, and with ``FLW-62 ...: 0 inputs and 138 outputs
+took limits`` when no pin read as an input.
