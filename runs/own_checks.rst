@@ -43,8 +43,8 @@ shift cycles).
 On the top's P41b the SLVT check passed on the final databases of P37, P38
 and P41b (9.6%, 16.0% and 8.1%), and the scan shift check of the top passed
 through all 84 chains with the partitions' final netlists (438 shift cycles).
-Flat timing is in ``flat_timing.rst``. The IR-drop split was not run on
-P41b.
+Flat timing is in ``flat_timing.rst``, and the IR-drop split of revision A
+(0.582% and 0.604% summed) in ``top_signoff.rst``.
 
 The view stage now writes slew and load limits into each partition's
 Liberty view and stops when it cannot. Its limit step, run alone in tclsh on

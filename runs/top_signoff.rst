@@ -220,3 +220,33 @@ constraints, so that the routing stage buffers these nets, with its
 estimates and before the hold repair, instead of the ECO stage; repeaters
 placed off the partitions' outlines rather than where legalisation puts
 them; clock nets kept out of the ECO's reroute.
+
+Sign-off of P41b
+----------------
+
+``signoff run signoff/hca_top.toml -j 7 --record`` on P41b's final database
+(the top of ``top_rebuild_limits.rst``, on the views of P37 and P38 with pin
+limits):
+
+.. code-block:: text
+
+   SIGNOFF FAIL hca_top (not signed off): 27 passed; failed: slack;
+   open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``levels`` passes now that both partitions have SIGNOFF PASS, as do lvs,
+drc, equiv, gatesim (22 of 22), bench, coverage, mutants (90% general, 85%
+control), clocks, routing, ir (0.31%) and power (100.2 mW). Setup is +39.2 ps
+at SS and hold +5.1 ps at FF in both modes; the flow's -7.8 ps came from its
+final report, which times both corners in one session.
+
+``slack`` failed only because the pending file still held a row for it, and
+a row under which nothing fails is a failure. The row was removed and
+``signoff run signoff/hca_top.toml --only slack --out
+build/signoff_only/hca_top_slack`` then passed 30 of 30 items. ``electrical``
+stays open on 21 pins over 320 ps at SS (worst ``wire8151/A`` 515.9 ps), made
+by the ECO's full reroutes. Sign-off read the clock skew at port registers as
+93.4 ps and the port skew as 49.3 ps.
+
+The IR-drop split (``check_ir_split.tcl hca_top hca_tag_bank hca_bus_if``)
+passed on these reports: 0.270% + 0.312% = 0.582% with the tag bank and
+0.292% + 0.312% = 0.604% with the bus interface (at most 3%, 1.5% a level).

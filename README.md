@@ -17,8 +17,11 @@ limit the slew on their pins, so the top's repair buffers the long nets into
 them. Rebuilt on those views (run P41b), the top routes with no overflow and
 no violation, and two ECO rounds take it to GDS with setup +14.9 ps (SS) but
 hold -7.8 ps (FF) on one input port path and 21 pins over the 320 ps slew
-limit, made by the ECO's full reroutes. The flat clock skew is 133.8 ps at SS
-(limit 100). Revision B of the bus interface, with its SRAMs stacked on the
+limit, made by the ECO's full reroutes. Its whole sign-off run fails only on
+those 21 pins (`electrical`, open) and on a stale pending row for `slack`,
+which passes alone; 27 checks pass, `levels` among them
+([runs/top_signoff.rst](runs/top_signoff.rst)). The flat clock skew is
+133.8 ps at SS (limit 100). Revision B of the bus interface, with its SRAMs stacked on the
 west side, is in detailed routing, so revision B of the top is routed on a
 placeholder (run P33). The open items stand in
 [signoff/pending](signoff/pending).
@@ -48,10 +51,10 @@ sign-off gate-level check starts registers at random
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench run test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench run test=workload |
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | sign-off mutants check; top from P32, before the bench's last change |
+| mutants caught, general (control) | 26 of 30 (14 of 20) | top 90% (85%), bank 27 (16), bus interface 27 (14) | sign-off mutants check; top from P41b |
 | tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P37 |
 | bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60); revision B not routed in detail | run P38; runs P40, P28 |
-| top, whole sign-off | SIGNOFF PASS | revision A FAIL on P32: 26 checks pass (drc, lvs, equiv, gatesim, mutants, ir, power 99.8 mW, setup +36.5 ps); hold -8.8 ps at FF on 8 endpoints, slew on 2 pins (worst 367 ps), levels (no partition passes) | run P32 (commit `6726db6`); P30 failed on seven checks |
+| top, whole sign-off | SIGNOFF PASS | revision A FAIL on P41b: 27 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, power 100.2 mW, setup +39.2 ps SS, hold +5.1 ps FF); electrical open on 21 pins over 320 ps (worst 515.9 ps); slack failed on a stale pending row and passes alone | run P41b (commit `4a5ff52`); P32 and P30 before |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +15.6 (B), top +150.7 (A, real views) | runs P25, P32, P40 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.6% placed (B) | placement reports, runs P38, P40 |
@@ -62,7 +65,7 @@ sign-off gate-level check starts registers at random
 | clock skew, flat | at most 100 ps | 133.8 ps at SS and 87.6 ps at FF over every register of the die after routing and ECO (P41b; P39 127.8 and 114.0, P32 147.7 and 108.5); 84.9 ps at SS at P41b's global route | runs P32, P39, P41b, one corner per session; open |
 | clk insertion delay, flat | at most 595 ps | 516.8 ps at SS (P41b), 579.8 ps (P39) | runs P39, P41b, one corner per session |
 | clk_axi insertion delay | at most 714 ps | 467.1 ps mean at SS (P30) | sign-off clocks check of P30 |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.29% (sign-off) | runs P37, P38, P30 |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.31% (sign-off); 0.58% and 0.60% summed with the top | runs P37, P38, P41b, check_ir_split.tcl |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
 
 ## What is closed and what is open
@@ -127,7 +130,8 @@ Open:
   Extraction after detailed routing then finds 440 endpoints under 10 ps of
   hold (worst -57.7 ps) and 18 long nets. Each ECO round with repeaters
   routes every signal net again, which makes new long nets, so two rounds end
-  at hold -7.8 ps and 21 pins over 320 ps (worst 515.9 ps). The ECO stage
+  at 21 pins over 320 ps (worst 515.9 ps); sign-off reads setup +39.2 ps
+  and hold +5.1 ps, and fails the run on those pins alone. The ECO stage
   needs a repeater step that keeps the other wires in place.
 - Flat clock skew over every register of the die: 133.8 ps at SS after
   P41b's ECO (target 100 ps), 84.9 ps on its global route. The top's tree is
@@ -136,13 +140,14 @@ Open:
 - The top, revision B: no routed bus-interface views, so no sign-off run.
 - Flat timing: the script now annotates every driver that has a load and
   measures clk_axi from each register's own clock arrival
-  ([runs/flat_timing.rst](runs/flat_timing.rst)). On the outputs of P37, P38
-  and P39 it fails on the design's hold (-57.8 ps at FF) and clk skew
-  (147.8 ps at SS); it has not been run on P41b's sign-off outputs.
+  ([runs/flat_timing.rst](runs/flat_timing.rst)). On P41b's sign-off
+  outputs it fails at SS only: setup -3.5 ps on core port inputs, whose
+  budget's reference register moves later when timed flat, and clk skew
+  139.0 ps. FF and shift pass.
 - A whole `make signoff` from a clean checkout. Its partition half was run
   in this form: both partitions were built from an empty build folder and
-  signed off (P37, P38). The top and revision B were not, nor the IR-drop
-  split over both revisions.
+  signed off (P37, P38). The top was rebuilt from synthesis and run through
+  sign-off by hand (P41b); revision B was not, nor its IR-drop split.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
 - The ECO stages repeat the partitions' filler list and the top's rerouting
