@@ -171,6 +171,64 @@ database.
 
 The placed layout is in ``hca_bus_if_revb_place.png``.
 
+Routing capacity beside the castout RAM
+---------------------------------------
+
+A second detailed route from P40's ``5_1_grt.odb`` ran about 26 minutes an
+iteration at four threads and went 40,993, 19,279, 20,268, ... 1,861 (tenth
+iteration), 1,575 and 1,054 (fourteenth), mostly M3 eolKeepOut, short and
+spacing, when the session that ran it ended after five hours. It still fell
+by about 30% an iteration, which puts its end some eight to ten hours in.
+
+The global route's usage per gcell shows why. Beside the castout RAM
+(y 85 to 115 um) the stack blocks M3 over the west 38 um, so vertical nets
+there have M3 over x 38.3 to 95.7 um (about 1,590 tracks) and M5 (about
+1,920), where revision A has about 5,250 at that height. About 2,400 to 2,700
+nets cross that band (2,459 at y = 100 um), 92% of them between standard
+cells rather than to pins.
+
+.. list-table:: Usage in the band y 85 to 115 um, flow's global route (adjustment 0.05)
+   :header-rows: 1
+
+   * - layer
+     - revision B (P40)
+     - revision A
+   * - M3
+     - 86.8%
+     - 71.5%
+   * - M5
+     - 82.2%
+     - 61.0%
+   * - M4
+     - 54.4%
+     - 36.7%
+   * - M6
+     - 40.6%
+     - 23.5%
+
+With an adjustment of 0.30 on every layer, closer to what the detailed
+router can use, all overflow is vertical and lies at y 85 to 110 um across
+the whole width: 22,668 after the routing stage's repair (M3 12,187, M5
+10,322) against 1,640 in revision A, and 4,991 against 49 at placement. With
+M2 and M3 at 0.30 and M4 to M6 at 0.05 the global route of P40 still
+overflowed after 31 extra iterations, so no setting of the global router
+moves the demand elsewhere.
+
+Run P43 spread the cells (placement density 0.55 for revision B, 0.62
+before). At placement the overflow at 0.30 fell from 4,991 to 4,337 and the
+cells in the band from 55 to 85% to 40 to 60%, but the tree and the repair
+took it back: setup -21.9 ps after the tree, -35.8 ps after the routing
+stage's repair with 760 hold buffers (386 in P40), M3 at 88.2% in the band,
+and detailed routing at 42,135 and 21,281 violations in its first two
+iterations (about 31 minutes each). It was stopped in its third, and the
+setting was not kept. A stack 2 um further from the west edge gave more
+overflow at placement (5,429), and would break the floorplan check's
+2 um keep-out.
+
+The band needs roughly a fifth less vertical demand: a floorplan or
+placement that sends fewer nets between the south and north halves past
+the castout RAM, or a detailed route left to run for most of a day.
+
 Not run
 -------
 
