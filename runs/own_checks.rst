@@ -52,3 +52,12 @@ a copy of the bank's P37 slow view, wrote the same 146 inputs and 138 outputs
 as the flow, stopped with ``FLW-61 ... has no load table template`` when the
 load templates were renamed, and with ``FLW-62 ...: 0 inputs and 138 outputs
 took limits`` when no pin read as an input.
+
+``make checks-fail`` then ran whole, on P41b's sign-off outputs and the
+partitions' P37 and P38 databases, and passed: every case failed as intended,
+among them the three bad-SPEF cases of flat timing (``parasitics on every
+driver with a load (0 without, 4 in part, 965 drivers without a load)`` at SS
+in shift mode, ``(1 without, 3 in part, ...)`` at FF, and ``clk_axi insertion
+delay 956.2 ps at most ... limit 714 ps``). Its revision B pin case reads
+revision B's placed database, which a build folder without revision B lacks,
+so the first run stopped there until that database was linked in.

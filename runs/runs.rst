@@ -562,6 +562,50 @@ table.
      - 0
      - 30,196 top cells, 8.1% SLVT
      - top_rebuild_limits
+   * - P42
+     - hca_top A
+     - P41b's tree, M8 open at no capacity in the global route
+     - global route, repaired
+     - 2.3
+     - 0
+     - 3.5
+     - 0
+     - not run
+     - as P41b
+     - top_long_nets_m7
+   * - P42
+     - hca_top A
+     - as above
+     - detailed route, stopped in iteration 57
+     - not read
+     - not read
+     - not read
+     - 0
+     - 19 (M6 shorts, M5 spacing), stuck from iteration 10
+     - as above
+     - top_long_nets_m7
+   * - P41c
+     - hca_top A
+     - P41b's second round, 35 long nets rerouted on M7, no cell moved
+     - wire ECO, stopped
+     - not read
+     - not read
+     - not read
+     - 0
+     - router stopped (checkConnectivity) on untouched nets
+     - as P41b
+     - top_long_nets_m7
+   * - P43
+     - hca_bus_if B
+     - placement density 0.55 (0.62 in P40)
+     - global route, repaired; detailed route stopped in iteration 2
+     - -35.8
+     - -153.6
+     - not read (760 hold buffers)
+     - 0
+     - 42,135, 21,281
+     - 57.8% after the tree
+     - bus_if_revb_stack
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

@@ -1,0 +1,120 @@
+Long nets of the top on M7
+==========================
+
+P41b left 21 pins of the top over the 320 ps slew limit at SS after its two
+ECO rounds (worst ``wire8151/A``, 515.9 ps). Most of them are inputs of the
+long-wire buffers that the routing stage's repair put at the south and north
+edges of the partitions, whose nets cross the die from north to south.
+
+Cause
+-----
+
+The nets were read from P41b's final database (wires by layer from the
+database, slew and capacitance from its extracted parasitics):
+
+.. code-block:: text
+
+   pin            slew (ps)   net         wire (fF)   route
+   wire8151/A     515.9       net10521    37.6        M3 181.0 um, M2 35.7 um, x = 162 um
+   wire8123/A     398.6       net10535    30.4        M3 181.7 um, x = 237 um
+   wire10552/A    357.8       net8104     28.5        M3 181.0 um, x = 163 um
+   wire10478/A    420.5       net10465    47.1        M5 187.3 um
+
+Each runs 180 um on M3 or M5 in a gap between two tag banks, about 2 um
+wide, where M3's 36 ohm/um and the coupling to its neighbours give several
+times the slew of the same length on M7 (12.5 ohm/um). The global route had
+given these nets M7 guides, but in the gaps, not over the banks: while M7 is
+its top layer, the global router gives M7 no capacity over a partition (560k
+M7 resources against 1.13M with M8 allowed, ``top_rebuild_limits.rst``), so
+every north-to-south net shares a few gap columns, and the detailed router
+moved the crowded ones down to M3 and M5. Before that, the global route's
+estimate read these pins at 107 to 180 ps.
+
+With M8 given to the global router at no capacity (adjustment 1.0), M7
+keeps its resources over the partitions, and the router used them. On the
+same clock tree database (P41b's ``4_cts.odb``), counting the guides longer
+than 20 um of the nets whose pins lie both south and north of the banks:
+
+.. code-block:: text
+
+   global route            M7 resources   M7 over partitions   M7 in gaps or outside   M5 over partitions
+   M2-M7 (P41b)            379,911        1,624 um             7,358 um                253 um
+   M2-M8, M8 at 1.0 (P42)  804,675        6,847 um             3,022 um                0
+
+Overflow stayed at zero, and after repair the global route read setup
++2.3 ps and hold +3.5 ps (P41b +2.1 and +3.8).
+
+First attempt: M8 in the routing stage (P42)
+--------------------------------------------
+
+Run P42 used that setting in the routing stage (the flow of commit
+``b78da7a`` with the routing stage's global route changed, a change not
+kept). Its global route is the one in the table above. Its detailed route went
+9,730, 917, 461, 69, 54 and 26 violations in its first iterations and then
+stood at 19 to 22 (M6 shorts, two M5 spacing) from the tenth iteration to
+the 57th, two hours in, where P41b's route reached 0 after 13. It was
+stopped, and since the router writes its report only at the end, where the
+19 lie was not read. The setting was taken out of the routing stage again,
+and P41b's databases up to its second ECO round stand.
+
+A trial of the ECO's incremental route on P41b's routed database (18
+repeaters, wires opened only around new cells) stopped with ``DRT-1231`` on
+``g_core[1].u_port.g_queue[3].u_fifo.entry[0][18]_reg/SE`` after its
+second iteration (3,567 and 122 violations, 30 minutes), as P32's had. The
+ECO rounds therefore still route every signal net again.
+
+Second and third attempts: a wire-only ECO (P41c)
+-------------------------------------------------
+
+A third ECO stage (``5_4_eco``, after P41b's two rounds, on the flow of
+``b78da7a``) was tried next. It
+extracted the routed database, took every net with a pin over
+``TOP_ECO_SLEW_LIMIT`` (290 ps) at SS, removed their wires and routed them
+again with M8 open at no capacity, moving no cell and keeping every other
+wire. It found 35 nets on P41b's second round (297.7 to 515.9 ps).
+
+- Full global route. The global router routes only nets without wires, and
+  with no other demand in its view it put ``net10521`` back on M3 in its gap.
+  With M3 and M5 also at no capacity for this route, 26 of the 35 nets got
+  M7 guides of 94 to 189 um. The detailed router then stopped in its first
+  iteration with ``checkConnectivity break`` on nets that were not touched
+  (``_00001_``, ``core1_req_valid`` and others, whose wires from the second
+  round leave their guides, for example an M3 segment of ``_00001_``, whose
+  guides are M1 and M2) and a segmentation fault.
+- Incremental global route (``-start_incremental``, the nets' wires removed
+  and a pin of each connected again, ``-end_incremental``). The router
+  reported ``Routed nets: 0`` and the 35 nets had no M7 guide, so the
+  detailed route was stopped before it began.
+
+The stage was not kept in the flow, and P41b's databases stand as the top's
+result. The long nets stay open (``hca_top:electrical``): what limits them is
+that the global router sees M7 over the partitions only with M8 in its
+layer range, the detailed router did not converge with that setting in the
+routing stage (P42), and it cannot take up a routed top again for a few
+nets. A next attempt would keep M8 in the routing stage's global route and
+find and mend the violations that P42's detailed route left.
+
+Clock skew on the same databases
+--------------------------------
+
+The top's flat clock skew (133.8 ps at SS on P41b, limit 100) comes from its
+taps: read one corner alone on P41b's final database and parasitics, each
+tap's registers spread by 10 ps or less, except ``clock_tap_south_3``
+(434.8 to 476.3 ps) and ``clock_tap_west_2`` (410.1 to 448.0 ps), but the
+taps lie between 383.0 (``clock_tap_north_10``) and 465.7 ps
+(``clock_tap_north_08``), against the partitions' 448.2 to 516.8 ps. The tree
+balanced them to within 47 ps on estimated wires (444.8 to 491.5 ps); the
+long feeds to the east and north taps read 40 to 60 ps faster once
+extracted. A tap-by-tap delay ECO on the routed database was written and
+its analysis run on P41b's detailed route (latest register 534.5 ps there):
+13 taps and the clk_axi gate would take one or two 28 ps delay buffers
+(BUFx4) in front of them, for a window of 85 ps below the latest register,
+with each tap's launch paths keeping 30 ps of setup. It needs a hold round after it and was not applied
+in this session.
+
+Not run
+-------
+
+- Detailed routing of P42 to its end, and so where its last violations lie.
+- The ECO rounds, final stage and sign-off on any database but P41b's.
+- The clock delay ECO beyond its analysis.

@@ -20,10 +20,16 @@ hold -7.8 ps (FF) on one input port path and 21 pins over the 320 ps slew
 limit, made by the ECO's full reroutes. Its whole sign-off run fails only on
 those 21 pins (`electrical`, open) and on a stale pending row for `slack`,
 which passes alone; 27 checks pass, `levels` among them
-([runs/top_signoff.rst](runs/top_signoff.rst)). The flat clock skew is
-133.8 ps at SS (limit 100). Revision B of the bus interface, with its SRAMs stacked on the
-west side, is in detailed routing, so revision B of the top is routed on a
-placeholder (run P33). The open items stand in
+([runs/top_signoff.rst](runs/top_signoff.rst)). The long nets run 180 um on
+M3 in the gaps between the tag banks, because the global router gives M7 no
+capacity over a partition while M7 is its top layer. Three attempts to put
+them on M7 over the banks (runs P42 and P41c) did not end in a routed
+database ([runs/top_long_nets_m7.rst](runs/top_long_nets_m7.rst)). The flat
+clock skew is 133.8 ps at SS (limit 100). Revision B of the bus interface,
+with its SRAMs stacked on the west side, has not routed: the band beside its
+castout RAM lacks vertical tracks
+([runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)), so revision B of
+the top is routed on a placeholder (run P33). The open items stand in
 [signoff/pending](signoff/pending).
 
 The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
@@ -117,9 +123,15 @@ Open:
   routes end with no overflow and the repair leaves setup at -19.5 ps on one
   output port. A first detailed route was stopped in its third iteration at
   19,671 violations (revision A had 6,984 at that point). Run again from the
-  same database, it went 40,993, 19,279, 20,268 and then down to 1,861
-  violations in its tenth iteration, and had not ended when this was
-  written, so revision B has no routed database, views, GDS or sign-off yet.
+  same database, it went 40,993, 19,279, 20,268 and then down to 1,054
+  violations in its fourteenth iteration after five hours, and did not end.
+  The global route's usage shows why: beside the castout RAM the stack
+  blocks M3 over the west 38 um, and about 2,500 nets cross that band, which
+  reads M3 86.8% and M5 82.2% (revision A 71.5% and 61.0%). Spreading the
+  cells (run P43, density 0.55) did not help: the tree and the repair took
+  the gain back, and its detailed route tracked P40's. Revision B has no
+  routed database, views, GDS or sign-off. The band needs about a fifth less
+  vertical demand, from the floorplan or placement.
 - The top, revision A. Its last whole sign-off run (P32) failed on hold
   (-8.8 ps at FF, 8 endpoints), slew on two long nets (worst 367 ps) and
   levels. P39 showed that no limit reached the partitions' pins (381 nets of
@@ -131,12 +143,24 @@ Open:
   hold (worst -57.7 ps) and 18 long nets. Each ECO round with repeaters
   routes every signal net again, which makes new long nets, so two rounds end
   at 21 pins over 320 ps (worst 515.9 ps); sign-off reads setup +39.2 ps
-  and hold +5.1 ps, and fails the run on those pins alone. The ECO stage
-  needs a repeater step that keeps the other wires in place.
+  and hold +5.1 ps, and fails the run on those pins alone. Those nets run
+  180 um on M3 in the gaps between the banks, since the global router gives
+  M7 over a partition capacity only with M8 in its range. With M8 open at no
+  capacity in the routing stage (P42) the crossings moved onto M7 over the
+  banks and the global route read the same slack, but the detailed route
+  stood at 19 violations from its tenth iteration to its 57th and was
+  stopped. A wire-only ECO of the 35 long nets on P41b (P41c) stopped in the
+  detailed router on untouched nets after a full global route, and got no
+  guides from an incremental one
+  ([runs/top_long_nets_m7.rst](runs/top_long_nets_m7.rst)).
 - Flat clock skew over every register of the die: 133.8 ps at SS after
   P41b's ECO (target 100 ps), 84.9 ps on its global route. The top's tree is
-  balanced on estimated wires, and extraction reads its registers about
-  40 ps earlier, while the partitions' insertion comes from their views.
+  balanced on estimated wires, and extraction reads its taps' registers 40
+  to 60 ps earlier, while the partitions' insertion comes from their views.
+  Each tap's own registers spread by 10 ps or less (two taps by 41 and
+  38 ps), so one or two delay buffers in front of 13 taps and the clk_axi
+  gate, as an ECO on the routed database followed by a hold round, would
+  bring it under 100 ps; that was analysed on P41b and not applied.
 - The top, revision B: no routed bus-interface views, so no sign-off run.
 - Flat timing: the script now annotates every driver that has a load and
   measures clk_axi from each register's own clock arrival
