@@ -110,8 +110,8 @@ Closed:
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level. The last
-  rehearsal on a clean clone (commit `bf98210`, empty HOME) passed in 2,161 s
-  on five cores shared with flow runs.
+  rehearsal on a clean clone (commit `2eea17b`, empty HOME) passed in 1,744 s
+  on seven cores.
 
 Open:
 
