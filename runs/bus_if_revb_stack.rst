@@ -177,7 +177,7 @@ Routing capacity beside the castout RAM
 A second detailed route from P40's ``5_1_grt.odb`` ran about 26 minutes an
 iteration at four threads and went 40,993, 19,279, 20,268, ... 1,861 (tenth
 iteration), 1,575 and 1,054 (fourteenth), mostly M3 eolKeepOut, short and
-spacing, when the session that ran it ended after five hours. It still fell
+spacing, when it was stopped after five hours. It still fell
 by about 30% an iteration, which puts its end some eight to ten hours in.
 
 The global route's usage per gcell shows why. Beside the castout RAM

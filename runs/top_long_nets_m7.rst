@@ -109,8 +109,8 @@ extracted. A tap-by-tap delay ECO on the routed database was written and
 its analysis run on P41b's detailed route (latest register 534.5 ps there):
 13 taps and the clk_axi gate would take one or two 28 ps delay buffers
 (BUFx4) in front of them, for a window of 85 ps below the latest register,
-with each tap's launch paths keeping 30 ps of setup. It needs a hold round after it and was not applied
-in this session.
+with each tap's launch paths keeping 30 ps of setup. It needs a hold round
+after it and has not been applied.
 
 Not run
 -------
