@@ -158,9 +158,10 @@ Open:
   balanced on estimated wires, and extraction reads its taps' registers 40
   to 60 ps earlier, while the partitions' insertion comes from their views.
   Each tap's own registers spread by 10 ps or less (two taps by 41 and
-  38 ps), so one or two delay buffers in front of 13 taps and the clk_axi
-  gate, as an ECO on the routed database followed by a hold round, would
-  bring it under 100 ps; that was analysed on P41b and not applied.
+  38 ps). By the analysis of P41b's route, one or two delay buffers in front
+  of 13 taps and the clk_axi gate, as an ECO on the routed database followed
+  by a hold round, leave a window of 85 ps below the latest register; the
+  ECO was not applied, so no skew after it was measured.
 - The top, revision B: no routed bus-interface views, so no sign-off run.
 - Flat timing: the script now annotates every driver that has a load and
   measures clk_axi from each register's own clock arrival
