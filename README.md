@@ -16,8 +16,8 @@ runs in `SIGNOFF PASS`. The top is not. The partitions' timing views now
 limit the slew on their pins, so the top's repair buffers the long nets into
 them. Rebuilt on those views (run P41b), the top routes with no overflow and
 no violation, and two ECO rounds take it to GDS with setup +14.9 ps (SS) but
-hold -7.8 ps (FF) on one input port path and 21 pins over the 320 ps slew
-limit, made by the ECO's full reroutes. Its whole sign-off run fails only on
+hold -7.8 ps (FF) on one input port path (+5.1 ps in sign-off) and 21 pins
+over the 320 ps slew limit. Its whole sign-off run fails only on
 those 21 pins (`electrical`, open) and on a stale pending row for `slack`,
 which passes alone; 27 checks pass, `levels` among them
 ([runs/top_signoff.rst](runs/top_signoff.rst)). The long nets run 180 um on
