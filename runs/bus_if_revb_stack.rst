@@ -229,6 +229,52 @@ The band needs roughly a fifth less vertical demand: a floorplan or
 placement that sends fewer nets between the south and north halves past
 the castout RAM, or a detailed route left to run for most of a day.
 
+Staggered SRAMs (placement study)
+---------------------------------
+
+Most of the nets that cross the band are the two RAMs' 256-bit write paths
+(fabric data to the fill RAM, 245 nets, and ``dr_data_q`` to the castout
+RAM, 218 nets) and the castout table (about 750 nets). The write pins lie in
+the middle of each RAM's pin edge, well above their sources, the east
+``dr_*`` pins (y 10 to 71 um) and the south fabric pins. A study at placement
+(global-route probe at adjustment 0.30 on M2 to M6, outside the flow) gave:
+
+.. list-table::
+   :header-rows: 1
+
+   * - floorplan
+     - probe overflow
+     - band y 85 to 115, M3 / M5
+     - placed setup WNS (ps)
+     - utilization
+   * - P40, west stack at the north edge
+     - 4,991
+     - 2,281 / 2,643
+     - 15.6
+     - 54.6%
+   * - fill RAM below in that stack
+     - 7,668
+     - 3,143 / 3,623
+     - 7.1
+     - 54.7%
+   * - stack at the south edge, 5.4 um up
+     - 348
+     - 70 / 260
+     - 24.2
+     - 54.3%
+   * - staggered: castout RAM south-west facing east, 5.4 um up; fill RAM
+       north-east facing west
+     - 50
+     - 0 / 0
+     - 26.4
+     - 54.3%
+
+Revision A reads 49 on the same probe. After a clock tree built by hand on
+the staggered floorplan the probe read 500 (P40: 20,355), setup +28.6 ps
+and hold +9.8 ps. The staggered floorplan is not in the flow yet: it needs
+the floorplan script's macro placement, the floorplan check's macro rules
+and the specification's floorplan section changed, and a detailed route.
+
 Not run
 -------
 

@@ -112,9 +112,40 @@ its analysis run on P41b's detailed route (latest register 534.5 ps there):
 with each tap's launch paths keeping 30 ps of setup. It needs a hold round
 after it and has not been applied.
 
+Where P42's last violations lie
+-------------------------------
+
+P42's detailed route was run again from its ``5_1_grt.odb`` outside the flow,
+at eight threads, to its fifteenth iteration (9,730, 917, ... 26, then 21
+violations). Every violation left is an M6 short on bank 3's east edge
+(x 308.5 to 308.886 um, y 106 to 156 um), between a top net and the bank's
+obstruction or its M6 supply pins. The bank's obstructions end 1.08 um
+inside its outline (x 308.886), inside a gcell (308.37 to 308.94). The
+global router runs such a net down M7 in that gcell and turns it east on M6
+there, toward the bus interface's west pins, so the detailed router lands
+the M6 via inside the obstruction (``net10396``: M7 at x 308.6 from y 25 to
+106.6, then M6 to the bus interface).
+
+- Guides widened by one gcell away from each partition edge (1,385 boxes
+  added) did not help: the detailed route from the same database kept 16 of
+  the same M6 shorts after 20 iterations (38 minutes at eight threads). The
+  router kept M7 at x 308.5 to 308.6 over the bank.
+- An M7 blockage from 0.6 um inside each side edge of a partition's
+  obstruction to 0.1 um outside it, set ahead of the routing stage's global
+  route, was written next. It was started as run P44 and stopped in its
+  global route when the session ended, so it is not measured.
+
+On that partial route the ECO stage's analysis (extracted, SS) found 6 nets
+over 290 ps (worst 408.2 ps at ``u_bus_if/bq_entry[4]``), where P41b's route
+had 35 over 290 ps ahead of its rounds, with setup +39.0 ps and 341 hold
+endpoints under 10 ps (worst -27.1 ps at FF). Its clock analysis gives the
+latest register at 530.8 ps and 13 taps and the clk_axi gate one or two
+delay buffers each. These figures come from a database with 21 open
+violations and were not signed off.
+
 Not run
 -------
 
-- Detailed routing of P42 to its end, and so where its last violations lie.
+- The routing stage with M7 blocked at the partition edges (P44).
 - The ECO rounds, final stage and sign-off on any database but P41b's.
 - The clock delay ECO beyond its analysis.
