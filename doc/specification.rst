@@ -786,8 +786,8 @@ top can cross a partition only vertically on M7.
    * - bus interface
      - 320 to 430
      - 24 to 210
-     - SRAMs in its north corners (revision B: stacked on its west side),
-       data path below them
+     - SRAMs in its north corners (revision B: castout RAM in the south-west
+       corner, fill RAM in the north-east corner), data path below them
    * - east band
      - 430 to 440
      - 24 to 220
@@ -871,10 +871,16 @@ interface the two 64x256 SRAMs (33.25 x 46.8 um each) sit in its north
 corners with their pins facing each other, and the data path runs south from
 the gap between them to the fabric data pins. Revision B's outline narrows
 that gap from 41 to 28 um, too little for the 1,042 SRAM pins that escape
-through it, so there the SRAMs stack down from the north edge on the west
-side, the castout RAM below the fill RAM, 2 um in from the core edge and
-mirrored so that each has its own escape east into the logic. The west pins
-behind the stack cross it on M5 and M6, which the SRAMs leave free.
+through it. Stacked on the west side instead, the SRAMs left the band beside
+the castout RAM with too few vertical tracks for the nets that cross it, and
+detailed routing did not end. So in revision B the SRAMs are staggered: the
+castout RAM stands in the south-west corner, 2 um in from the core's west edge
+and 5.4 um up from its south edge, mirrored so that its pins face east, and
+the fill RAM in the north-east corner with its pins facing west. Each RAM's
+write pins then face their sources (the east data-array pins for the castout
+RAM, the south fabric pins for the fill RAM), and the band between the two
+keeps its vertical tracks. The west pins behind the castout RAM cross it on
+M5 and M6, which the SRAMs leave free.
 
 No bank lies in the east 3% of the die, so the bank database serves both
 revisions unchanged.

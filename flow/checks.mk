@@ -118,6 +118,12 @@ checks-fail:
 	  TOP_LAYER=M6 CHAINS=build/hca_bus_if_revb/scan_chains.txt SCAN_CHAINS=$(call scan_chains_of,hca_bus_if) \
 	  openroad -no_init -no_splash -exit flow/check/check_floorplan.tcl >$(CHECK_CASES)/floorplan_revb.log
 	grep '^FAIL revision_b/pins: 1 pins moved' $(CHECK_CASES)/floorplan_revb.log
+	SOURCE=build/hca_bus_if_revb/3_place.odb TARGET=$(CHECK_CASES)/hca_bus_if_revb_turned.odb MACRO_ORIENT=MX \
+	  openroad -no_init -no_splash -exit tests/cases/checks/macro_turn.tcl >$(CHECK_CASES)/macro_turn_revb.log
+	! LEVEL=hca_bus_if REVISION=B ODB=$(CHECK_CASES)/hca_bus_if_revb_turned.odb REFERENCE_ODB=build/hca_bus_if/2_1_floorplan.odb \
+	  TOP_LAYER=M6 CHAINS=build/hca_bus_if_revb/scan_chains.txt SCAN_CHAINS=$(call scan_chains_of,hca_bus_if) \
+	  openroad -no_init -no_splash -exit flow/check/check_floorplan.tcl >$(CHECK_CASES)/floorplan_revb_turned.log
+	grep '^FAIL macros/.*wanted' $(CHECK_CASES)/floorplan_revb_turned.log
 	sed 's/get_ports {snp_\* cresp_\*}/get_ports {snoop_\* cresp_\*}/' flow/sdc/hca_tag_bank.sdc >$(CHECK_CASES)/hca_tag_bank_unmatched.sdc
 	! $(check_env) LEVEL=hca_tag_bank BUILD_DIR=build/hca_tag_bank SDC_FILE=$(CHECK_CASES)/hca_tag_bank_unmatched.sdc \
 	  STAGE=3_place.odb MACROS=fakeram_256x128 openroad -no_init -no_splash -exit flow/check/check_constraints.tcl \

@@ -54,6 +54,7 @@ set chain_limit 400
 set revision_a_width 440.0
 set revision_b_width 426.8
 set stack_offset 2.0
+set stagger_floor 5.4
 set bus_if_width_a 110.0
 
 set revision A
@@ -251,11 +252,21 @@ switch -glob $level {
         # Stacked on the west side, mirrored so that the pins face east
         set ok [expr {[$inst getOrient] eq "MY" && [um [$box xMin]] - [um [$core xMin]] <= 0.5}]
         result $ok "macros/$name" "[$inst getOrient] at x [um [$box xMin]], wanted MY on the west edge"
-      } elseif {$revision eq "B"} {
-        # Stacked down from the north edge, one halo off the west edge, mirrored so that the pins face east
+      } elseif {$revision eq "B" && [string match *castout* $name]} {
+        # Staggered: the castout RAM one halo off the west edge and 5.4 um up from the south edge, mirrored
+        # so that its pins face east
         set west [expr {[um [$box xMin]] - [um [$core xMin]]}]
-        set ok [expr {[$inst getOrient] eq "MY" && $west <= $stack_offset + 0.5}]
-        result $ok "macros/$name" "[$inst getOrient] at x [um [$box xMin]], wanted MY within $stack_offset um of the west edge"
+        set floor [expr {[um [$box yMin]] - [um [$core yMin]]}]
+        set ok [expr {[$inst getOrient] eq "MY" && $west <= $stack_offset + 0.5 && abs($floor - $stagger_floor) <= 0.5}]
+        result $ok "macros/$name" [format "%s at x %.3f, %.3f um up, wanted MY within %.1f um of the west edge, %.1f um up" \
+          [$inst getOrient] [um [$box xMin]] $floor $stack_offset $stagger_floor]
+      } elseif {$revision eq "B"} {
+        # Staggered: the fill RAM in the north-east corner, its pins facing west
+        set east [expr {[um [$core xMax]] - [um [$box xMax]]}]
+        set north [expr {[um [$core yMax]] - [um [$box yMax]]}]
+        set ok [expr {[$inst getOrient] eq "R0" && $east <= 0.5 && $north <= 0.5}]
+        result $ok "macros/$name" [format "%s, %.3f um from the east edge, %.3f um from the north edge, wanted R0 in the corner" \
+          [$inst getOrient] $east $north]
       } else {
         # Along the north edge, with the data path below
         set ok [expr {[um [$core yMax]] - [um [$box yMax]] <= 0.5}]
@@ -263,8 +274,6 @@ switch -glob $level {
       }
     }
     if {$level eq "hca_bus_if" && $revision eq "B"} {
-      set top [tcl::mathfunc::max {*}[lmap inst $macros {um [[$inst getBBox] yMax]}]]
-      result [expr {[um [$core yMax]] - $top <= 0.5}] "macros/stack" "top edge $top, core top [um [$core yMax]]"
       check_reference_pins {}
     }
     check_chains [need SCAN_CHAINS]

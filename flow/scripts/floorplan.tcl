@@ -48,7 +48,20 @@ switch $level {
     }
   }
   hca_bus_if {
-    if {[info exists ::env(FLOORPLAN_MACRO_STACK)] && $::env(FLOORPLAN_MACRO_STACK)} {
+    if {[info exists ::env(FLOORPLAN_MACRO_STAGGER)] && $::env(FLOORPLAN_MACRO_STAGGER)} {
+      # The first SRAM (the castout RAM) stands in the south-west corner, one halo off the west edge and
+      # FLOORPLAN_MACRO_FLOOR um up, mirrored so that its pins face east; the second (the fill RAM) in the
+      # north-east corner, its pins facing west. Each RAM's write pins then face their sources, and the
+      # band between them keeps its vertical tracks (revision B's west stack left M3 86.8% used there).
+      lassign $srams south north
+      set x [expr {$core_x0 + $halo}]
+      place_macro -macro_name [$south getName] -location [list $x [expr {$core_y0 + $::env(FLOORPLAN_MACRO_FLOOR)}]] \
+        -orientation MY
+      set height [expr {[[$north getMaster] getHeight] / double($dbu)}]
+      set width [expr {[[$north getMaster] getWidth] / double($dbu)}]
+      place_macro -macro_name [$north getName] \
+        -location [list [expr {$core_x1 - $width - 0.048}] [expr {$core_y1 - $height - 0.048}]] -orientation R0
+    } elseif {[info exists ::env(FLOORPLAN_MACRO_STACK)] && $::env(FLOORPLAN_MACRO_STACK)} {
       # Both SRAMs are stacked down from the north edge on the west side and mirrored, so that each has
       # its own escape east into the logic. The stack stands one halo off the west edge, because the west
       # pins behind it climb to M6 there and cross over it.
