@@ -9,9 +9,15 @@ TOP_B := build/hca_top_revb
 TOP_SDC := flow/sdc/hca_top.sdc
 TOP_PINS := flow/top_pins.tcl
 TOP_COMMON := flow/common.tcl flow/scripts/partitions_top.tcl
+TOP_ECO_SCRIPTS := flow/scripts/eco_top.tcl flow/scripts/eco_clock_top.tcl flow/scripts/eco_top_apply.tcl
 # Every run of the top takes four cores of its own.
 TOP_CPUS ?= 11-14
 TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 4
+# The routing stage, the ECO rounds' routes and the final stage take eight cores of their own. A run
+# repeats exactly only at the same thread count.
+TOP_CPUS_ROUTE ?= 0-7
+TOP_THREADS_ROUTE := 8
+TOP_ROUTE_OPENROAD := taskset -c $(TOP_CPUS_ROUTE) openroad -no_init -no_splash -exit -threads $(TOP_THREADS_ROUTE)
 
 # SETTINGS BY STAGE
 # The flow leaves scan_en free so that shift paths get hold repair (see the SDC).
@@ -34,6 +40,9 @@ TOP_CTS_HOLD_MARGIN := 10
 TOP_ROUTE_ADJUSTMENT := 0.25
 TOP_ROUTE_CONGESTION_ITERATIONS := 10
 TOP_ROUTE_HOLD_MARGIN := 5
+# M7 is blocked along each side edge of a partition's obstruction (see grt_top.tcl), in um.
+TOP_ROUTE_EDGE_INSIDE := 0.6
+TOP_ROUTE_EDGE_OUTSIDE := 0.1
 # The scan_in port buffers' nets to the partitions read up to 513 ps of slew and 112 fF once
 # extracted (limits 320 ps, 92 fF), against estimates that passed, so the repair keeps margins.
 TOP_ROUTE_SLEW_MARGIN := 40
@@ -51,6 +60,11 @@ TOP_ECO_SLEW_LIMIT := 290
 TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_L
 # A round with repeaters routes every signal net again (see eco_top_apply.tcl).
 TOP_ECO_REROUTE_ALL := 1
+# The clock round puts delay buffers of about TOP_ECO_CLOCK_STEP ps (SS) in front of each tap or the
+# clk_axi gate whose registers lie more than TOP_ECO_CLOCK_SKEW ps below the die's latest register.
+TOP_ECO_CLOCK_SKEW := 85
+TOP_ECO_CLOCK_STEP := 28
+TOP_ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
 
 TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv rtl/hca_check_enable.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))
@@ -96,7 +110,7 @@ top_stage_settings = $(foreach v,$(call top_settings_of,$(1)),$(v)=$($(v)))
 define top_openroad
 	@echo "== $(TOP) $(REVISION_OF_$(1)) $(2)"
 	@$(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) \
-	  $(TOP_OPENROAD) flow/scripts/$(2).tcl >$(1)/$(2).log 2>&1 || { tail -n 30 $(1)/$(2).log; exit 1; }
+	  $(if $(3),THREADS=$(TOP_THREADS_ROUTE) $(TOP_ROUTE_OPENROAD),$(TOP_OPENROAD)) flow/scripts/$(2).tcl >$(1)/$(2).log 2>&1 || { tail -n 30 $(1)/$(2).log; exit 1; }
 endef
 REVISION_OF_$(TOP_A) := A
 REVISION_OF_$(TOP_B) := B
@@ -113,7 +127,7 @@ top-place: $(TOP_A)/3_place.odb $(TOP_B)/3_place.odb
 top-cts: $(TOP_A)/4_cts.odb $(TOP_B)/4_cts.odb
 top-grt: $(TOP_A)/5_1_grt.odb $(TOP_B)/5_1_grt.odb
 top-route: $(TOP_A)/5_route.odb
-top-eco: $(TOP_A)/5_3_eco.odb
+top-eco: $(TOP_A)/5_4_eco.odb
 top-final: $(TOP_A)/6_final.gds
 top-revb-final: $(TOP_B)/6_final.gds
 top-image: $(TOP_A)/floorplan.png $(TOP_B)/floorplan.png
@@ -182,19 +196,20 @@ define top_clock_report
 endef
 
 # ECO ROUNDS
-# Each round lists hold misses (fast) and setup and long nets (slow) in a session a corner, then
-# applies the fixes on the routed database. The first round's reroute moves the wires beside its
-# buffers, so a second round takes what that moved.
+# Each round extracts the routed top (fast), then lists hold misses (fast) and setup and long nets
+# (slow) in a session a corner, or, in the clock round, the taps to delay (slow), and applies the
+# fixes on the routed database. The clock round comes first, since it moves hold; the first hold
+# round's reroute moves the wires beside its buffers, so a second round takes what that moved.
 define top_eco
-	@echo "== $(TOP) $(REVISION_OF_$(1)) eco_top $(3)"
+	@echo "== $(TOP) $(REVISION_OF_$(1)) eco_top $(3) ($(4))"
 	@for corner in fast slow; do \
 	  $(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_CORNER=$$corner \
-	    ECO_FROM=$(2) ECO_TO=$(3) $(TOP_OPENROAD) flow/scripts/eco_top.tcl >$(1)/eco_top_$(3)_$$corner.log 2>&1 \
+	    ECO_KIND=$(4) ECO_FROM=$(2) ECO_TO=$(3) $(TOP_OPENROAD) flow/scripts/eco_top.tcl >$(1)/eco_top_$(3)_$$corner.log 2>&1 \
 	    || { tail -n 30 $(1)/eco_top_$(3)_$$corner.log; exit 1; }; \
-	  grep -h "^eco_top:" $(1)/eco_top_$(3)_$$corner.log; \
+	  grep -h "^eco_top:\|^eco_clock_top:" $(1)/eco_top_$(3)_$$corner.log; \
 	done
-	@$(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_FROM=$(2) ECO_TO=$(3) \
-	  $(TOP_OPENROAD) flow/scripts/eco_top_apply.tcl >$(1)/eco_top_apply_$(3).log 2>&1 \
+	@$(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_KIND=$(4) ECO_FROM=$(2) ECO_TO=$(3) \
+	  THREADS=$(TOP_THREADS_ROUTE) $(TOP_ROUTE_OPENROAD) flow/scripts/eco_top_apply.tcl >$(1)/eco_top_apply_$(3).log 2>&1 \
 	  || { tail -n 30 $(1)/eco_top_apply_$(3).log; exit 1; }
 	@cat $(1)/$(3).rpt
 endef
@@ -255,7 +270,7 @@ $(1)/5_1_grt.sha: $(1)/4_cts.odb FORCE
 	  $(TOP_SDC) flow/scripts/grt_top.tcl $(TOP_COMMON),$$(call top_stage_settings,ROUTE_))
 
 $(1)/5_1_grt.odb: $(1)/5_1_grt.sha
-	$$(call top_openroad,$(1),grt_top)
+	$$(call top_openroad,$(1),grt_top,route)
 	@grep -h "Total\|overflow" $(1)/grt_top.log | tail -n 4
 	@cat $(1)/5_1_grt.rpt
 	$$(call top_clock_report,$(1),5_1_grt)
@@ -264,29 +279,36 @@ $(1)/5_route.sha: $(1)/5_1_grt.odb FORCE
 	$$(call top_stamp,$(1)/5_1_grt.odb flow/scripts/route_top.tcl $(TOP_COMMON),)
 
 $(1)/5_route.odb: $(1)/5_route.sha
-	$$(call top_openroad,$(1),route_top)
+	$$(call top_openroad,$(1),route_top,route)
 	@cat $(1)/5_route.rpt
 
 $(1)/5_2_eco.sha: $(1)/5_route.odb FORCE
 	$$(call top_stamp,$(1)/5_route.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
-	  $(TOP_SDC) flow/scripts/eco_top.tcl flow/scripts/eco_top_apply.tcl $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
 
 $(1)/5_2_eco.odb: $(1)/5_2_eco.sha
-	$$(call top_eco,$(1),5_route,5_2_eco)
+	$$(call top_eco,$(1),5_route,5_2_eco,clock)
 
 $(1)/5_3_eco.sha: $(1)/5_2_eco.odb FORCE
 	$$(call top_stamp,$(1)/5_2_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
-	  $(TOP_SDC) flow/scripts/eco_top.tcl flow/scripts/eco_top_apply.tcl $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
 
 $(1)/5_3_eco.odb: $(1)/5_3_eco.sha
-	$$(call top_eco,$(1),5_2_eco,5_3_eco)
+	$$(call top_eco,$(1),5_2_eco,5_3_eco,hold)
 
-$(1)/6_final.sha: $(1)/5_3_eco.odb FORCE
+$(1)/5_4_eco.sha: $(1)/5_3_eco.odb FORCE
 	$$(call top_stamp,$(1)/5_3_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+
+$(1)/5_4_eco.odb: $(1)/5_4_eco.sha
+	$$(call top_eco,$(1),5_3_eco,5_4_eco,hold)
+
+$(1)/6_final.sha: $(1)/5_4_eco.odb FORCE
+	$$(call top_stamp,$(1)/5_4_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
 	  $(TOP_SDC) flow/scripts/final_top.tcl flow/scripts/clock_report_top.tcl $(TOP_COMMON),)
 
 $(1)/6_final.odb: $(1)/6_final.sha
-	$$(call top_openroad,$(1),final_top)
+	$$(call top_openroad,$(1),final_top,route)
 	@cat $(1)/6_final.rpt
 	$$(call top_clock_report,$(1),6_final)
 

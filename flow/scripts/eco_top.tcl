@@ -35,7 +35,17 @@ read_spef -corner $corner $build/${to}_start.spef
 source $::env(SDC_FILE)
 read_spef -corner $corner $build/${to}_start.spef
 
-if {$corner eq "fast"} {
+set kind $::env(ECO_KIND)
+if {$kind ni {clock hold}} {
+  error "eco_top: ECO_KIND $kind is neither clock nor hold"
+}
+if {$kind eq "clock"} {
+  if {$corner eq "slow"} {
+    source flow/scripts/eco_clock_top.tcl
+  } else {
+    puts "eco_top: clock round, parasitics extracted"
+  }
+} elseif {$corner eq "fast"} {
   set misses [open $build/${to}_hold.txt w]
   set count 0
   foreach path_end [find_timing_paths -path_delay min -group_path_count 10000 -endpoint_path_count 1 \

@@ -7,12 +7,23 @@ set to $::env(ECO_TO)
 load_top_stage $from.odb
 set block [ord::get_db_block]
 
-set file [open $build/${to}_fixes.txt]
-set fixes [lsearch -all -inline -not [split [read $file] \n] {}]
-close $file
-set file [open $build/${to}_slew.txt]
-set long_nets [lsearch -all -inline -not [split [read $file] \n] {}]
-close $file
+# A clock round (ECO_KIND clock) reads the delay list of eco_clock_top.tcl, a hold round the hold
+# misses and long nets of eco_top.tcl.
+proc read_list {path} {
+  set file [open $path]
+  set entries [lsearch -all -inline -not [split [read $file] \n] {}]
+  close $file
+  return $entries
+}
+set fixes {}
+set long_nets {}
+set delays {}
+if {$::env(ECO_KIND) eq "clock"} {
+  set delays [read_list $build/${to}_clock.txt]
+} else {
+  set fixes [read_list $build/${to}_fixes.txt]
+  set long_nets [read_list $build/${to}_slew.txt]
+}
 
 # HOLD BUFFERS
 # Each endpoint under the margin gets hold buffers in series in front of it, as many as its hold
@@ -20,13 +31,36 @@ close $file
 # TOP_ECO_SETUP_STEP ps each with TOP_ECO_SETUP_KEEP ps to spare.
 set report [open $build/$to.rpt w]
 set added 0
-if {[llength $fixes] + [llength $long_nets] > 0} {
+if {[llength $fixes] + [llength $long_nets] + [llength $delays] > 0} {
   remove_fillers
   set before {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [$inst getLocation]
   }
   unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+
+  # CLOCK DELAYS
+  # Delay buffers in series in front of a tap's input or the clk_axi gate's clock pin, next to it.
+  set delayed 0
+  foreach delay $delays {
+    lassign $delay name count low high setup
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      error "eco_top_apply: pin $name not found"
+    }
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    for {set step 0} {$step < $count} {incr step} {
+      set net [get_name [get_nets -of_objects [get_pins $name]]]
+      insert_buffer -buffer_cell $::env(TOP_ECO_CLOCK_BUFFER) -net $net -load_pins [get_pins $name] \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_clock_$delayed \
+        -net_name eco_clock_net_$delayed
+      [$block findNet eco_clock_net_$delayed] setSigType CLOCK
+      incr delayed
+    }
+    puts $report [format "%s: registers %.1f to %.1f ps, %d delay buffers (%s)" $name $low $high $count \
+      $::env(TOP_ECO_CLOCK_BUFFER)]
+  }
+
   foreach fix $fixes {
     lassign $fix name hold setup
     set needed [expr {int(ceil(($::env(TOP_ECO_HOLD_MARGIN) - $hold) / $::env(TOP_ECO_HOLD_STEP)))}]
@@ -185,7 +219,7 @@ if {[llength $fixes] + [llength $long_nets] > 0} {
       odb::dbWire_destroy $wire
     }
   }
-  puts $report "$added hold buffers ($::env(TOP_ECO_HOLD_BUFFER)), $repeaters repeaters, $moved cells placed or moved, [dict size $rework] nets routed again"
+  puts $report "$delayed clock delay buffers, $added hold buffers ($::env(TOP_ECO_HOLD_BUFFER)), $repeaters repeaters, $moved cells placed or moved, [dict size $rework] nets routed again"
 
   set fillers {}
   foreach vt {L R SL} {
@@ -197,12 +231,12 @@ if {[llength $fixes] + [llength $long_nets] > 0} {
   global_connect
   check_placement -verbose
 
-  set_routing_layers -signal M2-M7 -clock M4-M7
-  set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
+  set_top_route_layers
   global_route -resistance_aware -allow_congestion
+  set_routing_layers -signal M2-M7 -clock M4-M7
   detailed_route -output_drc $build/${to}_drc.rpt -verbose 1
 } else {
-  puts $report "no endpoint under $::env(TOP_ECO_HOLD_MARGIN) ps of hold and no net over $::env(TOP_ECO_SLEW_LIMIT) ps of slew"
+  puts $report "no clock delay, no endpoint under $::env(TOP_ECO_HOLD_MARGIN) ps of hold and no net over $::env(TOP_ECO_SLEW_LIMIT) ps of slew"
 }
 close $report
 

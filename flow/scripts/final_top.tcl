@@ -2,7 +2,7 @@ source flow/common.tcl
 source flow/scripts/partitions_top.tcl
 
 set ::clock_tree_built 1
-load_top_stage 5_3_eco.odb
+load_top_stage 5_4_eco.odb
 
 # NET NAMES
 # The clock trunk's nets carry the names of the buffers that drive them. A

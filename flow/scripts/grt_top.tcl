@@ -6,10 +6,70 @@ load_top_stage 4_cts.odb
 set block [ord::get_db_block]
 
 # LAYERS
-# The partitions block M1 to M6 under their outlines, so the top crosses them
-# only on M7, which runs north and south. The clock stays on M4 and above.
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
+# See set_top_route_layers (partitions_top.tcl).
+set_top_route_layers
+
+# PARTITION EDGES ON M7
+# A partition's obstructions end inside its outline, and a gcell can straddle
+# their edge. With M8 in range (run P42) the global router ran nets down M7 in
+# such a gcell and turned them onto M6 toward the bus interface, so the
+# detailed router landed the M6 via inside the obstruction: 19 to 21 M6 shorts
+# on bank 3's east edge that no iteration removed. M7 is blocked from
+# TOP_ROUTE_EDGE_INSIDE um inside each side edge of a partition's M6
+# obstruction to TOP_ROUTE_EDGE_OUTSIDE um outside it, over the obstruction's
+# height, so that no M7 wire runs along the edge.
+proc block_partition_edges {block} {
+  set tech [[ord::get_db] getTech]
+  set m6 [$tech findLayer M6]
+  set m7 [$tech findLayer M7]
+  set inside [ord::microns_to_dbu $::env(TOP_ROUTE_EDGE_INSIDE)]
+  set outside [ord::microns_to_dbu $::env(TOP_ROUTE_EDGE_OUTSIDE)]
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isBlock]} {
+      continue
+    }
+    set box ""
+    foreach obstruction [$master getObstructions] {
+      if {[$obstruction getTechLayer] ne $m6} {
+        continue
+      }
+      set xs {}
+      set ys {}
+      foreach {x y} [list [$obstruction xMin] [$obstruction yMin] [$obstruction xMax] [$obstruction yMax]] {
+        set point [odb::new_Point $x $y]
+        [$inst getTransform] apply $point
+        lappend xs [$point getX]
+        lappend ys [$point getY]
+      }
+      set shape [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+        [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+      if {$box eq ""} {
+        set box $shape
+      } else {
+        lassign $box x0 y0 x1 y1
+        lassign $shape a0 b0 a1 b1
+        set box [list [expr {min($x0, $a0)}] [expr {min($y0, $b0)}] [expr {max($x1, $a1)}] [expr {max($y1, $b1)}]]
+      }
+    }
+    if {$box eq ""} {
+      utl::error FLW 60 "grt_top: [$inst getName] has no M6 obstruction"
+    }
+    lassign $box x0 y0 x1 y1
+    foreach {left right} [list [expr {$x0 - $outside}] [expr {$x0 + $inside}] \
+        [expr {$x1 - $inside}] [expr {$x1 + $outside}]] {
+      odb::dbObstruction_create $block $m7 $left $y0 $right $y1
+      incr count
+      puts [format "grt_top: M7 blocked at %s, x %.3f to %.3f um, y %.3f to %.3f um" [$inst getName] \
+        [ord::dbu_to_microns $left] [ord::dbu_to_microns $right] [ord::dbu_to_microns $y0] [ord::dbu_to_microns $y1]]
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 61 "grt_top: no partition edge blocked"
+  }
+}
+block_partition_edges $block
 
 # GLOBAL ROUTE
 # Overflow is reported, not fatal, so that the stage shows where it lies. The

@@ -64,3 +64,16 @@ proc partition_insertion {master corner {side max}} {
   }
   error "partitions_top: no $corner view holds $master"
 }
+
+# ROUTING LAYERS
+# The partitions block M1 to M6 under their outlines, so the top crosses them
+# only on M7, which runs north and south. The clock stays on M4 and above.
+# While M7 is its top layer the global router gives M7 no capacity over a
+# partition, so M8 is in its range at no capacity: north-to-south nets then
+# take M7 over the banks instead of M3 in the 2 um gaps between them (P41b:
+# 180 um of M3, 515.9 ps of slew). The detailed router stays on M2 to M7.
+proc set_top_route_layers {} {
+  set_routing_layers -signal M2-M8 -clock M4-M7
+  set_global_routing_layer_adjustment M2-M7 $::env(TOP_ROUTE_ADJUSTMENT)
+  set_global_routing_layer_adjustment M8 1.0
+}
