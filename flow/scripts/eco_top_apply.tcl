@@ -50,11 +50,15 @@ if {[llength $fixes] + [llength $long_nets] + [llength $delays] > 0} {
     }
     lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
     for {set step 0} {$step < $count} {incr step} {
-      set net [get_name [get_nets -of_objects [get_pins $name]]]
-      insert_buffer -buffer_cell $::env(TOP_ECO_CLOCK_BUFFER) -net $net -load_pins [get_pins $name] \
+      insert_buffer -buffer_cell $::env(TOP_ECO_CLOCK_BUFFER) -load_pins [get_pins $name] \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_clock_$delayed \
         -net_name eco_clock_net_$delayed
-      [$block findNet eco_clock_net_$delayed] setSigType CLOCK
+      # The new net into the load stays a clock net, routed on the clock's layers.
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      if {$net eq "NULL"} {
+        error "eco_top_apply: $name has no net after its delay buffer"
+      }
+      $net setSigType CLOCK
       incr delayed
     }
     puts $report [format "%s: registers %.1f to %.1f ps, %d delay buffers (%s)" $name $low $high $count \
