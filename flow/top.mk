@@ -55,11 +55,15 @@ TOP_ECO_HOLD_STEP := 35
 TOP_ECO_SETUP_STEP := 90
 TOP_ECO_SETUP_KEEP := 30
 TOP_ECO_NEIGHBOUR_REACH := 2
+# Cells beside a new one keep their clock nets and nets whose pins span more than this, in um.
+TOP_ECO_REWORK_MAX_SPAN := 40
 # Nets over TOP_ECO_SLEW_LIMIT ps at SS once extracted get a repeater (sign-off's limit is 320 ps).
 TOP_ECO_SLEW_LIMIT := 290
 TOP_ECO_REPEATER := BUFx12f_ASAP7_75t_L
-# A round with repeaters routes every signal net again (see eco_top_apply.tcl).
-TOP_ECO_REROUTE_ALL := 1
+# A round with repeaters may route every signal net again (TOP_ECO_REROUTE_ALL), or hold the cells in
+# place while the new ones are legalised and route only the nets at new cells (TOP_ECO_LOCK_PLACED).
+TOP_ECO_REROUTE_ALL := 0
+TOP_ECO_LOCK_PLACED := 1
 # The clock round puts delay buffers of about TOP_ECO_CLOCK_STEP ps (SS) in front of each tap or the
 # clk_axi gate whose registers lie more than TOP_ECO_CLOCK_SKEW ps below the die's latest register.
 TOP_ECO_CLOCK_SKEW := 85

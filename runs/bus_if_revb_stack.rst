@@ -275,11 +275,38 @@ and hold +9.8 ps. The staggered floorplan is not in the flow yet: it needs
 the floorplan script's macro placement, the floorplan check's macro rules
 and the specification's floorplan section changed, and a detailed route.
 
+Staggered SRAMs in the flow (P46)
+---------------------------------
+
+The staggered floorplan went into the flow (commit ``407556c``): the
+floorplan script places the castout RAM one halo off the west edge and
+5.4 um up, mirrored, and the fill RAM in the north-east corner, and the
+floorplan check holds each RAM to its corner and orientation (11 of 11 pass
+on the placed database; a copy with the castout RAM turned to MX fails
+``macros/u_dout.u_castout_ram.u_ram``). Run P46 built revision B from revision
+A's netlist with it, four threads:
+
+- placement: setup +26.4 ps, hold -7.4 ps (ideal clocks), 54.3%
+  utilization, 12.5% SLVT, the same figures as the study's;
+- clock tree: setup +28.6 ps, hold +9.8 ps, 57.7%;
+- routing stage: the repair took setup from -36.3 to +40.2 ps with 246
+  buffers for slew and 418 for hold; the detailed route then went 28,367,
+  9,928, 8,795, 2,360, 1,588, ... 106 (iteration 14), 25 (20), 4 (22),
+  1 (33) violations, and stood at 1 through the 45th iteration; the last
+  ones took about 20 minutes each. It was stopped in the 46th, two and a half
+  hours in, to give its cores to the top. P40 stood at 1,054
+  after 14 iterations in five hours. The router writes its report only at the
+  end, so the last violation's place and kind were not read.
+
+Revision B still has no routed database, views, GDS or sign-off. A next run
+would end the detailed route at a fixed iteration count, read the violation
+from its report and mend it in the ECO stage's route.
+
 Not run
 -------
 
-- Detailed routing to its end, and so the routed DRC count and the routed
-  setup and hold.
+- Detailed routing to its end (P46 stopped at 1 violation), and so the
+  routed setup and hold.
 - The ECO, final, views and sign-off stages of revision B, and revision B of
   the top on revision B's views.
 - ``make checks-fail`` as a whole: its new case was run alone.

@@ -90,10 +90,73 @@ if {[llength $fixes] + [llength $long_nets] + [llength $delays] > 0} {
     puts $report [format "%s: hold %.1f ps, setup %.1f ps, %d of %d hold buffers" $name $hold $setup $count $needed]
   }
 
+  # The half perimeter of a net's pins, in um.
+  proc net_span {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      lassign [$iterm getAvgXY] found x y
+      lappend xs $x
+      lappend ys $y
+    }
+    foreach bterm [$net getBTerms] {
+      set box [$bterm getBBox]
+      lappend xs [$box xMin]
+      lappend ys [$box yMin]
+    }
+    if {[llength $xs] < 2} {
+      return 0.0
+    }
+    expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] \
+      - [tcl::mathfunc::min {*}$ys]) / double([[ord::get_db_block] getDbUnitsPerMicron])}
+  }
+
+  # The point of a routed net's wire that lies as far from the driver as from the given load, both
+  # measured straight (x plus y), or "" for a net with no wire.
+  proc wire_middle {net dx dy lx ly} {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      return ""
+    }
+    set best ""
+    set best_error 0
+    set pit [odb::dbWirePathItr]
+    $pit begin $wire
+    set path [odb::dbWirePath]
+    set shape [odb::dbWirePathShape]
+    set step [expr {[[ord::get_db_block] getDbUnitsPerMicron]}]
+    while {[$pit getNextPath $path]} {
+      while {[$pit getNextShape $shape]} {
+        set box [$shape cget -shape]
+        if {[$box isVia]} {
+          continue
+        }
+        set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+        set horizontal [expr {[$box xMax] - [$box xMin] > [$box yMax] - [$box yMin]}]
+        set low [expr {$horizontal ? [$box xMin] : [$box yMin]}]
+        set high [expr {$horizontal ? [$box xMax] : [$box yMax]}]
+        for {set at $low} {$at <= $high} {incr at $step} {
+          set x [expr {$horizontal ? $at : $x0}]
+          set y [expr {$horizontal ? $y0 : $at}]
+          set error [expr {abs(abs($x - $dx) + abs($y - $dy) - abs($x - $lx) - abs($y - $ly))}]
+          if {$best eq "" || $error < $best_error} {
+            set best [list $x $y]
+            set best_error $error
+          }
+        }
+      }
+    }
+    return $best
+  }
+
   # REPEATERS
-  # Each long net gets one repeater halfway between its driver and the centre of its loads, which
-  # then drives every load. A midpoint over a partition is moved to the partition's nearest edge,
-  # since legalisation otherwise carried P39's repeaters up to 90 um from where they were put.
+  # Each long net gets one repeater on its routed wire, where the wire lies as far from the driver as
+  # from its slowest load, and the repeater then drives every load. P41b's rule, halfway between the
+  # driver and the loads' centre, put the repeater of bq_entry[4], routed 250 um along the south band,
+  # at (162, 66) in the gap between two banks, and its second half read 494.5 ps. A point over a
+  # partition is moved to the partition's nearest edge, since legalisation otherwise carried P39's
+  # repeaters up to 90 um from where they were put.
   set blocks {}
   set clear [expr {2 * [$block getDbUnitsPerMicron]}]
   foreach inst [$block getInsts] {
@@ -149,6 +212,14 @@ if {[llength $fixes] + [llength $long_nets] + [llength $delays] > 0} {
     lassign [$driver getAvgXY] found dx dy
     set x [expr {($dx + $lx / $count) / 2}]
     set y [expr {($dy + $ly / $count) / 2}]
+    set worst_iterm [$block findITerm $worst_pin]
+    if {$worst_iterm ne "NULL"} {
+      lassign [$worst_iterm getAvgXY] found wx wy
+      set middle [wire_middle $net $dx $dy $wx $wy]
+      if {$middle ne ""} {
+        lassign $middle x y
+      }
+    }
     lassign [off_partitions $x $y $blocks] x y
     insert_buffer -buffer_cell $::env(TOP_ECO_REPEATER) -load_pins $loads \
       -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] -buffer_name eco_repeater_$repeaters \
@@ -157,7 +228,23 @@ if {[llength $fixes] + [llength $long_nets] + [llength $delays] > 0} {
       [ord::dbu_to_microns $x] [ord::dbu_to_microns $y] $count]
     incr repeaters
   }
+  # With TOP_ECO_LOCK_PLACED, the cells that were there before the round are held where they are while
+  # the new ones are legalised, so that only nets at new cells are routed again: a round that routed
+  # every signal net again (P41b, and the first hold round after the clock round) made as many new
+  # long nets as its repeaters mended.
+  set held {}
+  if {$::env(TOP_ECO_LOCK_PLACED)} {
+    foreach inst [$block getInsts] {
+      if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus FIRM
+        lappend held $inst
+      }
+    }
+  }
   detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
 
   # New cells and cells that legalisation moved are routed again with every net they touch, and so
   # are the cells beside them: on P32 the router stopped with DRT-1231 on the pin of a register next
@@ -200,11 +287,19 @@ if {[llength $fixes] + [llength $long_nets] + [llength $delays] > 0} {
     if {!$near} {
       continue
     }
+    # A cell beside a new one keeps its clock net and its nets that span more than
+    # TOP_ECO_REWORK_MAX_SPAN um: routed again among fixed wires, such nets took new detours (the first
+    # hold round after the clock round made eight new nets over 290 ps, and a tap's feed 40 ps slower).
+    set own [expr {![dict exists $before [$inst getName]] || [dict get $before [$inst getName]] ne [$inst getLocation]}]
     foreach iterm [$inst getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set rework [$net getName] $net
+      if {$net eq "NULL" || [$net isSpecial]} {
+        continue
       }
+      if {!$own && ([$net getSigType] eq "CLOCK" || [net_span $net] > $::env(TOP_ECO_REWORK_MAX_SPAN))} {
+        continue
+      }
+      dict set rework [$net getName] $net
     }
   }
   # With repeaters, legalisation moves cells far enough that wires passing over a pin left it with no
