@@ -606,6 +606,83 @@ table.
      - 42,135, 21,281
      - 57.8% after the tree
      - bus_if_revb_stack
+   * - P45
+     - hca_tag_bank
+     - P37 rebuilt from an empty build folder on a new machine, flow of 72c8012
+     - final, whole sign-off (SIGNOFF PASS)
+     - 28.1 (sign-off 35.8)
+     - 0
+     - 5.6 (sign-off 5.6)
+     - 0
+     - 0
+     - 24,540 cells, 51.1%
+     - none
+   * - P45
+     - hca_bus_if A
+     - P38 rebuilt from an empty build folder on a new machine, flow of 72c8012
+     - final, whole sign-off (SIGNOFF PASS)
+     - 19.4 (sign-off 19.4)
+     - 0
+     - 5.2 (sign-off 5.2)
+     - 0
+     - 0
+     - 46,316 cells, 51.2%, 16.0% SLVT
+     - none
+   * - P45
+     - hca_top A
+     - rebuilt from synthesis on P45's views; M8 at no capacity and M7 blocked along the partitions' obstruction edges
+     - global route, repaired
+     - 2.2
+     - 0
+     - 4.2
+     - 0
+     - not run
+     - 29,531 top cells
+     - top_long_nets_m7
+   * - P45
+     - hca_top A
+     - as above
+     - detailed route
+     - not read
+     - not read
+     - not read
+     - 0
+     - 0 after 15 iterations (22 minutes, eight threads)
+     - as above
+     - top_long_nets_m7
+   * - P46
+     - hca_bus_if B
+     - staggered SRAMs, revision A's pins and netlist
+     - place
+     - 26.4
+     - 0
+     - -7.4
+     - not run
+     - not run
+     - 40,911 cells, 54.3%, 12.5% SLVT
+     - bus_if_revb_stack
+   * - P46
+     - hca_bus_if B
+     - as above
+     - cts
+     - 28.6
+     - 0
+     - 9.8
+     - not run
+     - not run
+     - 45,418 cells, 57.7%
+     - bus_if_revb_stack
+   * - P46
+     - hca_bus_if B
+     - as above
+     - routing stage, stopped in the detailed route's 46th iteration
+     - 40.2 (global route, repaired)
+     - 0
+     - not read (418 hold buffers)
+     - not read
+     - 1, from the 33rd iteration
+     - as above
+     - bus_if_revb_stack
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

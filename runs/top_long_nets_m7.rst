@@ -143,9 +143,68 @@ latest register at 530.8 ps and 13 taps and the clk_axi gate one or two
 delay buffers each. These figures come from a database with 21 open
 violations and were not signed off.
 
+Fourth attempt: M7 blocked at the partition edges (P45)
+-------------------------------------------------------
+
+Run P45 rebuilt every level from an empty build folder on a new machine
+(P44's databases were lost with the old one). The partitions came out as P37
+and P38, to the picosecond. The top's routing stage now keeps M8 in the
+global router's range at no capacity, and blocks M7 from 0.6 um inside to
+0.1 um outside each side edge of every partition's M6 obstruction, over its
+height (ten blockages, ``grt_top.tcl``, commit ``6fc36f8``):
+
+- global route: no overflow; before repair setup -12.3 ps and hold -13.1 ps,
+  after it +2.2 ps and +4.2 ps (P42: +2.3 and +3.5);
+- detailed route: 9,937, 842, 466, 46, 38, 38, 5, ... 2, then 0 violations
+  in the fifteenth iteration, 16 minutes of routing at eight threads (P42:
+  19 left from the tenth iteration to the 57th). Wire by layer: M2 77.2 mm,
+  M3 79.3 mm, M4 100.0 mm, M5 28.1 mm, M6 79.7 mm, M7 34.8 mm.
+
+Extracted at SS, the routed top had setup +42.0 ps, 110 endpoints under
+10 ps of hold at FF (worst -14.6 ps) and six nets over 290 ps:
+``u_bus_if/bq_entry[4]`` 439.9, ``bq_entry[9]`` 409.1, ``wire8049/A``
+330.7, and three from 290.0 to 298.8 ps. The two worst are bank outputs to
+the bus interface's west pins: ``bq_entry[4]`` leaves bank 0's south edge
+and runs 250 um east on M6 in the south band and 91 um north on M5 in the
+channel beside the bus interface (338 um of pin span), driven only by the
+bank's output cell.
+
+The ECO rounds
+~~~~~~~~~~~~~~
+
+A clock round now comes first (``eco_clock_top.tcl``): at SS, each tap and
+the clk_axi gate whose registers lie more than 85 ps below the die's latest
+register gets delay buffers of about 28 ps (BUFx4) in front of it, no more
+than keep it at or below the latest, and no more than its launch paths pay
+for with 30 ps of setup left. On P45's route it read the latest register at
+527.6 ps (bus interface) and the earliest at 404.0 ps (``clock_tap_north_10``),
+skew 123.6 ps, and put 18 buffers in front of 15 taps and the gate
+(``clock_tap_north_01`` got one, with 59.3 ps of launch setup). Routed again
+(1,580 nets at the new cells and beside them, 0 violations), the skew read
+86.3 ps at SS on the next round's extraction, as predicted (84.6 ps).
+
+The first hold round in the form P41b used (repeaters halfway between the
+driver and the loads' centre, every signal net routed again) then made
+things worse: 12 nets over 290 ps after it (worst 472.5 ps), hold -89.8 ps
+on 295 endpoints and setup -1.9 ps. The hold misses came from the delay
+buffer in front of ``clock_tap_north_07``, 192.7 ps at FF. Holding every
+placed cell while the new ones were legalised, and routing only nets at
+new cells and beside them (6,557 nets), gave 10 nets over 290 ps (worst
+494.5 ps, the second half of ``bq_entry[4]``, whose repeater had been put
+at (162, 66) um in the 2 um gap between two banks), hold -42.4 ps and
+setup -2.3 ps. The hold misses again came through ``clock_tap_north_07``
+(141.6 ps in its delay buffer's stage at FF): that tap's feed runs 189 um
+on M3 up the channel beside the bus interface, so its wire delay does not
+scale with the cells' from SS to FF. Both forms were stopped after their
+first round.
+
+The round now puts each repeater on its net's routed wire, where the wire
+lies as far from the driver as from its slowest load (for ``bq_entry[4]``
+at (235.8, 18.3) um in the south band), and leaves the neighbours' clock
+nets and their nets spanning more than 40 um unrouted (commit ``1380bb5``).
+
 Not run
 -------
 
-- The routing stage with M7 blocked at the partition edges (P44).
-- The ECO rounds, final stage and sign-off on any database but P41b's.
-- The clock delay ECO beyond its analysis.
+- A tap feed kept off M3: the clock's layers are M4 to M7 in the global
+  route, but ``clock_feed_north_07`` was routed on M3.

@@ -117,21 +117,17 @@ Open:
 
 - The bus interface, revision B: in revision A's floorplan global routing
   overflowed at the mouth of the 28 um channel between its two SRAMs (runs
-  P28, P29, [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)).
-  With both SRAMs stacked on the west side (run P40,
-  [runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)) both global
-  routes end with no overflow and the repair leaves setup at -19.5 ps on one
-  output port. A first detailed route was stopped in its third iteration at
-  19,671 violations (revision A had 6,984 at that point). Run again from the
-  same database, it went 40,993, 19,279, 20,268 and then down to 1,054
-  violations in its fourteenth iteration after five hours, and did not end.
-  The global route's usage shows why: beside the castout RAM the stack
-  blocks M3 over the west 38 um, and about 2,500 nets cross that band, which
-  reads M3 86.8% and M5 82.2% (revision A 71.5% and 61.0%). Spreading the
-  cells (run P43, density 0.55) did not help: the tree and the repair took
-  the gain back, and its detailed route tracked P40's. Revision B has no
-  routed database, views, GDS or sign-off. The band needs about a fifth less
-  vertical demand, from the floorplan or placement.
+  P28, P29, [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)),
+  and with both SRAMs stacked on the west side (P40, P43) the band beside the
+  castout RAM lacked vertical tracks and detailed routing did not end
+  ([runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)). The flow now
+  staggers them: the castout RAM in the south-west corner, 5.4 um up,
+  facing east, and the fill RAM in the north-east corner, facing west. Run
+  P46 placed it with setup +26.4 ps (54.3%), built the tree with setup
+  +28.6 ps and hold +9.8 ps, and its detailed route went from 28,367
+  violations to 1 in 33 iterations (P40 stood at 1,054 after 14), but stayed
+  at 1 through the 45th and was stopped. Revision B has no routed database,
+  views, GDS or sign-off.
 - The top, revision A. Its last whole sign-off run (P32) failed on hold
   (-8.8 ps at FF, 8 endpoints), slew on two long nets (worst 367 ps) and
   levels. P39 showed that no limit reached the partitions' pins (381 nets of
