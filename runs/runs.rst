@@ -650,6 +650,39 @@ table.
      - 0 after 15 iterations (22 minutes, eight threads)
      - as above
      - top_long_nets_m7
+   * - P45
+     - hca_top A
+     - as above
+     - clock round: 18 delay buffers before 15 taps and the clk_axi gate
+     - 41.6 (extracted)
+     - 0
+     - -18.5 (extracted, 120 under 10 ps)
+     - 0
+     - 0
+     - flat clock skew 123.6 to 86.3 ps at SS
+     - top_long_nets_m7
+   * - P45
+     - hca_top A
+     - as above
+     - first hold round: 120 hold buffers, 6 repeaters on their wires, placed cells held
+     - 41.7 (extracted)
+     - 0
+     - 9.2 (extracted, 6 under 10 ps)
+     - 0
+     - 0
+     - no net over 290 ps
+     - top_long_nets_m7
+   * - P45
+     - hca_top A
+     - as above
+     - second hold round (6 hold buffers), final, GDS, whole sign-off (SIGNOFF PASS)
+     - -2.3 (sign-off 41.7)
+     - -2.3
+     - -4.6 (sign-off 10.0)
+     - 0
+     - 0
+     - 29,681 top cells, 8.3% SLVT
+     - top_signoff
    * - P46
      - hca_bus_if B
      - staggered SRAMs, revision A's pins and netlist

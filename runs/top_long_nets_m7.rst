@@ -203,8 +203,31 @@ lies as far from the driver as from its slowest load (for ``bq_entry[4]``
 at (235.8, 18.3) um in the south band), and leaves the neighbours' clock
 nets and their nets spanning more than 40 um unrouted (commit ``1380bb5``).
 
+With that flow the rounds ran from the routed database again:
+
+- clock round: the same 18 buffers, 18 cells placed, 1,374 nets routed again,
+  0 violations after five iterations; the next round's extraction read setup
+  +41.6 ps and 120 endpoints under 10 ps of hold at FF (worst -18.5 ps);
+- first hold round: 120 hold buffers and 6 repeaters (``bq_entry[4]``'s at
+  (235.8, 18.3) um and ``bq_entry[9]``'s at (272.6, 19.0) um in the south
+  band, the others in the channel beside the bus interface), 126 cells
+  placed, 5,637 nets routed again, 0 violations after seven iterations;
+  extracted after it, setup +41.7 ps, 6 endpoints under 10 ps of hold
+  (worst +9.2 ps) and no net over 290 ps;
+- second hold round: 6 hold buffers, 725 nets, 0 violations.
+
+The final stage's own report (both corners in one session) reads setup
+-2.3 ps and hold -4.6 ps; its clock report, one corner a session, reads a
+flat skew of 85.7 ps at SS and 69.8 ps at FF. Sign-off of the final
+database passes every check (``top_signoff.rst``): setup +41.7 ps, hold
++10.0 ps, worst slew 288.7 ps at ``u_bus_if/bq_addr[48]``. The tap feed
+of ``clock_tap_north_07`` still runs 189 um on M3 after the clock round,
+and the flat skew at FF stays within the limit with it (68.1 ps).
+
 Not run
 -------
 
 - A tap feed kept off M3: the clock's layers are M4 to M7 in the global
-  route, but ``clock_feed_north_07`` was routed on M3.
+  route, but ``clock_feed_north_07``, routed on M7 in the routing stage, came
+  out on M3 from the clock round's route. Why was not read.
+- Revision B of the top with the edge blockage and the new ECO rounds.

@@ -250,3 +250,47 @@ by the ECO's full reroutes. Sign-off read the clock skew at port registers as
 The IR-drop split (``check_ir_split.tcl hca_top hca_tag_bank hca_bus_if``)
 passed on these reports: 0.270% + 0.312% = 0.582% with the tag bank and
 0.292% + 0.312% = 0.604% with the bus interface (at most 3%, 1.5% a level).
+
+Sign-off of P45
+---------------
+
+P45 rebuilt every level of revision A on a new machine from an empty build
+folder: the partitions by the flow of ``72c8012``, the top by the flow of
+``1380bb5`` (``top_long_nets_m7.rst``). The partitions' whole runs
+(``signoff run signoff/hca_tag_bank.toml --record``, and the same for
+``hca_bus_if``) ended in ``SIGNOFF PASS`` with P37's and P38's figures:
+setup +35.8 and +19.4 ps, hold +5.6 and +5.2 ps.
+
+The top's first whole run (``signoff run signoff/hca_top.toml --record``)
+failed only on the pending row ``hca_top:electrical``, under which nothing
+failed any more. The row was removed and the whole run repeated
+(``--out build/signoff/hca_top_whole``):
+
+.. code-block:: text
+
+   SIGNOFF PASS hca_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Setup +41.7 ps at SS and hold +10.0 ps at FF over 25,284 timed endpoints;
+no pin over 320 ps (worst ``u_bus_if/bq_addr[48]`` 288.7 ps at SS) and none
+over 23.04 fF (worst 15.9 fF); port skew 37.3 ps on clk (limit 62.5) and
+2.7 ps on clk_axi; clock-pin slew 35.9 ps at TT (limit 60); power
+100.18 mW; static IR drop 0.324%; mutants 27 of 30 (17 of 20 control);
+gatesim 22 of 22; drc on 194 of 968 windows. The figures in ``signoff.csv``
+come from the first run, and the second run's ``record`` check compared its
+own with them (21 of 21).
+
+The project's checks on the same outputs, all passing:
+
+- ``check_flat_timing.sh hca_top hca_tag_bank hca_bus_if``: at SS setup
+  +20.3 ps, hold +16.4 ps, clk insertion 433.6 to 525.2 ps (27,352 registers,
+  limit 595), clk skew 91.6 ps, clk_axi 431.8 to 457.8 ps, skew 26.0 ps; at FF
+  hold +4.2 ps, clk skew 68.1 ps, clk_axi skew 15.8 ps; shift passes at both.
+- ``check_ir_split.tcl hca_top hca_tag_bank hca_bus_if``: 0.270% + 0.324% =
+  0.594% and 0.292% + 0.324% = 0.616% (at most 3%).
+- ``check_slvt.tcl``: tag bank 9.6%, bus interface 16.0%, top 8.3% (at most 32%).
+- ``check_scan_shift.tcl`` on both partitions and ``check_scan_shift_top.sh``
+  on the top with its partitions flat: 11, 26 and 84 chains shift.
+
+Not run on P45: revision B at any level, the gate-level bench runs of
+``make gate-sim`` (sign-off's gatesim ran), ``make checks-fail`` as a whole
+(its new revision B case was run alone) and ``make signoff`` in one piece.

@@ -8,39 +8,42 @@ built in ASAP7 for 1.25 ns at the slow corner (SS, 0.63 V, 100 C) as three
 levels: the tag bank `hca_tag_bank` (hardened once, placed four times), the
 bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
-![Revision A of the top after detailed routing and its two ECO rounds, run P41b (density map, partitions in red; written by flow/scripts/image_top.tcl with TOP_IMAGE_STAGE=6_final)](runs/hca_top_p41b_final.png)
+![Revision A of the top after detailed routing and its three ECO rounds, run P45 (density map, partitions in red; written by flow/scripts/image_top.tcl with TOP_IMAGE_STAGE=6_final)](runs/hca_top_p45_final.png)
 
-**The design is not signed off.** Both partitions are: the tag bank (run
-P37) and revision A of the bus interface (run P38) end their whole sign-off
-runs in `SIGNOFF PASS`. The top is not. The partitions' timing views now
-limit the slew on their pins, so the top's repair buffers the long nets into
-them. Rebuilt on those views (run P41b), the top routes with no overflow and
-no violation, and two ECO rounds take it to GDS with setup +14.9 ps (SS) but
-hold -7.8 ps (FF) on one input port path (+5.1 ps in sign-off) and 21 pins
-over the 320 ps slew limit. Its whole sign-off run fails only on
-those 21 pins (`electrical`, open) and on a stale pending row for `slack`,
-which passes alone; 27 checks pass, `levels` among them
-([runs/top_signoff.rst](runs/top_signoff.rst)). The long nets run 180 um on
-M3 in the gaps between the tag banks, because the global router gives M7 no
-capacity over a partition while M7 is its top layer. Three attempts to put
-them on M7 over the banks (runs P42 and P41c) did not end in a routed
-database ([runs/top_long_nets_m7.rst](runs/top_long_nets_m7.rst)). The flat
-clock skew is 133.8 ps at SS (limit 100). Revision B of the bus interface,
-with its SRAMs stacked on the west side, has not routed: the band beside its
-castout RAM lacks vertical tracks
-([runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)), so revision B of
-the top is routed on a placeholder (run P33). The open items stand in
+**Revision A is signed off; revision B is not.** Every level of revision A
+ends its whole sign-off run in `SIGNOFF PASS`: the tag bank and the bus
+interface, rebuilt from an empty build folder on a new machine (run P45,
+the same figures as P37 and P38), and the top (run P45), with setup
++41.7 ps at SS, hold +10.0 ps at FF, no pin over the 320 ps slew limit
+(worst 288.7 ps) and 30 checks passing
+([runs/top_signoff.rst](runs/top_signoff.rst)). Timed flat across the
+hierarchy, the top meets the clock targets at SS and FF: clk skew 91.6 ps and
+68.1 ps (limit 100), insertion delay 525.2 ps (limit 595), clk_axi 457.8 ps
+(limit 714). What closed it
+([runs/top_long_nets_m7.rst](runs/top_long_nets_m7.rst)): the routing
+stage's global router keeps M8 in its range at no capacity, so that long
+north-to-south nets take M7 over the banks, and M7 is blocked along each
+partition obstruction's side edges, where P42's detailed route had stuck at
+19 shorts (now 0 violations in 15 iterations); a clock round puts delay
+buffers in front of the taps that extraction reads early (skew 123.6 to
+86.3 ps); and the hold rounds hold the placed cells, put each repeater on its
+net's routed wire and route again only the nets at new cells. Revision B of
+the bus interface now staggers its SRAMs, and its detailed route reached one
+violation but did not end (run P46,
+[runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)), so revision B has
+no sign-off at the bus interface or the top. The open items stand in
 [signoff/pending](signoff/pending).
 
 The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
-The tag bank's P37 and the bus interface's P38 were built from an empty build
-folder by the flow of commit `1e4c3ef` and signed off with the bench of
-`2e189ca`; their views were written again by the flow of `f96ea27`, which
-adds the pin limits. The top's P41b was built by the flow of commit `4a5ff52`
-on those views. The top's P32 was built by the flow of commit `6726db6` on the
-bus interface's views of run P27, and P30 by the flow of `83fedee` with the
-scan budget of its run record. Flow figures are the flow's own reports unless
-they say sign-off.
+P45's partitions were built from an empty build folder by the flow of commit
+`72c8012` (the next commit, `407556c`, changed only revision B's branch of
+the floorplan script); P45's top was built on their views by the flow of
+commit `1380bb5`, and all three were signed off with the sign-off command
+1.6d at commit `1380bb5`'s bench. P46 was built by the flow of `407556c`.
+Earlier runs: the tag bank's P37 and the bus interface's P38 were built by
+the flow of `1e4c3ef` (views again by `f96ea27`), the top's P41b by the flow
+of `4a5ff52`, P32 by `6726db6` and P30 by `83fedee`. Flow figures are the
+flow's own reports unless they say sign-off.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
 reason from a report, a review or a failing test. One such change followed:
@@ -57,21 +60,21 @@ sign-off gate-level check starts registers at random
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench run test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench run test=workload |
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | top 90% (85%), bank 27 (16), bus interface 27 (14) | sign-off mutants check; top from P41b |
-| tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | run P37 |
-| bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60); revision B not routed in detail | run P38; runs P40, P28 |
-| top, whole sign-off | SIGNOFF PASS | revision A FAIL on P41b: 27 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, power 100.2 mW, setup +39.2 ps SS, hold +5.1 ps FF); electrical open on 21 pins over 320 ps (worst 515.9 ps); slack failed on a stale pending row and passes alone | run P41b (commit `4a5ff52`); P32 and P30 before |
+| mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | sign-off mutants check, run P45 |
+| tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | runs P45 and P37 |
+| bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60) (P38); revision B: detailed route stopped at 1 violation (P46), no sign-off | runs P45, P38 and P46 |
+| top, whole sign-off | SIGNOFF PASS | revision A PASS: 30 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, electrical with no pin over 320 ps (worst 288.7 ps), power 100.2 mW, setup +41.7 ps SS, hold +10.0 ps FF); revision B not run | run P45 (commit `1380bb5`); P41b, P32 and P30 before |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +15.6 (B), top +150.7 (A, real views) | runs P25, P32, P40 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
-| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.6% placed (B) | placement reports, runs P38, P40 |
+| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.3% placed (B, staggered) | placement reports, runs P38, P46 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
-| SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.1% (A) and 8.3% (B), routed | runs P37, P38, P41b, P33 |
+| SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.3% (A) and 8.3% (B), routed | check_slvt.tcl on P45; P33 for B |
 | scan chains | at most 400 flops | longest 374, chains 11 (bank), 26 (bus interface), 14 (top) | scan_chains.txt |
-| clock skew, flat | at most 100 ps | 133.8 ps at SS and 87.6 ps at FF over every register of the die after routing and ECO (P41b; P39 127.8 and 114.0, P32 147.7 and 108.5); 84.9 ps at SS at P41b's global route | runs P32, P39, P41b, one corner per session; open |
-| clk insertion delay, flat | at most 595 ps | 516.8 ps at SS (P41b), 579.8 ps (P39) | runs P39, P41b, one corner per session |
-| clk_axi insertion delay | at most 714 ps | 467.1 ps mean at SS (P30) | sign-off clocks check of P30 |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.31% (sign-off); 0.58% and 0.60% summed with the top | runs P37, P38, P41b, check_ir_split.tcl |
+| clock skew, flat | at most 100 ps | clk 91.6 ps at SS and 68.1 ps at FF, clk_axi 26.0 and 15.8 ps, over every register of the die (P45; P41b 133.8 and 87.6) | check_flat_timing.sh on P45's sign-off outputs, one corner per session |
+| clk insertion delay, flat | at most 595 ps | 525.2 ps at SS, 346.9 ps at FF | check_flat_timing.sh on P45 |
+| clk_axi insertion delay | at most 714 ps | 457.8 ps at SS, 293.6 ps at FF | check_flat_timing.sh on P45 |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.32% (sign-off); 0.59% and 0.62% summed with the top | run P45, check_ir_split.tcl |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
 
 ## What is closed and what is open
@@ -90,27 +93,34 @@ Closed:
   are met at every level; the bench checks the victim order and snoops
   during a core reset's tag clear, which caught two of the tag bank's
   survivors.
-- The tag bank, signed off: `SIGNOFF PASS` on its whole run (P37), rebuilt
-  from an empty build folder, with its clock pin inside its outline so that
+- The tag bank, signed off: `SIGNOFF PASS` on its whole run (P37, and P45
+  on a new machine), rebuilt from an empty build folder, with its clock pin inside its outline so that
   its abstract gives the top access to every pin.
 - The bus interface, revision A, signed off: `SIGNOFF PASS` on its whole run
-  (P38). Registers placed far from their clock gate's others now get a copy
+  (P38, and P45 on a new machine). Registers placed far from their clock gate's others now get a copy
   of the gate before the tree is built (46 copies), which took the port skew
   from 72 to 28.2 ps ([runs/clock_pin_slew_eco.rst](runs/clock_pin_slew_eco.rst)).
 - The partitions' floorplans: clock pins on a track inside the outline, the
   bus interface's east pins in bit order facing the top, and a bus-interface
   tree of 290 ps and 55 ps spread at placement.
-- Revision A of the top routed to GDS on the real views of both partitions,
-  with a hold ECO stage on the routed database, no router violation and
-  a first whole sign-off run (P30) whose lvs, drc, equiv, gatesim, mutants,
-  coverage, ir and power pass ([runs/top_signoff.rst](runs/top_signoff.rst)).
+- Revision A of the top, signed off: `SIGNOFF PASS` on its whole run (P45),
+  rebuilt from synthesis on P45's partition views: setup +41.7 ps (SS), hold
+  +10.0 ps (FF), no pin over 320 ps, flat clock skew 91.6 ps at SS, and the
+  project's flat timing, IR-drop split, SLVT and scan-shift checks passing
+  on it ([runs/top_long_nets_m7.rst](runs/top_long_nets_m7.rst),
+  [runs/top_signoff.rst](runs/top_signoff.rst)).
+- Flat timing across the hierarchy (`check_flat_timing.sh`, every driver
+  annotated, clk_axi from each register's own clock arrival,
+  [runs/flat_timing.rst](runs/flat_timing.rst)) passes on P45's sign-off
+  outputs in both modes at SS and FF: setup +20.3 ps and hold +16.4 ps at SS,
+  hold +4.2 ps at FF.
 - Revision B of the top routed to GDS on a placeholder bus interface with
   revision B's real pins (run P33): no router violation, setup +28.9 ps (SS)
   and hold +9.9 ps (FF), each corner alone.
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level. The last
-  rehearsal on a clean clone (commit `2eea17b`, empty HOME) passed in 1,744 s
+  rehearsal on a clean clone (commit `1380bb5`, empty HOME) passed in 1,205 s
   on seven cores.
 
 Open:
@@ -128,47 +138,12 @@ Open:
   violations to 1 in 33 iterations (P40 stood at 1,054 after 14), but stayed
   at 1 through the 45th and was stopped. Revision B has no routed database,
   views, GDS or sign-off.
-- The top, revision A. Its last whole sign-off run (P32) failed on hold
-  (-8.8 ps at FF, 8 endpoints), slew on two long nets (worst 367 ps) and
-  levels. P39 showed that no limit reached the partitions' pins (381 nets of
-  up to 1.5 ns into them); the views now carry one, and with the north clock
-  taps kept off the partitions and resistance-aware layer assignment the
-  rebuild P41b routes with no overflow, setup +2.1 ps and hold +3.8 ps on the
-  global route ([runs/top_rebuild_limits.rst](runs/top_rebuild_limits.rst)).
-  Extraction after detailed routing then finds 440 endpoints under 10 ps of
-  hold (worst -57.7 ps) and 18 long nets. Each ECO round with repeaters
-  routes every signal net again, which makes new long nets, so two rounds end
-  at 21 pins over 320 ps (worst 515.9 ps); sign-off reads setup +39.2 ps
-  and hold +5.1 ps, and fails the run on those pins alone. Those nets run
-  180 um on M3 in the gaps between the banks, since the global router gives
-  M7 over a partition capacity only with M8 in its range. With M8 open at no
-  capacity in the routing stage (P42) the crossings moved onto M7 over the
-  banks and the global route read the same slack, but the detailed route
-  stood at 19 violations from its tenth iteration to its 57th and was
-  stopped. A wire-only ECO of the 35 long nets on P41b (P41c) stopped in the
-  detailed router on untouched nets after a full global route, and got no
-  guides from an incremental one
-  ([runs/top_long_nets_m7.rst](runs/top_long_nets_m7.rst)).
-- Flat clock skew over every register of the die: 133.8 ps at SS after
-  P41b's ECO (target 100 ps), 84.9 ps on its global route. The top's tree is
-  balanced on estimated wires, and extraction reads its taps' registers 40
-  to 60 ps earlier, while the partitions' insertion comes from their views.
-  Each tap's own registers spread by 10 ps or less (two taps by 41 and
-  38 ps). By the analysis of P41b's route, one or two delay buffers in front
-  of 13 taps and the clk_axi gate, as an ECO on the routed database followed
-  by a hold round, leave a window of 85 ps below the latest register; the
-  ECO was not applied, so no skew after it was measured.
 - The top, revision B: no routed bus-interface views, so no sign-off run.
-- Flat timing: the script now annotates every driver that has a load and
-  measures clk_axi from each register's own clock arrival
-  ([runs/flat_timing.rst](runs/flat_timing.rst)). On P41b's sign-off
-  outputs it fails at SS only: setup -3.5 ps on core port inputs, whose
-  budget's reference register moves later when timed flat, and clk skew
-  139.0 ps. FF and shift pass.
-- A whole `make signoff` from a clean checkout. Its partition half was run
-  in this form: both partitions were built from an empty build folder and
-  signed off (P37, P38). The top was rebuilt from synthesis and run through
-  sign-off by hand (P41b); revision B was not, nor its IR-drop split.
+- A whole `make signoff` from a clean checkout: it builds revision B, which
+  does not route. Revision A was run in that form on a new machine (P45):
+  every level built by make from an empty build folder, then the sign-off
+  command on each and the project's flat timing, IR-drop split, SLVT and
+  scan-shift checks, by hand.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
 - The ECO stages repeat the partitions' filler list and the top's rerouting
@@ -190,7 +165,7 @@ checks, `signoff run --early` on every level, and the settings check.
 | `make ci` | the checks above |
 | `make model` | both Murphi models, five minutes at most each |
 | `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, final, views); the eco stage buffers slow register clock pins, then makes threshold swaps |
-| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route`, `make top-eco` and `make top-final` route it, repair its hold and long nets in two ECO rounds and write its GDS (`make top-revb-final` for revision B) |
+| `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route`, `make top-eco` and `make top-final` route it, delay early clock taps in a clock round, repair its hold and long nets in two hold rounds and write its GDS (`make top-revb-final` for revision B) |
 | `make signoff` | every level from a clean checkout, then the sign-off command on each and the project's checks; it has not been run whole |
 | `make check-floorplan`, `make check-settings`, `make checks`, `make checks-fail` | the project's own checks, and each of them failing on its bad input |
 | `make gate-sim` | the stride and core-reset runs on the final netlists of all three levels together |
