@@ -64,7 +64,7 @@ sign-off gate-level check starts registers at random
 | tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | runs P45 and P37 |
 | bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60) (P38); revision B: detailed route stopped at 1 violation (P46), no sign-off | runs P45, P38 and P46 |
 | top, whole sign-off | SIGNOFF PASS | revision A PASS: 30 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, electrical with no pin over 320 ps (worst 288.7 ps), power 100.2 mW, setup +41.7 ps SS, hold +10.0 ps FF); revision B not run | run P45 (commit `1380bb5`); P41b, P32 and P30 before |
-| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +15.6 (B), top +150.7 (A, real views) | runs P25, P32, P40 and the bus interface's rebuild, placement reports |
+| placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +26.4 (B, staggered), top +79.5 (A, P45) | runs P25, P46, P45 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.3% placed (B, staggered) | placement reports, runs P38, P46 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
