@@ -298,9 +298,25 @@ A's netlist with it, four threads:
   after 14 iterations in five hours. The router writes its report only at the
   end, so the last violation's place and kind were not read.
 
-Revision B still has no routed database, views, GDS or sign-off. A next run
-would end the detailed route at a fixed iteration count, read the violation
-from its report and mend it in the ECO stage's route.
+To read where they lie, P46's detailed route was run again outside the flow
+from its ``5_1_grt.odb`` at eight threads with ``-droute_end_iter 30``. It
+went through the same counts (28,367, 9,928, ... 4) and ended after 68
+minutes with 4 violations, all at the fill RAM's south-west corner, below its
+lowest read-data pins (the RAM spans x 62.39 to 95.64 um, y 137.86 to
+184.66 um, pins on its west edge):
+
+.. code-block:: text
+
+   Metal Spacing          VDD and u_fill.ram_rdata[231]   M3  (56.21, 136.33)
+   Metal Spacing          VDD and u_fill.ram_rdata[10]    M3  (61.61, 135.79)
+   Lef58CutSpacingTable   _03913_ and _08129_             V4  (53.64, 137.98)
+   Short                  ram_rdata[0] and ram_rdata[30]  M3  (61.78, 137.77)
+
+The read-data nets of the pins nearest the RAM's bottom turn south on M3
+beside the supply's M3 shapes there. Revision B still has no routed
+database, views, GDS or sign-off. A next run would give those pins room, for
+example by a wider keep-out or a routing blockage under that corner, and
+read the route again.
 
 Not run
 -------
