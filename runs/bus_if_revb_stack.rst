@@ -312,8 +312,8 @@ lowest read-data pins (the RAM spans x 62.39 to 95.64 um, y 137.86 to
    Lef58CutSpacingTable   _03913_ and _08129_             V4  (53.64, 137.98)
    Short                  ram_rdata[0] and ram_rdata[30]  M3  (61.78, 137.77)
 
-The read-data nets of the pins nearest the RAM's bottom turn south on M3
-beside the supply's M3 shapes there. Revision B still has no routed
+Three of them are the read-data nets of the pins nearest the RAM's bottom,
+on M3 beside VDD's M3 shapes there or each other; their routes were not read. Revision B still has no routed
 database, views, GDS or sign-off. A next run would give those pins room, for
 example by a wider keep-out or a routing blockage under that corner, and
 read the route again.
