@@ -64,9 +64,10 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "stamp $@ changed"; fi
 endef
 
+# A stage may run at a thread count of its own (the second argument), which its stamp then holds.
 define run_openroad
 	@echo "== $(PARTITION) $(1)"
-	@$(OPENROAD) -threads $(THREADS) flow/scripts/$(1).tcl >$(B)/$(1).log 2>&1 \
+	@THREADS=$(or $(2),$(THREADS)) $(OPENROAD) -threads $(or $(2),$(THREADS)) flow/scripts/$(1).tcl >$(B)/$(1).log 2>&1 \
 	  || { tail -n 30 $(B)/$(1).log; exit 1; }
 endef
 
@@ -98,11 +99,13 @@ $(B)/2_2_scan.sha: $(B)/2_1_floorplan.odb FORCE
 $(B)/2_2_scan.odb: $(B)/2_2_scan.sha
 	$(call run_openroad,scan)
 
+# With PDN_PIN_CLEAR set, the via stacks in front of the SRAMs' pin edges are taken out (pdn_clear.tcl).
 $(B)/2_3_pdn.sha: $(B)/2_2_scan.odb FORCE
-	$(call stamp,$< flow/scripts/pdn.tcl $(COMMON),$(call settings,PDN))
+	$(call stamp,$< flow/scripts/pdn.tcl $(if $(PDN_PIN_CLEAR),flow/scripts/pdn_clear.tcl) $(COMMON),$(call settings,PDN))
 
 $(B)/2_3_pdn.odb: $(B)/2_3_pdn.sha
 	$(call run_openroad,pdn)
+	$(if $(PDN_PIN_CLEAR),$(call run_openroad,pdn_clear))
 
 $(B)/3_place.sha: $(B)/2_3_pdn.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/place.tcl $(COMMON),$(call settings,PLACE))
@@ -121,7 +124,7 @@ $(B)/5_route.sha: $(B)/4_cts.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/route.tcl $(COMMON),$(call settings,ROUTE))
 
 $(B)/5_route.odb: $(B)/5_route.sha
-	$(call run_openroad,route)
+	$(call run_openroad,route,$(ROUTE_THREADS))
 
 $(B)/5_2_eco.sha: $(B)/5_route.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/eco_clock.tcl flow/scripts/eco_clock_apply.tcl flow/scripts/eco.tcl \
