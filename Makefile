@@ -126,9 +126,13 @@ $(B)/5_route.sha: $(B)/4_cts.odb FORCE
 $(B)/5_route.odb: $(B)/5_route.sha
 	$(call run_openroad,route,$(ROUTE_THREADS))
 
+# With ECO_SLEW_BUFFER (and ECO_SLEW_FILL_WINDOW) set, far loads over ECO_SLEW_LIMIT get a buffer each
+# (eco_slew.tcl). No level sets it yet: its trials on revision B (run P47) stopped in the incremental
+# detailed route with DRT-1231.
 $(B)/5_2_eco.sha: $(B)/5_route.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/eco_clock.tcl flow/scripts/eco_clock_apply.tcl flow/scripts/eco.tcl \
-	  flow/scripts/eco_apply.tcl $(COMMON),$(call settings,ECO) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
+	  flow/scripts/eco_apply.tcl $(if $(ECO_SLEW_BUFFER),flow/scripts/eco_slew.tcl flow/scripts/eco_slew_apply.tcl) \
+	  $(COMMON),$(call settings,ECO) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
 
 $(B)/5_2_eco.odb: $(B)/5_2_eco.sha
 	$(call run_openroad,eco_clock)
@@ -137,6 +141,8 @@ $(B)/5_2_eco.odb: $(B)/5_2_eco.sha
 	$(call run_openroad,eco)
 	$(call run_openroad,eco_apply)
 	@cat $(B)/5_2_eco.rpt
+	$(if $(ECO_SLEW_BUFFER),$(call run_openroad,eco_slew))
+	$(if $(ECO_SLEW_BUFFER),$(call run_openroad,eco_slew_apply))
 
 $(B)/6_final.sha: $(B)/5_2_eco.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/final.tcl flow/scripts/gds.py $(COMMON),$(call settings,FINAL))
