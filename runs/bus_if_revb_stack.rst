@@ -318,15 +318,106 @@ database, views, GDS or sign-off. A next run would give those pins room, for
 example by a wider keep-out or a routing blockage under that corner, and
 read the route again.
 
+Via stacks in front of the pin edges (P47)
+-----------------------------------------
+
+The rerun's database shows why the corner stuck. The core's M5 strap pairs
+lie at 5.4 um pitch, and each drops a via stack (VIA23, VIA34, VIA45, with M3
+and M4 landing pads) onto every rail it crosses, one every 0.54 um. The
+pair at x 61.42 and 61.61 um runs through the fill RAM's halo, 0.8 to 1 um
+west of the pin edge (x 62.39 um), and drops its stacks from the first rail
+below the halo (y 135.8 um) down; the next pair, at 56.0 and 56.2 um, drops
+them all along the pin edge. The 256 read-data pins sit on consecutive M4
+tracks (48 nm pitch) from y 137.9 um up, and their loads lie south of the
+RAM, so the nets of the lowest pins leave west on M4 and turn south at once,
+through the columns of M3 pads. ``ram_rdata[0]`` and ``ram_rdata[30]`` both
+came down the first free M3 track east of the 61.61 um pads (x 61.785 um),
+which is the short; ``ram_rdata[10]`` and ``[231]`` touched the pads of
+the two pairs.
+
+The flow now takes those stacks out for revision B (``pdn_clear.tcl`` after
+the grid, ``PDN_PIN_CLEAR = 7`` um from each pin edge and
+``PDN_PIN_CLEAR_END = 10`` um past each end): 1,888 shapes, 241 stacks in
+front of the fill RAM and 231 in front of the castout RAM. The M5 straps and
+their M6 vias stay, and the rails there take their supply from the next
+pair out (5.4 um further). Placement and the tree do not see the change and
+came out as P46's (setup +26.4 and +28.6 ps, hold +9.8 ps after the tree).
+
+Run P47 (commit ``90b983c``, routing stage at eight threads):
+
+.. code-block:: text
+
+   routing stage  repair: 257 slew buffers, setup +40.3 ps at global route, 440 hold buffers
+   detailed route 28,552  9,246  8,163  2,256  1,683  1,404 ... 994 (9th)  739  513  260  142
+                  83  63  17  17  7  6  4  4  0 (22nd iteration), 60 minutes
+   clock round    no register clock pin over 55 ps
+   ECO            extracted setup -62.0 ps, hold -0.3 ps; after 297 setup, 23 slew and 6 hold
+                  threshold swaps setup +10.6 ps (SS), hold +5.1 ps (FF), 15.8% SLVT
+   final          58.1% utilization, 46,143 cells
+
+The first pass of the clock round, at the common threshold of 50 ps, found
+one leaf whose register clock pins read 50.3 to 50.9 ps at the typical
+corner (sign-off's limit is 60 ps). Its buffer and 23 hold buffers went in
+at the fill RAM's south-west corner, and the round's incremental detailed
+route stopped with ``DRT-1231`` (no access point) on the SE pin of
+``read_addr[1033]_reg``, 30 um away, whose cell and nets no change had
+touched (its net ``net6191`` kept its wires; why the router took it up was
+not read). Revision B's round now starts at 55 ps, and these pins stay
+under the sign-off run's slew check.
+
+Sign-off of P47
+~~~~~~~~~~~~~~~
+
+``signoff run signoff/hca_bus_if_revb.toml --record`` on P47's final
+database: SIGNOFF FAIL, 26 checks passed, one failed (electrical). Setup
++10.6 ps (SS), hold +5.2 ps (FF), power 20.78 mW, IR drop 0.818% on VSS and
+0.798% on VDD (revision A: 0.59%; the worst point is the fill RAM's clock
+buffer at its north-west corner, 59.9 um, inside the cleared band), LVS, DRC
+(38 of 190 windows), equivalence, gate-level runs and mutants pass. The
+electrical check fails on two scan inputs at SS, in both modes:
+
+.. code-block:: text
+
+   slew/func/SS   co_link[64]_reg/SI     353.2 ps (at most 320), driven by read_entry[9]_reg/QN, 95 um away
+                  read_entry[87]_reg/SI  327.9 ps, driven by dout_data[170]_reg/QN
+
+Both drivers are SLVT flops already, so the ECO stage's threshold swaps
+cannot help. A slew step (``eco_slew.tcl`` and ``eco_slew_apply.tcl``: one
+buffer halfway between the driver and its far slow pins, legalised, the nets
+of new and moved cells routed again) found five nets over 300 ps. It was
+tried three times outside the flow on P47's ``5_2_eco.odb``: with all fill
+taken out and placed again, with only the fill around each new buffer taken
+out, and with ``pin_access`` run before the route. Each time the incremental
+detailed route reached 117 to 255 violations at 60% of its first iteration
+and stopped with ``DRT-1231`` on ``read_addr[1033]_reg/SE``, the same pin as
+in the clock round's first pass; where those violations lie was not read,
+since the router writes its report only at the end. The step is in the flow
+behind ``ECO_SLEW_BUFFER``, which no level sets.
+
+Revision B of the top on P47's views (P47)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make top-revb-final`` with revision B's new views: the tree read clk skew
+97.0 ps at SS and 90.5 ps at FF (flat); the global route had no overflow and
+after repair setup +3.8 ps (SS) and hold +5.1 ps (FF); the detailed route
+ended with 0 violations. The clock round then chose its delay buffers
+(predicted skew 91.1 ps) and its incremental detailed route stopped with
+``DRT-1231`` on ``_40370_/SI`` at 60% of the first iteration (106 to 208
+violations open). Revision A's top passed the same round in P45. Revision B
+of the top therefore has no ECO, final database or sign-off run.
+
 Not run
 -------
 
-- Detailed routing to its end (P46 stopped at 1 violation), and so the
-  routed setup and hold.
-- The ECO, final, views and sign-off stages of revision B, and revision B of
-  the top on revision B's views.
-- ``make checks-fail`` as a whole: its new case was run alone.
-- A design review of the changed floorplan.
-- The utilization target of 56% holds at placement (54.6%), where the check
-  reads it. After the tree and the repairs revision B stands at 57.6% and
-  58.5% (P28 stood at 57.6% after the tree).
+- The slew step in the flow: it is behind ``ECO_SLEW_BUFFER``, unset, since
+  its trials stopped at ``DRT-1231``.
+- The ECO, final and sign-off stages of revision B of the top (stopped at
+  ``DRT-1231`` in the clock round).
+- Where the incremental route's open violations lie, and why its pin access
+  loses ``read_addr[1033]_reg/SE`` and ``_40370_/SI``.
+- ``make checks-fail`` as a whole, and the project's own checks (flat
+  timing, IR split, scan shift, SLVT) on revision B.
+- A design review of the changed floorplan and grid.
+- The utilization target of 56% holds at placement (54.3%), where the check
+  reads it. After the tree and the repairs revision B stands at 57.7% and
+  58.1%.

@@ -716,6 +716,39 @@ table.
      - 1, from the 33rd iteration
      - as above
      - bus_if_revb_stack
+   * - P47
+     - hca_bus_if B
+     - P46 with the core straps' via stacks taken out 7 um in front of each SRAM's pin edge (commit 90b983c)
+     - routing stage
+     - 40.3 (global route, repaired)
+     - 0
+     - not read (440 hold buffers)
+     - 0
+     - 0, after 22 iterations (60 minutes, eight threads)
+     - 58.1%
+     - bus_if_revb_stack
+   * - P47
+     - hca_bus_if B
+     - as above
+     - ECO and final; sign-off run
+     - 10.6 (SS)
+     - 0
+     - 5.2 (FF)
+     - n/a
+     - 0; sign-off DRC passes (38 windows)
+     - 46,143 cells, 15.8% SLVT; SIGNOFF FAIL on electrical only (two scan inputs at 353.2 and 327.9 ps, limit 320); IR 0.82%
+     - bus_if_revb_stack
+   * - P47
+     - hca_top B
+     - on revision B's P47 views
+     - global route, detailed route; clock round stopped
+     - 3.8 (global route)
+     - 0
+     - 5.1 (global route)
+     - 0
+     - 0 after detailed route; clock round's route stopped at DRT-1231
+     - clk skew 97.0 ps SS, 90.5 ps FF after the tree
+     - bus_if_revb_stack
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
