@@ -394,6 +394,35 @@ in the clock round's first pass; where those violations lie was not read,
 since the router writes its report only at the end. The step is in the flow
 behind ``ECO_SLEW_BUFFER``, which no level sets.
 
+Slew repair at the routing stage (P48)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+On P47's routing-stage database the placement estimate of the two slow
+scan inputs read 259.5 ps (``co_link[64]_reg/SI``) and 251.0 ps
+(``read_entry[87]_reg/SI``), so extraction read them 31 to 36% above the
+estimate, past the routing stage's repair target of 256 ps (20% under the
+limit). Revision B now repairs to 30% under it, 224 ps
+(``ROUTE_SLEW_MARGIN = 30``, commit ``c0b8add``). Run P48 rebuilt the
+routing stage and what follows:
+
+.. code-block:: text
+
+   routing stage  repair: 260 slew violations, 319 buffers in 165 nets, setup +40.2 ps, 435 hold buffers
+   detailed route 28,360  9,032  8,051  1,918 ... 823 (9th)  438  332  100  68  68  68  0 (16th iteration)
+   clock round    one leaf at 59.1 to 60.2 ps: a buffer and 24 hold buffers; its incremental route
+                  ended with 0 violations (no DRT-1231 this time)
+   ECO            extracted setup -64.3 ps, hold -3.6 ps; after 290 setup and 7 hold swaps
+                  setup +6.7 ps (SS), hold -0.5 ps (FF, flow's estimate), 15.7% SLVT, 58.2%
+
+``signoff run signoff/hca_bus_if_revb.toml`` on P48: SIGNOFF OPEN, 27
+checks pass (setup +6.65 ps, hold +3.3 ps, IR 0.819%, power 20.78 mW, DRC,
+LVS, record 21 of 21), and electrical stays open on one pin:
+``read_entry[87]_reg/SI`` 348.1 ps at SS (P47: 327.9 ps), 315.9 ps at TT.
+``co_link[64]_reg/SI`` is no longer over. This is the third attempt at the
+slew that missed (swaps, the slew step, the repair margin); the pin stays on
+the pending list with its figure. Its hop from ``dout_data[170]_reg`` and
+why it read slower in P48 were not read.
+
 Revision B of the top on P47's views (P47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -411,6 +440,7 @@ Not run
 
 - The slew step in the flow: it is behind ``ECO_SLEW_BUFFER``, unset, since
   its trials stopped at ``DRT-1231``.
+- Revision B of the top on P48's views (the top was built on P47's).
 - The ECO, final and sign-off stages of revision B of the top (stopped at
   ``DRT-1231`` in the clock round).
 - Where the incremental route's open violations lie, and why its pin access

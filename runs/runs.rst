@@ -749,6 +749,17 @@ table.
      - 0 after detailed route; clock round's route stopped at DRT-1231
      - clk skew 97.0 ps SS, 90.5 ps FF after the tree
      - bus_if_revb_stack
+   * - P48
+     - hca_bus_if B
+     - P47 with the routing stage's slew repair to 224 ps (commit c0b8add)
+     - routing stage to sign-off run
+     - 6.7 (SS, sign-off 6.65)
+     - 0
+     - 3.3 (FF, sign-off)
+     - 0
+     - 0 after 16 iterations; sign-off DRC passes
+     - 46,232 cells, 58.2%, 15.7% SLVT; SIGNOFF OPEN on electrical (read_entry[87]_reg/SI 348.1 ps at SS); IR 0.82%
+     - bus_if_revb_stack
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

@@ -30,11 +30,11 @@ buffers in front of the taps that extraction reads early (skew 123.6 to
 net's routed wire and route again only the nets at new cells. Revision B of
 the bus interface now staggers its SRAMs and takes the core straps' via
 stacks out of a 7 um band in front of each SRAM's pin edge, and it routes
-with no violation (run P47,
+with no violation (runs P47 and P48,
 [runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)); its whole
-sign-off run fails only on two scan inputs over the slew limit at SS
-(353.2 and 327.9 ps, limit 320), and revision B of the top, routed clean on
-its views, stops in its clock round's incremental route (`DRT-1231`). So
+sign-off run (P48) is `SIGNOFF OPEN` on one scan input over the slew limit
+at SS (348.1 ps, limit 320), and revision B of the top, routed clean on
+P47's views, stops in its clock round's incremental route (`DRT-1231`). So
 revision B has no sign-off at the bus interface or the top. The open items
 stand in [signoff/pending](signoff/pending).
 
@@ -43,9 +43,11 @@ P45's partitions were built from an empty build folder by the flow of commit
 `72c8012` (the next commit, `407556c`, changed only revision B's branch of
 the floorplan script); P45's top was built on their views by the flow of
 commit `1380bb5`, and all three were signed off with the sign-off command
-1.6d at commit `1380bb5`'s bench. P46 was built by the flow of `407556c`, and P47
+1.6d at commit `1380bb5`'s bench. P46 was built by the flow of `407556c`, P47
 (revision B of the bus interface and of the top) by the flow of `90b983c`,
-signed off with the sign-off command 1.6d.
+and P48 (revision B of the bus interface) by the flow of `c0b8add`, each
+run through the sign-off command 1.6d. Revision B's rows of runs/signoff.csv
+come from P47's run.
 Earlier runs: the tag bank's P37 and the bus interface's P38 were built by
 the flow of `1e4c3ef` (views again by `f96ea27`), the top's P41b by the flow
 of `4a5ff52`, P32 by `6726db6` and P30 by `83fedee`. Flow figures are the
@@ -68,11 +70,11 @@ sign-off gate-level check starts registers at random
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | sign-off mutants check, run P45 |
 | tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | runs P45 and P37 |
-| bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60) (P38); revision B FAIL: 26 checks pass, setup +10.6 ps (SS), hold +5.2 ps (FF), 0 router violations; electrical fails on co_link[64]_reg/SI 353.2 ps and read_entry[87]_reg/SI 327.9 ps at SS (limit 320) | runs P45, P38 and P47 |
+| bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60) (P38); revision B OPEN: 27 checks pass, setup +6.65 ps (SS), hold +3.3 ps (FF), 0 router violations; electrical open on read_entry[87]_reg/SI 348.1 ps at SS (limit 320) (P48; P47 had two pins, 353.2 and 327.9 ps) | runs P45, P38, P47 and P48 |
 | top, whole sign-off | SIGNOFF PASS | revision A PASS: 30 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, electrical with no pin over 320 ps (worst 288.7 ps), power 100.2 mW, setup +41.7 ps SS, hold +10.0 ps FF); revision B routed with 0 violations on P47's views, clock round stopped at DRT-1231, not run | run P45 (commit `1380bb5`); P41b, P32 and P30 before |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +26.4 (B, staggered), top +79.5 (A, P45) | runs P25, P46, P45 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
-| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.3% placed and 58.1% routed (B, staggered) | placement reports, runs P38, P47 |
+| utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.3% placed and 58.2% routed (B, staggered) | placement reports, runs P38, P48 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
 | SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.3% (A) and 8.3% (B), routed | check_slvt.tcl on P45; P33 for B |
@@ -80,7 +82,7 @@ sign-off gate-level check starts registers at random
 | clock skew, flat | at most 100 ps | clk 91.6 ps at SS and 68.1 ps at FF, clk_axi 26.0 and 15.8 ps, over every register of the die (P45; P41b 133.8 and 87.6) | check_flat_timing.sh on P45's sign-off outputs, one corner per session |
 | clk insertion delay, flat | at most 595 ps | 525.2 ps at SS, 346.9 ps at FF | check_flat_timing.sh on P45 |
 | clk_axi insertion delay | at most 714 ps | 457.8 ps at SS, 293.6 ps at FF | check_flat_timing.sh on P45 |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.32% (sign-off); 0.59% and 0.62% summed with the top; bus interface revision B 0.82% (sign-off, P47), its split not run | run P45, P47, check_ir_split.tcl |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.32% (sign-off); 0.59% and 0.62% summed with the top; bus interface revision B 0.82% (sign-off, P47 and P48), its split not run | runs P45, P48, check_ir_split.tcl |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
 
 ## What is closed and what is open
@@ -146,12 +148,17 @@ Open:
   via stacks that the core straps drop in front of the fill RAM's pin
   edge; with those taken out (P47) the detailed route ends with none after
   22 iterations, and the ECO leaves setup +10.6 ps and hold +5.2 ps. Its
-  sign-off run fails on two scan inputs at SS, 353.2 and 327.9 ps against
+  sign-off run failed on two scan inputs at SS, 353.2 and 327.9 ps against
   320, whose drivers are SLVT already; a slew step that buffers them
-  (`eco_slew.tcl`, behind `ECO_SLEW_BUFFER`, unset) stops in its incremental
-  detailed route with `DRT-1231` on a pin that no change touched. Revision B's
-  clock round starts at 55 ps instead of 50 for the same reason.
-- The top, revision B: on P47's views it routes with 0 violations (setup
+  (`eco_slew.tcl`, behind `ECO_SLEW_BUFFER`, unset) stopped in its
+  incremental detailed route with `DRT-1231` on a pin that no change
+  touched, and revision B's clock round starts at 55 ps instead of 50 for the
+  same reason. With the routing stage repairing slew to 224 ps (P48) the
+  route ends clean after 16 iterations and the sign-off run is `SIGNOFF OPEN`
+  with 27 checks passing (setup +6.65 ps, hold +3.3 ps) and one pin open,
+  `read_entry[87]_reg/SI` at 348.1 ps: three attempts at that slew have
+  missed, and it stays on the pending list.
+- The top, revision B: not rebuilt on P48's views. On P47's views it routes with 0 violations (setup
   +3.8 ps, hold +5.1 ps at global route), and its clock round's incremental
   route stops with `DRT-1231` on `_40370_/SI`; no ECO, final database or
   sign-off run. Why the router's incremental runs lose these access points
@@ -164,7 +171,7 @@ Open:
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
 - The ECO stages repeat the partitions' filler list and the top's rerouting
-  code (`duplicates` lists them), and the top's final stage renames nets that
+  code (`duplicates` lists them; the unused slew step adds a third copy), and the top's final stage renames nets that
   share an instance's name instead of the tree stage naming them apart.
 - A burst of 16 misses to one bank within four cycles, with the fabric
   accepting no request, answers CST_RETRY from the bank's four replay slots;
