@@ -128,8 +128,7 @@ Closed:
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level. The last
-  rehearsal on a clean clone (commit `d61b25b`, empty HOME) passed in 1,210 s
-  on seven cores.
+  rehearsal on a clean clone (commit `c7bbe78`, empty HOME) passed in 666 s.
 
 Open:
 
