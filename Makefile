@@ -71,6 +71,18 @@ define run_openroad
 	  || { tail -n 30 $(B)/$(1).log; exit 1; }
 endef
 
+# A step whose detailed route stopped with DRT-1231 runs again in a new session, up to four times
+# (flow/scripts/drt_retry.tcl); the log of each stopped session is kept with its number.
+define run_openroad_retry
+	@echo "== $(PARTITION) $(1)"
+	@rm -f $(B)/$(1)_drt_retry.txt $(B)/$(1)_try*.log; for try in 1 2 3 4 5; do \
+	  DRT_RETRY_FILE=$(B)/$(1)_drt_retry.txt THREADS=$(or $(2),$(THREADS)) $(OPENROAD) -threads $(or $(2),$(THREADS)) \
+	    flow/scripts/$(1).tcl >$(B)/$(1).log 2>&1 && break; \
+	  if [ $$try -lt 5 ] && grep -q "^drt_retry: DRT-1231" $(B)/$(1).log; then mv $(B)/$(1).log $(B)/$(1)_try$$try.log; \
+	  else tail -n 30 $(B)/$(1).log; exit 1; fi; \
+	done
+endef
+
 $(NETLIST:.v=.sha): $(SYNTH_FILES) FORCE
 	$(call stamp,$(SYNTH_FILES) flow/scripts/synth.tcl,$(call settings,SYNTH))
 
@@ -127,12 +139,12 @@ $(B)/5_route.odb: $(B)/5_route.sha
 	$(call run_openroad,route,$(ROUTE_THREADS))
 
 # With ECO_SLEW_BUFFER (and ECO_SLEW_FILL_WINDOW) set, far loads over ECO_SLEW_LIMIT get a buffer each
-# (eco_slew.tcl). No level sets it yet: its trials on revision B (run P47) stopped in the incremental
-# detailed route with DRT-1231.
+# (eco_slew.tcl), routed at the routing stage's thread count, in a new session again after DRT-1231
+# (drt_retry.tcl). Only revision B of the bus interface sets it.
 $(B)/5_2_eco.sha: $(B)/5_route.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/eco_clock.tcl flow/scripts/eco_clock_apply.tcl flow/scripts/eco.tcl \
-	  flow/scripts/eco_apply.tcl $(if $(ECO_SLEW_BUFFER),flow/scripts/eco_slew.tcl flow/scripts/eco_slew_apply.tcl) \
-	  $(COMMON),$(call settings,ECO) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT))
+	  flow/scripts/eco_apply.tcl $(if $(ECO_SLEW_BUFFER),flow/scripts/eco_slew.tcl flow/scripts/eco_slew_apply.tcl flow/scripts/drt_retry.tcl) \
+	  $(COMMON),$(call settings,ECO) ROUTE_ADJUSTMENT=$(ROUTE_ADJUSTMENT)$(if $(ECO_SLEW_BUFFER), ROUTE_THREADS=$(ROUTE_THREADS)))
 
 $(B)/5_2_eco.odb: $(B)/5_2_eco.sha
 	$(call run_openroad,eco_clock)
@@ -142,7 +154,8 @@ $(B)/5_2_eco.odb: $(B)/5_2_eco.sha
 	$(call run_openroad,eco_apply)
 	@cat $(B)/5_2_eco.rpt
 	$(if $(ECO_SLEW_BUFFER),$(call run_openroad,eco_slew))
-	$(if $(ECO_SLEW_BUFFER),$(call run_openroad,eco_slew_apply))
+	$(if $(ECO_SLEW_BUFFER),$(call run_openroad_retry,eco_slew_apply,$(ROUTE_THREADS)))
+	$(if $(ECO_SLEW_BUFFER),@cat $(B)/5_2_slew.rpt)
 
 $(B)/6_final.sha: $(B)/5_2_eco.odb FORCE
 	$(call stamp,$< $(SDC) flow/scripts/final.tcl flow/scripts/gds.py $(COMMON),$(call settings,FINAL))

@@ -10,6 +10,12 @@ TOP_SDC := flow/sdc/hca_top.sdc
 TOP_PINS := flow/top_pins.tcl
 TOP_COMMON := flow/common.tcl flow/scripts/partitions_top.tcl
 TOP_ECO_SCRIPTS := flow/scripts/eco_top.tcl flow/scripts/eco_clock_top.tcl flow/scripts/eco_top_apply.tcl
+# Revision B's ECO rounds route with retries after DRT-1231 (drt_retry.tcl): its clock round on run P47's
+# views stopped there. Revision A's rounds routed without a stop (run P45) and keep the plain route.
+TOP_ECO_APPLY_A := flow/scripts/eco_top_apply.tcl
+TOP_ECO_APPLY_B := flow/scripts/eco_top_apply_retry.tcl
+TOP_ECO_RETRY_SCRIPTS_A :=
+TOP_ECO_RETRY_SCRIPTS_B := flow/scripts/eco_top_apply_retry.tcl flow/scripts/drt_retry.tcl
 # Every run of the top takes four cores of its own.
 TOP_CPUS ?= 11-14
 TOP_OPENROAD := taskset -c $(TOP_CPUS) openroad -no_init -no_splash -exit -threads 4
@@ -212,9 +218,14 @@ define top_eco
 	    || { tail -n 30 $(1)/eco_top_$(3)_$$corner.log; exit 1; }; \
 	  grep -h "^eco_top:\|^eco_clock_top:" $(1)/eco_top_$(3)_$$corner.log; \
 	done
-	@$(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_KIND=$(4) ECO_FROM=$(2) ECO_TO=$(3) \
-	  THREADS=$(TOP_THREADS_ROUTE) $(TOP_ROUTE_OPENROAD) flow/scripts/eco_top_apply.tcl >$(1)/eco_top_apply_$(3).log 2>&1 \
-	  || { tail -n 30 $(1)/eco_top_apply_$(3).log; exit 1; }
+	@rm -f $(1)/$(3)_drt_retry.txt $(1)/eco_top_apply_$(3)_try*.log; for try in 1 2 3 4 5; do \
+	  $(call top_env,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1))),$(REVISION_OF_$(1))) ECO_KIND=$(4) ECO_FROM=$(2) ECO_TO=$(3) \
+	    DRT_RETRY_FILE=$(1)/$(3)_drt_retry.txt THREADS=$(TOP_THREADS_ROUTE) $(TOP_ROUTE_OPENROAD) \
+	    $(TOP_ECO_APPLY_$(REVISION_OF_$(1))) >$(1)/eco_top_apply_$(3).log 2>&1 && break; \
+	  if [ $$try -lt 5 ] && grep -q "^drt_retry: DRT-1231" $(1)/eco_top_apply_$(3).log; then \
+	    mv $(1)/eco_top_apply_$(3).log $(1)/eco_top_apply_$(3)_try$$try.log; \
+	  else tail -n 30 $(1)/eco_top_apply_$(3).log; exit 1; fi; \
+	done
 	@cat $(1)/$(3).rpt
 endef
 
@@ -288,21 +299,21 @@ $(1)/5_route.odb: $(1)/5_route.sha
 
 $(1)/5_2_eco.sha: $(1)/5_route.odb FORCE
 	$$(call top_stamp,$(1)/5_route.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
-	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_ECO_RETRY_SCRIPTS_$(REVISION_OF_$(1))) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
 
 $(1)/5_2_eco.odb: $(1)/5_2_eco.sha
 	$$(call top_eco,$(1),5_route,5_2_eco,clock)
 
 $(1)/5_3_eco.sha: $(1)/5_2_eco.odb FORCE
 	$$(call top_stamp,$(1)/5_2_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
-	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_ECO_RETRY_SCRIPTS_$(REVISION_OF_$(1))) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
 
 $(1)/5_3_eco.odb: $(1)/5_3_eco.sha
 	$$(call top_eco,$(1),5_2_eco,5_3_eco,hold)
 
 $(1)/5_4_eco.sha: $(1)/5_3_eco.odb FORCE
 	$$(call top_stamp,$(1)/5_3_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
-	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_ECO_RETRY_SCRIPTS_$(REVISION_OF_$(1))) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
 
 $(1)/5_4_eco.odb: $(1)/5_4_eco.sha
 	$$(call top_eco,$(1),5_3_eco,5_4_eco,hold)

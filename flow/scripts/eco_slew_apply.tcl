@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scripts/drt_retry.tcl
 
 # SLEW REPEATERS, PLACED AND ROUTED
 # The buffers that eco_slew.tcl chose go in on the routed database: each at its point halfway between
@@ -131,6 +132,9 @@ set_routing_layers -signal M2-M6 -clock M4-M6
 set_global_routing_layer_adjustment M2-M6 $::env(ROUTE_ADJUSTMENT)
 global_route -allow_congestion
 detailed_route -output_drc $build/5_2_slew_drc.rpt -verbose 1
+foreach pin [drt_retry_pins] {
+  puts $report "DRT-1231 on $pin in an earlier session: its net's wires destroyed and routed again"
+}
 close $report
 
 save_stage 5_2_eco
