@@ -423,6 +423,49 @@ slew that missed (swaps, the slew step, the repair margin); the pin stays on
 the pending list with its figure. Its hop from ``dout_data[170]_reg`` and
 why it read slower in P48 were not read.
 
+Slew step with a retried route (P49)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slew step's trials on P47 stopped at ``DRT-1231``, and so did revision
+B's top clock round. A trial on the top's P47 database showed what serves:
+routed again in the same session after the error, with the pin's net
+(``_02171_`` on ``_40370_/SI``) unrouted, the clock round stood at 98
+violations from its 4th iteration to its 44th and ended so; run again in a
+new session with that net unrouted from the start, it ended with 0
+violations in 5 iterations. The flow now has ``drt_retry.tcl``: after
+``DRT-1231`` the step writes the pins the router names to a list and stops,
+and the Makefile runs the step again in a new session, at most four times,
+with those pins' nets unrouted before the detailed route (commit
+``c98db5b``). Revision B's top ECO rounds and revision B's slew step run so;
+revision A's levels keep their stamps.
+
+Revision B now sets the slew step (``ECO_SLEW_BUFFER = BUFx4_ASAP7_75t_SL``,
+``ECO_SLEW_FILL_WINDOW = 3``, limit 300 ps at SS by the flow's extraction).
+Run P49 (flow ``c98db5b``) rebuilt the ECO stage from P48's routing-stage
+database; the clock round and the swaps gave P48's figures again, and the
+slew step found one input over 300 ps:
+
+.. code-block:: text
+
+   eco_slew       read_entry[87]_reg/SI 348.1 ps, on _07880_ from dout_data[170]_reg/QN
+   eco_slew_apply ecoslew_010148 (BUFx4, SLVT) at (46.3, 86.7) um, 74 fill cells out, 3 cells
+                  placed or moved, 7 nets routed again
+   detailed route 100  26  8  0 (4th iteration, 4.4 minutes at eight threads), no DRT-1231
+
+The same step on a copy of P48's ECO database, before it went into the flow,
+gave the same report, and the flow's extraction of that result read the
+worst input pin at 299.6 ps (``place5222/A``).
+
+``signoff run signoff/hca_bus_if_revb.toml --record`` on P49, after the
+pending row for electrical was removed (a first run said that nothing failed
+under it): **SIGNOFF PASS**, 27 checks pass. Setup +6.47 ps (SS), hold
++3.32 ps (FF), worst slew 299.6 ps at SS (``place5222/A``, limit 320),
+clock skew 82.6 ps, port skew 55.6 ps, clock-pin slew 39.0 ps, IR drop
+0.819%, power 20.78 mW, 46,233 cells, 58.2%, DRC, LVS, equivalence,
+gate-level runs, bench, coverage and mutants. The project's scan-shift check
+on P49's final database passes all 26 chains. The layout picture
+``hca_bus_if_revb_final.png`` is P49's final database.
+
 Revision B of the top on P47's views (P47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -438,16 +481,15 @@ of the top therefore has no ECO, final database or sign-off run.
 Not run
 -------
 
-- The slew step in the flow: it is behind ``ECO_SLEW_BUFFER``, unset, since
-  its trials stopped at ``DRT-1231``.
-- Revision B of the top on P48's views (the top was built on P47's).
-- The ECO, final and sign-off stages of revision B of the top (stopped at
-  ``DRT-1231`` in the clock round).
+- The retry itself in a flow run: neither P49's slew step nor revision B's
+  top on P49's views met ``DRT-1231``; the retry was seen to work only in
+  the trial on the top's P47 database described above.
 - Where the incremental route's open violations lie, and why its pin access
   loses ``read_addr[1033]_reg/SE`` and ``_40370_/SI``.
-- ``make checks-fail`` as a whole, and the project's own checks (flat
-  timing, IR split, scan shift, SLVT) on revision B.
+- Revision B's top on P49's views to sign-off, and the project's flat
+  timing, IR-split and SLVT checks on revision B (at this record's commit).
+- ``make checks-fail`` as a whole.
 - A design review of the changed floorplan and grid.
 - The utilization target of 56% holds at placement (54.3%), where the check
   reads it. After the tree and the repairs revision B stands at 57.7% and
-  58.1%.
+  58.2%.

@@ -760,6 +760,17 @@ table.
      - 0 after 16 iterations; sign-off DRC passes
      - 46,232 cells, 58.2%, 15.7% SLVT; SIGNOFF OPEN on electrical (read_entry[87]_reg/SI 348.1 ps at SS); IR 0.82%
      - bus_if_revb_stack
+   * - P49
+     - hca_bus_if B
+     - P48 with the ECO stage's slew step and a route retried after DRT-1231 (commit c98db5b)
+     - ECO stage to sign-off run
+     - 6.7 (SS, sign-off 6.47)
+     - 0
+     - 3.3 (FF, sign-off)
+     - n/a
+     - 0 after the slew step's 4 iterations; sign-off DRC passes
+     - 46,233 cells, 58.2%, 15.7% SLVT; SIGNOFF PASS, worst slew 299.6 ps at SS; IR 0.82%
+     - bus_if_revb_stack
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run

@@ -25,18 +25,18 @@ hca_bus_if_revb,bench_lines_fab_out_per_kcycle,500
 hca_bus_if_revb,bench_lookups_per_kcycle,3000
 hca_bus_if_revb,bench_snoop_latency_max,6
 hca_bus_if_revb,bench_snoops_per_kcycle,1000
-hca_bus_if_revb,cell_area_um2,6922.8
+hca_bus_if_revb,cell_area_um2,6937.7
 hca_bus_if_revb,core_area_um2,17370
 hca_bus_if_revb,die_area_um2,18004.8
 hca_bus_if_revb,excepted_endpoints,0
 hca_bus_if_revb,exceptions,1
-hca_bus_if_revb,hold_slack_ns,0.005192
+hca_bus_if_revb,hold_slack_ns,0.003318
 hca_bus_if_revb,period_ns,1.25
-hca_bus_if_revb,power_mw,20.7846
-hca_bus_if_revb,setup_slack_ns,0.01058
+hca_bus_if_revb,power_mw,20.7764
+hca_bus_if_revb,setup_slack_ns,0.006468
 hca_bus_if_revb,synth_cells,38239
 hca_bus_if_revb,timed_endpoints,47443
-hca_bus_if_revb,wire_length_um,476211
+hca_bus_if_revb,wire_length_um,476401
 hca_tag_bank,bench_lines_da_in_per_kcycle,500
 hca_tag_bank,bench_lines_da_out_per_kcycle,500
 hca_tag_bank,bench_lines_fab_in_per_kcycle,500
