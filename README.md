@@ -10,7 +10,8 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
 ![Revision A of the top after detailed routing and its three ECO rounds, run P45 (density map, partitions in red; written by flow/scripts/image_top.tcl with TOP_IMAGE_STAGE=6_final)](runs/hca_top_p45_final.png)
 
-**Revision A is signed off; revision B is not.** Every level of revision A
+**Revision A is signed off at every level; revision B's bus interface is
+signed off, and revision B's top is not yet.** Every level of revision A
 ends its whole sign-off run in `SIGNOFF PASS`: the tag bank and the bus
 interface, rebuilt from an empty build folder on a new machine (run P45,
 the same figures as P37 and P38), and the top (run P45), with setup
@@ -28,15 +29,15 @@ partition obstruction's side edges, where P42's detailed route had stuck at
 buffers in front of the taps that extraction reads early (skew 123.6 to
 86.3 ps); and the hold rounds hold the placed cells, put each repeater on its
 net's routed wire and route again only the nets at new cells. Revision B of
-the bus interface now staggers its SRAMs and takes the core straps' via
-stacks out of a 7 um band in front of each SRAM's pin edge, and it routes
-with no violation (runs P47 and P48,
-[runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)); its whole
-sign-off run (P48) is `SIGNOFF OPEN` on one scan input over the slew limit
-at SS (348.1 ps, limit 320), and revision B of the top, routed clean on
-P47's views, stops in its clock round's incremental route (`DRT-1231`). So
-revision B has no sign-off at the bus interface or the top. The open items
-stand in [signoff/pending](signoff/pending).
+the bus interface staggers its SRAMs, takes the core straps' via stacks out
+of a 7 um band in front of each SRAM's pin edge, and buffers its one slow
+scan input in the ECO stage; its whole sign-off run ends in `SIGNOFF PASS`
+(run P49: setup +6.47 ps at SS, hold +3.32 ps at FF, worst slew 299.6 ps,
+[runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)). An incremental
+detailed route that stops with `DRT-1231` now runs again in a new session
+with the named pins' nets unrouted, which took revision B's top through the
+clock round where it had stopped. The open items stand in
+[signoff/pending](signoff/pending).
 
 The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
 P45's partitions were built from an empty build folder by the flow of commit
@@ -45,9 +46,10 @@ the floorplan script); P45's top was built on their views by the flow of
 commit `1380bb5`, and all three were signed off with the sign-off command
 1.6d at commit `1380bb5`'s bench. P46 was built by the flow of `407556c`, P47
 (revision B of the bus interface and of the top) by the flow of `90b983c`,
-and P48 (revision B of the bus interface) by the flow of `c0b8add`, each
-run through the sign-off command 1.6d. Revision B's rows of runs/signoff.csv
-come from P47's run.
+P48 (revision B of the bus interface) by the flow of `c0b8add`, and P49
+(revision B of the bus interface from its ECO stage) by the flow of
+`c98db5b`, each run through the sign-off command 1.6d. Revision B's bus
+interface rows of runs/signoff.csv come from P49's run.
 Earlier runs: the tag bank's P37 and the bus interface's P38 were built by
 the flow of `1e4c3ef` (views again by `f96ea27`), the top's P41b by the flow
 of `4a5ff52`, P32 by `6726db6` and P30 by `83fedee`. Flow figures are the
@@ -70,7 +72,7 @@ sign-off gate-level check starts registers at random
 | coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | sign-off coverage check, eleven runs |
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | sign-off mutants check, run P45 |
 | tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | runs P45 and P37 |
-| bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60) (P38); revision B OPEN: 27 checks pass, setup +6.65 ps (SS), hold +3.3 ps (FF), 0 router violations; electrical open on read_entry[87]_reg/SI 348.1 ps at SS (limit 320) (P48; P47 had two pins, 353.2 and 327.9 ps) | runs P45, P38, P47 and P48 |
+| bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60) (P38); revision B PASS: 27 checks pass, setup +6.47 ps (SS), hold +3.32 ps (FF), worst slew 299.6 ps at SS (limit 320), port skew 55.6 ps, 0 router violations (P49; P48 was OPEN on one scan input at 348.1 ps) | runs P45, P38, P48 and P49 |
 | top, whole sign-off | SIGNOFF PASS | revision A PASS: 30 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, electrical with no pin over 320 ps (worst 288.7 ps), power 100.2 mW, setup +41.7 ps SS, hold +10.0 ps FF); revision B routed with 0 violations on P47's views, clock round stopped at DRT-1231, not run | run P45 (commit `1380bb5`); P41b, P32 and P30 before |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +26.4 (B, staggered), top +79.5 (A, P45) | runs P25, P46, P45 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
@@ -108,6 +110,17 @@ Closed:
   (P38, and P45 on a new machine). Registers placed far from their clock gate's others now get a copy
   of the gate before the tree is built (46 copies), which took the port skew
   from 72 to 28.2 ps ([runs/clock_pin_slew_eco.rst](runs/clock_pin_slew_eco.rst)).
+- The bus interface, revision B, signed off: `SIGNOFF PASS` on its whole run
+  (P49). In revision A's floorplan global routing overflowed at the mouth of
+  the 28 um channel between its two SRAMs (P28, P29,
+  [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)), and with
+  both SRAMs stacked on the west side (P40, P43) detailed routing did not
+  end. The flow staggers them (castout RAM in the south-west corner, fill
+  RAM in the north-east corner), takes the core straps' via stacks out in
+  front of each pin edge (P47: 0 violations in 22 iterations), repairs slew
+  at the routing stage to 224 ps (P48), and buffers the last scan input over
+  300 ps in the ECO stage (P49: `read_entry[87]_reg/SI`, 348.1 ps before)
+  ([runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)).
 - The partitions' floorplans: clock pins on a track inside the outline, the
   bus interface's east pins in bit order facing the top, and a bus-interface
   tree of 290 ps and 55 ps spread at placement.
@@ -132,36 +145,10 @@ Closed:
 
 Open:
 
-- The bus interface, revision B: in revision A's floorplan global routing
-  overflowed at the mouth of the 28 um channel between its two SRAMs (runs
-  P28, P29, [runs/bus_if_revb_channel.rst](runs/bus_if_revb_channel.rst)),
-  and with both SRAMs stacked on the west side (P40, P43) the band beside the
-  castout RAM lacked vertical tracks and detailed routing did not end
-  ([runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)). The flow now
-  staggers them: the castout RAM in the south-west corner, 5.4 um up,
-  facing east, and the fill RAM in the north-east corner, facing west. Run
-  P46 placed it with setup +26.4 ps (54.3%), built the tree with setup
-  +28.6 ps and hold +9.8 ps, and its detailed route went from 28,367
-  violations to 1 in 33 iterations (P40 stood at 1,054 after 14), but stayed
-  at 1 through the 45th and was stopped. Its last violations lay among the
-  via stacks that the core straps drop in front of the fill RAM's pin
-  edge; with those taken out (P47) the detailed route ends with none after
-  22 iterations, and the ECO leaves setup +10.6 ps and hold +5.2 ps. Its
-  sign-off run failed on two scan inputs at SS, 353.2 and 327.9 ps against
-  320, whose drivers are SLVT already; a slew step that buffers them
-  (`eco_slew.tcl`, behind `ECO_SLEW_BUFFER`, unset) stopped in its
-  incremental detailed route with `DRT-1231` on a pin that no change
-  touched, and revision B's clock round starts at 55 ps instead of 50 for the
-  same reason. With the routing stage repairing slew to 224 ps (P48) the
-  route ends clean after 16 iterations and the sign-off run is `SIGNOFF OPEN`
-  with 27 checks passing (setup +6.65 ps, hold +3.3 ps) and one pin open,
-  `read_entry[87]_reg/SI` at 348.1 ps: three attempts at that slew have
-  missed, and it stays on the pending list.
-- The top, revision B: not rebuilt on P48's views. On P47's views it routes with 0 violations (setup
-  +3.8 ps, hold +5.1 ps at global route), and its clock round's incremental
-  route stops with `DRT-1231` on `_40370_/SI`; no ECO, final database or
-  sign-off run. Why the router's incremental runs lose these access points
-  was not found.
+- The top, revision B: being rebuilt on P49's views at this commit (it had
+  stopped at `DRT-1231` in its clock round on P47's views, which the retried
+  route now passes); no final database or sign-off run yet, and the
+  project's flat timing, IR-split and SLVT checks have not run on revision B.
 - A whole `make signoff` from a clean checkout: it builds revision B, which
   does not sign off. Revision A was run in that form on a new machine (P45):
   every level built by make from an empty build folder, then the sign-off
@@ -170,7 +157,7 @@ Open:
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
 - The ECO stages repeat the partitions' filler list and the top's rerouting
-  code (`duplicates` lists them; the unused slew step adds a third copy), and the top's final stage renames nets that
+  code (`duplicates` lists them; revision B's slew step adds a third copy), and the top's final stage renames nets that
   share an instance's name instead of the tree stage naming them apart.
 - A burst of 16 misses to one bank within four cycles, with the fabric
   accepting no request, answers CST_RETRY from the bank's four replay slots;
