@@ -469,6 +469,10 @@ on P49's final database passes all 26 chains. The layout picture
 Revision B of the top on P47's views (P47)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+Revision B of the top on P49's views, to sign-off, is in
+``top_revb_signoff.rst``.
+
+
 ``make top-revb-final`` with revision B's new views: the tree read clk skew
 97.0 ps at SS and 90.5 ps at FF (flat); the global route had no overflow and
 after repair setup +3.8 ps (SS) and hold +5.1 ps (FF); the detailed route
@@ -481,13 +485,11 @@ of the top therefore has no ECO, final database or sign-off run.
 Not run
 -------
 
-- The retry itself in a flow run: neither P49's slew step nor revision B's
-  top on P49's views met ``DRT-1231``; the retry was seen to work only in
-  the trial on the top's P47 database described above.
+- The retry in the slew step: P49's slew step met no ``DRT-1231``. In
+  revision B's top on P49's views it ran once in each hold round
+  (``top_revb_signoff.rst``).
 - Where the incremental route's open violations lie, and why its pin access
   loses ``read_addr[1033]_reg/SE`` and ``_40370_/SI``.
-- Revision B's top on P49's views to sign-off, and the project's flat
-  timing, IR-split and SLVT checks on revision B (at this record's commit).
 - ``make checks-fail`` as a whole.
 - A design review of the changed floorplan and grid.
 - The utilization target of 56% holds at placement (54.3%), where the check

@@ -771,6 +771,28 @@ table.
      - 0 after the slew step's 4 iterations; sign-off DRC passes
      - 46,233 cells, 58.2%, 15.7% SLVT; SIGNOFF PASS, worst slew 299.6 ps at SS; IR 0.82%
      - bus_if_revb_stack
+   * - P49
+     - hca_top B
+     - on revision B's P49 views (commit c98db5b)
+     - global route, detailed route
+     - 6.1 (global route)
+     - 0
+     - 4.8 (global route)
+     - 0
+     - 0 after 7 iterations
+     - clk skew 118.8 ps SS, 103.8 ps FF after the tree (flow's view-based report)
+     - top_revb_signoff
+   * - P49
+     - hca_top B
+     - as above
+     - clock and two hold rounds, final; sign-off run
+     - 30.4 (SS, sign-off 30.86)
+     - 0
+     - 9.70 (FF, sign-off)
+     - n/a
+     - 0 after each round (each hold round's first session stopped at DRT-1231 and its second ended clean); sign-off DRC passes
+     - 30,457 top cells, 8.0% SLVT; SIGNOFF PASS, worst slew 289.7 ps; IR 0.274%; flat clk skew 127.3 ps at SS (limit 100, own check fails), 94.9 ps at FF
+     - top_revb_signoff
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
