@@ -65,6 +65,9 @@ Own checks
    check_scan_shift_top.sh   84 chains, 438 shift cycles                          PASS
    check_scan_shift.tcl      bus interface revision B, 26 chains                  PASS
 
+The layout picture ``hca_top_revb_p49_final.png`` is P49's final database
+(``flow/scripts/image_top.tcl`` with ``TOP_IMAGE_STAGE=6_final``).
+
 So revision B of the top passes the sign-off command and every own check
 but one: the flat clk skew at SS is 127.3 ps against the specification's
 100 ps (revision A: 91.6 ps). It stays open on the pending list.

@@ -10,8 +10,8 @@ bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
 
 ![Revision A of the top after detailed routing and its three ECO rounds, run P45 (density map, partitions in red; written by flow/scripts/image_top.tcl with TOP_IMAGE_STAGE=6_final)](runs/hca_top_p45_final.png)
 
-**Revision A is signed off at every level; revision B's bus interface is
-signed off, and revision B's top is not yet.** Every level of revision A
+**Every level of both revisions is signed off; revision B's top misses the
+flat clock skew target.** Every level of revision A
 ends its whole sign-off run in `SIGNOFF PASS`: the tag bank and the bus
 interface, rebuilt from an empty build folder on a new machine (run P45,
 the same figures as P37 and P38), and the top (run P45), with setup
@@ -35,8 +35,13 @@ scan input in the ECO stage; its whole sign-off run ends in `SIGNOFF PASS`
 (run P49: setup +6.47 ps at SS, hold +3.32 ps at FF, worst slew 299.6 ps,
 [runs/bus_if_revb_stack.rst](runs/bus_if_revb_stack.rst)). An incremental
 detailed route that stops with `DRT-1231` now runs again in a new session
-with the named pins' nets unrouted, which took revision B's top through the
-clock round where it had stopped. The open items stand in
+with the named pins' nets unrouted, which took revision B's top through its
+ECO rounds, and revision B's top ends its whole sign-off run in
+`SIGNOFF PASS` (run P49: setup +30.86 ps at SS, hold +9.70 ps at FF, worst
+slew 289.7 ps, 29 checks, [runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)).
+Timed flat, revision B misses the clock skew target at SS: 127.3 ps against
+100 (94.9 ps at FF), between the bus interface's and bank 2's latest
+registers and the top's earliest. The open items stand in
 [signoff/pending](signoff/pending).
 
 The figures below come from the runs named in [runs/runs.rst](runs/runs.rst).
@@ -48,8 +53,9 @@ commit `1380bb5`, and all three were signed off with the sign-off command
 (revision B of the bus interface and of the top) by the flow of `90b983c`,
 P48 (revision B of the bus interface) by the flow of `c0b8add`, and P49
 (revision B of the bus interface from its ECO stage) by the flow of
-`c98db5b`, each run through the sign-off command 1.6d. Revision B's bus
-interface rows of runs/signoff.csv come from P49's run.
+`c98db5b`, as was P49's revision B of the top on those views, each run
+through the sign-off command 1.6d. Revision B's rows of runs/signoff.csv
+come from P49's runs.
 Earlier runs: the tag bank's P37 and the bus interface's P38 were built by
 the flow of `1e4c3ef` (views again by `f96ea27`), the top's P41b by the flow
 of `4a5ff52`, P32 by `6726db6` and P30 by `83fedee`. Flow figures are the
@@ -73,18 +79,18 @@ sign-off gate-level check starts registers at random
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | sign-off mutants check, run P45 |
 | tag bank, whole sign-off | SIGNOFF PASS | PASS: 27 checks pass; setup +35.8 ps (SS), hold +5.6 ps (FF), no DRC or router violation | runs P45 and P37 |
 | bus interface, whole sign-off | SIGNOFF PASS | revision A PASS: 27 checks pass; setup +19.4 ps (SS), hold +5.2 ps (FF), port skew 28.2 ps (limit 62.5), clock-pin slew 38.3 ps at TT (limit 60) (P38); revision B PASS: 27 checks pass, setup +6.47 ps (SS), hold +3.32 ps (FF), worst slew 299.6 ps at SS (limit 320), port skew 55.6 ps, 0 router violations (P49; P48 was OPEN on one scan input at 348.1 ps) | runs P45, P38, P48 and P49 |
-| top, whole sign-off | SIGNOFF PASS | revision A PASS: 30 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, electrical with no pin over 320 ps (worst 288.7 ps), power 100.2 mW, setup +41.7 ps SS, hold +10.0 ps FF); revision B routed with 0 violations on P47's views, clock round stopped at DRT-1231, not run | run P45 (commit `1380bb5`); P41b, P32 and P30 before |
+| top, whole sign-off | SIGNOFF PASS | revision A PASS: 30 checks pass (drc, lvs, equiv, gatesim, levels, clocks, ir, electrical with no pin over 320 ps (worst 288.7 ps), power 100.2 mW, setup +41.7 ps SS, hold +10.0 ps FF); revision B PASS: 29 checks pass, setup +30.86 ps SS, hold +9.70 ps FF, worst slew 289.7 ps, IR 0.274%, power 99.6 mW | runs P45 (commit `1380bb5`) and P49 (commit `c98db5b`); P41b, P32 and P30 before |
 | placed setup within 5% of the period | -62 ps or better | bank +52.9, bus interface +37.8 (A) and +26.4 (B, staggered), top +79.5 (A, P45) | runs P25, P46, P45 and the bus interface's rebuild, placement reports |
 | utilization, tag bank | 54% | 49.0% placed, 51.1% routed | run P25 |
 | utilization, bus interface | 50% (56% in revision B) | 47.9% placed (A), 51.2% routed (A), 54.3% placed and 58.2% routed (B, staggered) | placement reports, runs P38, P48 |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-floorplan, both revisions |
-| SLVT share | at most 32% | bank 9.6%, bus interface 16.0%, top 8.3% (A) and 8.3% (B), routed | check_slvt.tcl on P45; P33 for B |
+| SLVT share | at most 32% | bank 9.6%, bus interface 16.0% (A) and 15.7% (B), top 8.3% (A) and 8.0% (B), routed | check_slvt.tcl on P45 and P49 |
 | scan chains | at most 400 flops | longest 374, chains 11 (bank), 26 (bus interface), 14 (top) | scan_chains.txt |
-| clock skew, flat | at most 100 ps | clk 91.6 ps at SS and 68.1 ps at FF, clk_axi 26.0 and 15.8 ps, over every register of the die (P45; P41b 133.8 and 87.6) | check_flat_timing.sh on P45's sign-off outputs, one corner per session |
-| clk insertion delay, flat | at most 595 ps | 525.2 ps at SS, 346.9 ps at FF | check_flat_timing.sh on P45 |
-| clk_axi insertion delay | at most 714 ps | 457.8 ps at SS, 293.6 ps at FF | check_flat_timing.sh on P45 |
-| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29%, top 0.32% (sign-off); 0.59% and 0.62% summed with the top; bus interface revision B 0.82% (sign-off, P47 and P48), its split not run | runs P45, P48, check_ir_split.tcl |
+| clock skew, flat | at most 100 ps | revision A: clk 91.6 ps at SS and 68.1 ps at FF, clk_axi 26.0 and 15.8 ps (P45; P41b 133.8 and 87.6); revision B: clk **127.3 ps at SS (missed)** and 94.9 ps at FF, clk_axi 24.3 and 14.0 ps (P49) | check_flat_timing.sh on P45's and P49's sign-off outputs, one corner per session |
+| clk insertion delay, flat | at most 595 ps | 525.2 ps at SS, 346.9 ps at FF (A, P45); 557.7 and 374.5 ps (B, P49) | check_flat_timing.sh on P45 and P49 |
+| clk_axi insertion delay | at most 714 ps | 457.8 ps at SS, 293.6 ps at FF (A, P45); 515.1 and 324.7 ps (B, P49) | check_flat_timing.sh on P45 and P49 |
+| static IR drop | 1.5% per level, 3% summed | tag bank 0.27%, bus interface 0.29% (A) and 0.82% (B), top 0.32% (A) and 0.27% (B) (sign-off); summed with the top 0.59% and 0.62% (A), 0.54% and 1.09% (B) | runs P45, P49, check_ir_split.tcl |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
 
 ## What is closed and what is open
@@ -130,30 +136,41 @@ Closed:
   project's flat timing, IR-drop split, SLVT and scan-shift checks passing
   on it ([runs/top_long_nets_m7.rst](runs/top_long_nets_m7.rst),
   [runs/top_signoff.rst](runs/top_signoff.rst)).
+- Revision B of the top, signed off: `SIGNOFF PASS` on its whole run (P49),
+  built on P49's bus interface views: setup +30.86 ps (SS), hold +9.70 ps
+  (FF), worst slew 289.7 ps, IR 0.274%; the project's IR-drop split (1.09%
+  summed with the bus interface), SLVT (8.0%), scan-shift (84 chains) and
+  flat setup and hold checks pass on it, and its flat clock skew does not
+  (below). Each hold round's route stopped once at `DRT-1231` and ended clean
+  in its second session ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)).
 - Flat timing across the hierarchy (`check_flat_timing.sh`, every driver
   annotated, clk_axi from each register's own clock arrival,
   [runs/flat_timing.rst](runs/flat_timing.rst)) passes on P45's sign-off
   outputs in both modes at SS and FF: setup +20.3 ps and hold +16.4 ps at SS,
   hold +4.2 ps at FF.
-- Revision B of the top routed to GDS on a placeholder bus interface with
-  revision B's real pins (run P33): no router violation, setup +28.9 ps (SS)
-  and hold +9.9 ps (FF), each corner alone.
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level. The last
-  rehearsal on a clean clone (commit `c7bbe78`, empty HOME) passed in 666 s.
+  rehearsal on a clean clone (commit `85e2e16`, empty HOME, held to three
+  cores beside the layout runs) passed in 2,729 s; `c7bbe78` on a free
+  machine took 666 s.
 
 Open:
 
-- The top, revision B: being rebuilt on P49's views at this commit (it had
-  stopped at `DRT-1231` in its clock round on P47's views, which the retried
-  route now passes); no final database or sign-off run yet, and the
-  project's flat timing, IR-split and SLVT checks have not run on revision B.
-- A whole `make signoff` from a clean checkout: it builds revision B, which
-  does not sign off. Revision A was run in that form on a new machine (P45):
-  every level built by make from an empty build folder, then the sign-off
-  command on each and the project's flat timing, IR-drop split, SLVT and
-  scan-shift checks, by hand.
+- Revision B's flat clock skew at SS: 127.3 ps across the die against the
+  specification's 100 ps (94.9 ps at FF), one attempt so far (P49). The
+  bus interface of revision B alone spans 97 ps at SS, its four latest
+  registers sit behind the buffer that its clock round added for their
+  clock-pin slew, and the top's clock round left the registers on
+  `clock_tap_north_07` at 430.4 ps (flat, early arrival) where the round's
+  own window began at 484.7 ps; why
+  its delay buffer there did not show was not read
+  ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)).
+- A whole `make signoff` from a clean checkout: not run. Every level of
+  both revisions was built by make and signed off level by level (revision
+  A on a new machine from an empty build folder, P45; revision B, P49), and
+  its last step, the project's checks, would fail on revision B's flat clock
+  skew.
 - The flow-only multicycle on `scan_en` and `scan_in` at the top rests on a
   written reason; sign-off's modes hold `scan_en` constant instead.
 - The ECO stages repeat the partitions' filler list and the top's rerouting
