@@ -91,23 +91,27 @@ earliest are the top's command FIFOs and core response registers on
   added for their clock-pin slew (59.1 to 60.2 ps at TT, limit 60), which
   put them about 20 ps after the next (332.7 ps).
 - The top's clock round reads the partitions' spans from those views, so it
-  predicted 111.1 ps at best, and set its window from 484.7 ps (the latest,
-  569.7 ps, less 85). After its 38 delay buffers the registers on
-  ``clock_tap_north_07`` read 430.4 ps early and 447.4 ps late in the flat
-  check, and 439.3 ps in the final stage's own clock report, where the
-  round had them at 464.4 ps before one buffer. The feed to that tap stayed
-  on M7 (195.8 um of it before the round, 199.6 um after, read from the
-  databases). Whether the round's arrivals carry the derates, and so why
-  the buffer did not lift that tap into the window, was not read.
+  predicted 111.1 ps at best, and set its window from 484.9 ps (the latest,
+  569.9 ps, less 85). Its analysis session run again outside the flow on
+  P49's last ECO database (``eco_top.tcl``, clock kind, from ``5_4_eco``,
+  nothing applied) reads every tap inside the window except one:
+  ``clock_tap_north_07``, whose registers read 439.3 to 444.0 ps, where
+  the round had read 464.4 to 468.8 ps before giving it one delay buffer
+  (BUFx4). That tap came out about 25 ps earlier with the buffer than
+  without it; the feed to it stayed on M7 (195.8 um of it before the round,
+  199.6 um after, read from the databases). Why the buffer made it earlier
+  was not read. The same session would now give it two more buffers. In the
+  flat check its registers are the earliest of the die (430.4 ps early,
+  447.4 ps late).
 - The top's tree reaches the banks' clock pins at 293 to 307 ps at SS,
   against 272 to 276 ps in revision A, so bank 2's latest registers come
   with the bus interface's.
 
-One attempt so far. What could address it: a clock round for revision B's
-top that measures the window as the flat check does (early arrivals for the
-earliest, no derates), and in the bus interface a clock-pin slew fix that
-resizes the leaf's driver instead of adding a stage, and reading why the
-round's buffer on ``clock_tap_north_07`` did not show. None was run.
+One attempt so far. What could address it, none of it run: a second clock
+round for revision B's top after its hold rounds (the probe above), a
+window measured as the flat check measures (early arrivals for the earliest,
+no derates), and in the bus interface a clock-pin slew fix that resizes the
+leaf's driver instead of adding a stage.
 
 Not run
 -------

@@ -161,10 +161,11 @@ Open:
   specification's 100 ps (94.9 ps at FF), one attempt so far (P49). The
   bus interface of revision B alone spans 97 ps at SS, its four latest
   registers sit behind the buffer that its clock round added for their
-  clock-pin slew, and the top's clock round left the registers on
-  `clock_tap_north_07` at 430.4 ps (flat, early arrival) where the round's
-  own window began at 484.7 ps; why
-  its delay buffer there did not show was not read
+  clock-pin slew, and the top's clock round left one tap,
+  `clock_tap_north_07`, below its window: with its one delay buffer that
+  tap read about 25 ps earlier than before it (439.3 against 464.4 ps in
+  the round's own analysis, run again on the last ECO database); why was
+  not read
   ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)).
 - A whole `make signoff` from a clean checkout: not run. Every level of
   both revisions was built by make and signed off level by level (revision
