@@ -151,9 +151,8 @@ Closed:
 - CI (`make ci`): lock, design, bench, coverage and mutants at every level,
   the tag bank's flow through placement with its constraint and floorplan
   checks, the settings check and an early sign-off of every level. The last
-  rehearsal on a clean clone (commit `85e2e16`, empty HOME, held to three
-  cores beside the layout runs) passed in 2,729 s; `c7bbe78` on a free
-  machine took 666 s.
+  rehearsal on a clean clone (commit `0a25205`, empty HOME) passed in
+  589 s.
 
 Open:
 
