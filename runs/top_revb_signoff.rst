@@ -107,11 +107,36 @@ earliest are the top's command FIFOs and core response registers on
   against 272 to 276 ps in revision A, so bank 2's latest registers come
   with the bus interface's.
 
-One attempt so far. What could address it, none of it run: a second clock
-round for revision B's top after its hold rounds (the probe above), a
-window measured as the flat check measures (early arrivals for the earliest,
-no derates), and in the bus interface a clock-pin slew fix that resizes the
-leaf's driver instead of adding a stage.
+Trial of a second clock round
+-----------------------------
+
+Outside the flow, on a copy of P49's last ECO database (``5_4_eco.odb``),
+the clock round was run once more: its analysis (``eco_top.tcl``, clock
+kind, fast then slow session) and its apply step
+(``eco_top_apply_retry.tcl``, eight threads) as the flow runs them.
+
+.. code-block:: text
+
+   analysis   window from 486.4 ps; 8 taps below it: clock_tap_north_03 and
+              clock_tap_north_07 2 buffers each, 6 taps 1 each (10 delay buffers)
+   apply      10 cells placed, 952 nets routed again; detailed route
+              ... 78  34  0 violations, no DRT-1231
+   analysis   again on the result: every tap inside the window;
+              clock_tap_north_07 487.9 to 492.5 ps (439.3 to 444.0 before),
+              earliest of the die now the bus interface's view, 460.3 ps;
+              predicted skew 111.1 ps (the bus interface's own derated span)
+
+This time the two buffers on ``clock_tap_north_07`` lifted it by 48.6 ps.
+The trial was not carried further: no hold analysis or hold round after it,
+no final stage, no sign-off run and no flat check, so what it gives for the
+flat skew is not known.
+
+One attempt in the flow so far. What could address it, none of it run in
+the flow: a second clock round for revision B's top after its hold rounds
+(the trial above, then a hold round), a window measured as the flat check
+measures (early arrivals for the earliest, no derates), and in the bus
+interface a clock-pin slew fix that resizes the leaf's driver instead of
+adding a stage.
 
 Not run
 -------
