@@ -164,7 +164,9 @@ Open:
   `clock_tap_north_07`, below its window: with its one delay buffer that
   tap read about 25 ps earlier than before it (439.3 against 464.4 ps in
   the round's own analysis, run again on the last ECO database); why was
-  not read
+  not read. A second clock round tried outside the flow on that database
+  brought every tap into the window and routed clean; the flat skew after
+  it was not measured
   ([runs/top_revb_signoff.rst](runs/top_revb_signoff.rst)).
 - A whole `make signoff` from a clean checkout: not run. Every level of
   both revisions was built by make and signed off level by level (revision
