@@ -3,6 +3,8 @@
 
 .PHONY: model ci signoff check-floorplan check-settings
 SIGNOFF := signoff run
+# make signoff's runs apply the release bars (nothing may be open) and write their figures to runs/signoff.csv.
+SIGNOFF_RELEASE := --release --record
 
 model:
 	$(MAKE) -C model
@@ -177,7 +179,7 @@ step-build-hca_bus_if_revb: step-floorplan-hca_bus_if step-check-settings
 	  -o build/hca_bus_if/1_synth.v views-stage)
 
 step-signoff-hca_tag_bank: step-build-hca_tag_bank
-	$(call signoff_step,signoff-hca_tag_bank,0-2,build-hca_tag_bank,$(SIGNOFF) signoff/hca_tag_bank.toml -j 3)
+	$(call signoff_step,signoff-hca_tag_bank,0-2,build-hca_tag_bank,$(SIGNOFF) signoff/hca_tag_bank.toml $(SIGNOFF_RELEASE) -j 3)
 
 # REVISION A'S TOP BESIDE REVISION B'S BUS INTERFACE, THEN REVISION B'S TOP
 # The top's netlist is a step of its own, since both tops start from it.
@@ -194,10 +196,10 @@ step-build-hca_top_revb: step-synth-hca_top step-build-hca_bus_if_revb
 # Revision B's bus interface has its run first, since revision B's top waits for it. Its frozen check
 # starts from revision A's final database.
 step-signoff-hca_bus_if_revb: step-build-hca_bus_if step-build-hca_bus_if_revb step-signoff-hca_tag_bank
-	$(call signoff_step,signoff-hca_bus_if_revb,0-2,build-hca_bus_if_revb,$(SIGNOFF) signoff/hca_bus_if_revb.toml -j 3)
+	$(call signoff_step,signoff-hca_bus_if_revb,0-2,build-hca_bus_if_revb,$(SIGNOFF) signoff/hca_bus_if_revb.toml $(SIGNOFF_RELEASE) -j 3)
 
 step-signoff-hca_bus_if: step-build-hca_bus_if step-signoff-hca_bus_if_revb
-	$(call signoff_step,signoff-hca_bus_if,0-2,build-hca_bus_if,$(SIGNOFF) signoff/hca_bus_if.toml -j 3)
+	$(call signoff_step,signoff-hca_bus_if,0-2,build-hca_bus_if,$(SIGNOFF) signoff/hca_bus_if.toml $(SIGNOFF_RELEASE) -j 3)
 
 # REVISION A'S CHECKS, SIGN-OFF AND HAND-OFF
 # The reset X runs read the synthesized netlists, which revision B shares, and the gate-level runs
@@ -206,7 +208,7 @@ step-checks-netlists: step-build-hca_top
 	$(call signoff_step,checks-netlists,3-6,,$(MAKE) check-reset-x gate-sim)
 
 step-signoff-hca_top: step-build-hca_top step-checks-netlists step-signoff-hca_tag_bank step-signoff-hca_bus_if
-	$(call signoff_step,signoff-hca_top,3-6,build-hca_top,$(SIGNOFF) signoff/hca_top.toml -j 4)
+	$(call signoff_step,signoff-hca_top,3-6,build-hca_top,$(SIGNOFF) signoff/hca_top.toml $(SIGNOFF_RELEASE) -j 4)
 
 # The hand-offs and checks-databases take cores 0-2 once the partitions' sign-off runs are over.
 step-handoff-hca_top: step-build-hca_top step-signoff-hca_bus_if
@@ -224,7 +226,7 @@ step-top-pins-check: step-build-hca_top step-build-hca_top_revb
 
 step-signoff-hca_top_revb: step-build-hca_top step-build-hca_top_revb step-signoff-hca_tag_bank step-signoff-hca_bus_if_revb \
   step-check-floorplan step-top-pins-check
-	$(call signoff_step,signoff-hca_top_revb,7-14,build-hca_top_revb,$(SIGNOFF) signoff/hca_top_revb.toml -j 8)
+	$(call signoff_step,signoff-hca_top_revb,7-14,build-hca_top_revb,$(SIGNOFF) signoff/hca_top_revb.toml $(SIGNOFF_RELEASE) -j 8)
 
 step-handoff-hca_top_revb: step-build-hca_top_revb step-handoff-hca_top
 	$(call signoff_step,handoff-hca_top_revb,0-1,build-hca_top_revb,$(MAKE) $(HANDOFF)/hca_top_revb.done \
