@@ -3,8 +3,9 @@
 
 .PHONY: model ci signoff check-floorplan check-settings
 SIGNOFF := signoff run
-# make signoff's runs apply the release bars (nothing may be open) and write their figures to runs/signoff.csv.
-SIGNOFF_RELEASE := --release --record
+# make signoff's runs apply the release bars: nothing may be open and the main figures lie within 2% of
+# runs/signoff.csv (the sign-off command writes that record only in a run of its own, with --record).
+SIGNOFF_RELEASE := --release
 
 model:
 	$(MAKE) -C model
