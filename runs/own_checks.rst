@@ -61,3 +61,30 @@ in shift mode, ``(1 without, 3 in part, ...)`` at FF, and ``clk_axi insertion
 delay 956.2 ps at most ... limit 714 ps``). Its revision B pin case reads
 revision B's placed database, which a build folder without revision B lacks,
 so the first run stopped there until that database was linked in.
+
+``make checks-fail`` ran whole again at commit ``b28a386`` (the flow of
+``06f9110``), on a build folder that holds revision A's P45 and revision B's
+P49 levels, and passed (exit 0): every case failed as intended,
+the scan protocol and hand-off cases included. The lines it printed:
+
+.. code-block:: text
+
+   FAIL scan chain 8: scan_in[8] to scan_out[8] expected after 304 cycles, plain; before capture no delay up to 336 cycles fits; ...
+   FAIL online unknown in 401 cycles after reset, first at cycle 16
+   FAIL SLVT share hca_tag_bank: 22025 of 22025 cells, 100.0% (at most 32%), build/checks/cases/hca_tag_bank_slvt.odb
+   FAIL IR drop hca_tag_bank with hca_top: 1.720% + 1.400% = 3.120% (at most 3.0%)
+   FAIL flat timing hca_top func SS: build/checks/cases/flat/hca_tag_bank/parasitics/SS.spef is missing, ...
+   FAIL flat timing hca_top shift SS: parasitics on every driver with a load (0 without, 4 in part, 965 drivers without a load)
+   FAIL flat timing hca_top shift FF: parasitics on every driver with a load (1 without, 3 in part, 965 drivers without a load)
+   FAIL flat timing hca_top func SS: clk_axi insertion delay 922.6 ps at most (axi_rdata[19]_reg/CLK), 431.8 ps at least, 88 registers, limit 714 ps
+   FAIL top/north_span: core pins end at 390.0 um, limit 312.0
+   FAIL partitions/layers: signals to M7, clocks to M6, limit M6
+   FAIL macros/u_sram_a.u_ram: R0 at x 17.8, wanted MY on the west edge
+   FAIL revision_b/pins: 1 pins moved {bq_valid[0]}
+   FAIL macros/u_dout.u_castout_ram.u_ram: MX at x 36.330, -41.400 um up, wanted MY within 2.0 um of the west edge, 5.4 um up
+   FAIL sdc/warnings: 1 warnings while reading the SDC, see build/hca_tag_bank/check_constraints_sdc.log
+   FAIL gate-sim hca_tag_bank test=stride: BENCH FAIL 31 errors in stride, first ERROR cycle 453: ...
+   FAIL lef-liberty pins hca_top slow: 1 in Liberty not in LEF (fab_snp_valid)
+   FAIL rtl ports hca_top slow: 1 in RTL missing from LEF (fab_snp_valid)
+   FAIL revision pins hca_top_revb slow: 1 pins moved or missing (fab_snp_valid), 596 east pins in revision A's order
+   FAIL scan protocol hca_tag_bank: scan_en or scan_in changed at 3680125 ps, and clk rose at 3681250 ps, 1250 ps after the launch edge, where the multicycle needs 10000 ps
