@@ -188,8 +188,8 @@ clock rise at edge n. In normal use the strobe is high every other cycle. The
 specification, section Clocking, shows the waveform.
 
 One cycle of error leaves the two copies in antiphase, and every AXI input
-then fails. We ask the chip team to place this assertion in the chip-level
-testbench, next to the block instance. ``axi_master_clk`` stands for the clock
+then fails. The chip-level testbench should hold this assertion, next to the
+block instance. ``axi_master_clk`` stands for the clock
 that the spine gives the AXI master.
 
 .. code-block:: systemverilog
@@ -211,7 +211,7 @@ that the spine gives the AXI master.
    );
 
 The check is meaningful from the third ``clk`` edge after the clock starts.
-Our own testbench derives its AXI master's clock by the same rule.
+The project's testbench derives its AXI master's clock by the same rule.
 
 The timing models have no ``clk_axi``, because the model writer makes arcs
 only for clocks on ports. The AXI ports' arcs are therefore on ``clk``, and

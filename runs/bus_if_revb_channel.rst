@@ -14,8 +14,8 @@ placement after the global-route repair:
 The stage took three hours before it failed (4 threads), most of it in the
 slew repair on a congested global route (``GRT-0115``).
 
-We read the congestion report of P28 and the macro placement of both
-revisions. Every one of the 74 overflowing global-route cells (111 tracks
+The congestion report of P28 and the macro placement of both revisions
+were read. Every one of the 74 overflowing global-route cells (111 tracks
 over) lies between y 130 and 140 um and x 30 and 69 um, which is the mouth
 of the channel between the two SRAMs, just below their south edges at
 137.9 um. Both SRAMs sit on the north edge with their pins facing that

@@ -8,7 +8,7 @@ five register clock pins over sign-off's 60 ps of slew at TT.
 
    slew/func/TT: 105.47 ps (at most 60), u_table.g_backoff[3].entry_wake[3]_reg/CLK; 5 of 8841 pins over
 
-We read the five nets on the final database. Each pin is a register placed
+The five nets were read on the final database. Each pin is a register placed
 far from the rest of its clock gate's registers, where placement put it for
 its data, so one leaf buffer drives a long wire to it:
 

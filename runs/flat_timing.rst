@@ -18,7 +18,7 @@ It failed in all four sessions:
    shift     setup passes; hold -8.8 ps at FF
    every session: 974 drivers without parasitics
 
-What we read from it:
+What it shows:
 
 - The hold miss is the top's own (-8.8 ps at FF), the same path as in the
   top's flow report after its ECO stage.
@@ -26,8 +26,8 @@ What we read from it:
   registers behind the clock ECO's new buffers, which sign-off's port skew
   check also flags (354 ps inside the block).
 - 974 drivers have no parasitics. That is about the number of partition
-  output ports (654 on the bus interface, the rest on the four banks), so we
-  take them to be the drivers of nets that cross a partition boundary, whose
+  output ports (654 on the bus interface, the rest on the four banks), so they
+  are taken to be the drivers of nets that cross a partition boundary, whose
   two halves come from different SPEF files. This was not confirmed, and
   those nets are timed without wire load here, which flatters the paths
   across the boundaries.
@@ -43,7 +43,7 @@ Second version of the script
 ----------------------------
 
 Both weaknesses above were traced and fixed in ``check_flat_timing.tcl``.
-We ran it on copies of the sign-off outputs of the tag bank (P37) and the bus
+It ran on copies of the sign-off outputs of the tag bank (P37) and the bus
 interface (P38) and on the top's flow outputs of P39 (``6_final.v`` and
 ``6_final.spef``, given to both corners), with ``SIGNOFF_DIR`` pointing at the
 copies.

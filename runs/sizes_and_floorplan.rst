@@ -17,8 +17,8 @@ The first RTL of both partitions came out far above the plan's sizes:
 
 Most of the excess was enable multiplexers in front of payload registers that
 are written once at allocation, because the ASAP7 library has no flop with an
-enable. We put clock gates (``hca_clock_gate``) on those registers, 57 in the
-bank and 237 in the bus interface, and took MISS_DEPTH to 16, the smallest
+enable. Clock gates (``hca_clock_gate``) went on those registers, 57 in the
+bank and 237 in the bus interface, and MISS_DEPTH went to 16, the smallest
 value that the specification accepts, since the total stayed above the planned
 114,000 cells even there.
 

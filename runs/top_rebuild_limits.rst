@@ -30,8 +30,8 @@ ways, so detailed routing was stopped:
   north band and its port on the south edge, and the net ran 207 um on M2
   and M3 around the banks.
 
-On that clock tree we tried the two layer options of the global router from
-the same database:
+On that clock tree the two layer options of the global router were tried
+from the same database:
 
 .. code-block:: text
 

@@ -10,8 +10,8 @@ top from its floorplan, with the fixes below, in a copy of the build
 Where P49's skew came from
 --------------------------
 
-We dumped every register's early and late clock arrival from the flat check's
-own session (func, SS, derates removed) and grouped them by level:
+Every register's early and late clock arrival was dumped from the flat check's
+own session (func, SS, derates removed) and grouped by level:
 
 .. code-block:: text
 

@@ -4,8 +4,8 @@ First sign-off run of the top
 Run P30 took revision A of the top from synthesis to GDS on the real views
 of both partitions: the tag bank of run P25 and the bus interface of run
 P27, each written one corner a session. The top's ``scan_out`` ports were
-given the whole functional cycle in func for this run (see below). We then
-ran ``signoff run signoff/hca_top.toml`` in full on the final database.
+given the whole functional cycle in func for this run (see below). Then
+``signoff run signoff/hca_top.toml`` ran in full on the final database.
 
 .. code-block:: text
 
