@@ -12,12 +12,12 @@ of revision B were placed and routed again, and their scan chains were
 stitched again by location. The port behaviour and the registers are in the
 interface specification, and the design in the specification.
 
-The delivered figures come from two runs. Revision A is run P45, whose every
-level ends its whole sign-off run in SIGNOFF PASS (the block at setup
-+41.7 ps at SS and hold +10.0 ps at FF). Revision B is run P49, which built its bus
-interface and the block on P45's tag banks. Both also end in SIGNOFF PASS
-(the block at setup +30.86 ps and hold +9.70 ps). Revision B's flat clock skew
-missed in P49 and was met in the rebuilt run P51 (see the last section).
+The delivered figures come from run P52, one ``make signoff`` from a clean
+checkout at commit ``edac503`` (release 1.0), which built both revisions,
+signed every level off with the sign-off command's release bars and wrote the
+views below. Its final databases are the same files as those of the earlier
+runs P45 (revision A) and P50 and P51 (revision B); the project's records
+name those runs where they explain how the design got there.
 
 
 Delivered views
@@ -60,9 +60,9 @@ late delay, which the chip's timer also uses for hold.
 
 ``make check-handoff`` reads both folders back at slow, typical and fast. It
 compares the LEF, Liberty and RTL pins, checks the arcs from ``clk``, the
-limits and the port budgets, and holds revision B's pins to revision A's. We
-ran it on the views of P45 and P49 and it passed at all six revision and
-corner pairs.
+limits and the port budgets, and holds revision B's pins to revision A's. In
+run P52 it read the views that the same build wrote and passed at all six
+revision and corner pairs.
 
 
 Outline and pins
@@ -159,22 +159,25 @@ to the registers, with the partitions' trees included.
      - ``clk`` insertion at FF
      - flat ``clk`` skew, SS and FF
    * - A
-     - P45
+     - P52
      - 421.7 to 513.4 ps
      - 273.2 to 342.7 ps
      - 91.6 and 68.1 ps
    * - B
-     - P49
-     - 420.2 to 548.1 ps
-     - 275.0 to 370.5 ps
-     - 127.3 and 94.9 ps
+     - P52
+     - 418.6 to 507.7 ps
+     - 260.6 to 342.3 ps
+     - 88.6 and 81.2 ps
 
-The project's flat timing check reads about 12 ps more on the same runs
-(433.6 to 525.2 ps for revision A at SS), because its constraints put a
-BUFx4 driver on ``clk``. It gives ``clk_axi`` at most 457.8 ps at SS in
-revision A and 515.1 ps in revision B (P49). Revision B's tree was rebuilt in
-P51 (flat ``clk`` skew 88.6 ps at SS, 81.2 ps at FF), whose views are not yet
-written, so its figures in this section will change.
+The insertion columns are the delivered Liberty's, as ``make check-handoff``
+reads them (typical: 326.9 to 401.7 ps in revision A, 319.9 to 400.2 ps in
+revision B). The skew column is the project's flat timing check, run on the same final
+databases in P45 (revision A) and P51 (revision B); P52's run of it had not
+ended when these notes were written. That
+check reads about 12 ps more insertion (433.6 to 525.2 ps for revision A at
+SS, at most 516.9 ps for revision B), because its constraints put a BUFx4
+driver on ``clk``. It gives ``clk_axi`` at most 457.8 ps at SS in revision A
+and 464.1 ps in revision B.
 
 
 Divided-clock strobe
@@ -293,13 +296,13 @@ within 10 ns of the launching edge and meets hold at that edge. These paths
 are timed only in the flow, as multicycles of 8 ``clk`` and 4 ``clk_axi``
 periods, because sign-off holds ``scan_en`` constant in each mode and so does
 the delivered SDC. In the timing models ``scan_en`` is left free, and its
-setup arc lies about 1.1 ns after the ``clk`` edge at SS in revision A and
-1.2 ns in revision B. The chip takes that arc over the 10 ns shift period.
+setup arc lies 1.10 ns (rising) after the ``clk`` edge at SS in revision A
+and 1.27 ns in revision B (P52's slow models). The chip takes that arc over
+the 10 ns shift period.
 
 ``make check-scan-shift`` simulates this protocol on both revisions, asserts
-it, and compares every chain before and after the capture. Its passes in the
-records of P45 and P49 (84 chains each) were made before it drove and
-asserted the protocol.
+it, and compares every chain before and after the capture. It passed on both
+revisions' databases of P45 and P51, which P52 built again byte for byte.
 
 
 Port budgets
@@ -363,7 +366,8 @@ and stay timed.
 Each budget counts from the clock pin of one named register of the block, the
 one nearest the mean clock arrival at SS. In the timing models at SS the
 ``clk`` budgets then start 467.5 ps after the ``clk`` edge at the pin in
-revision A (P45) and 484.2 ps in revision B (P49).
+revision A and 463.1 ps in revision B (P52; 364.3 and 360.0 ps at typical,
+307.9 and 301.5 ps at fast).
 
 .. list-table::
    :header-rows: 1
@@ -371,12 +375,12 @@ revision A (P45) and 484.2 ps in revision B (P49).
    * - revision
      - ``clk`` budgets from
      - ``clk_axi`` budgets from
-   * - A (P45)
+   * - A (P52)
      - ``fab_dout_data[138]_reg/CLK``
      - ``axi_rvalid_reg/CLK``
-   * - B (P49)
-     - ``counter[34]_reg/CLK``
-     - ``u_axi.aw_word_q[1]_reg/CLK``
+   * - B (P52)
+     - ``g_core[1].u_port.g_response[2].u_fifo.write_ptr[0]_reg/CLK``
+     - ``axi_rdata[25]_reg/CLK``
 
 The SDC drives every input from a BUFx4_ASAP7_75t_R and loads every output
 with 4 fF. Every port has a register or buffer of the block next to its pin.
@@ -407,31 +411,31 @@ runs' power. The IR drop is the worst rail of each level alone.
      - power
      - static IR drop
    * - tag bank (each of four)
-     - P45
+     - P52
      - 16.9 mW
      - 0.270%
    * - bus interface, revision A
-     - P45
+     - P52
      - 21.4 mW
      - 0.292%
    * - bus interface, revision B
-     - P49
+     - P52
      - 20.8 mW
      - 0.819%
    * - block, revision A
-     - P45
+     - P52
      - 100.2 mW
      - 0.324%
    * - block, revision B
-     - P49
-     - 99.6 mW
-     - 0.274%
+     - P52
+     - 99.5 mW
+     - 0.356%
 
 The drops of a partition and of the block's own grid add on the way from the
 M7 pins to a partition's cells. Summed by the project's IR split check, the
-worst path from the pins takes 0.616% in revision A (bus interface, P45) and
-1.093% in revision B (bus interface, P49), against 3%. Through a tag bank it
-takes 0.594% and 0.544%.
+worst path from the pins takes 0.616% in revision A and 1.175% in revision B
+(both through the bus interface, P52), against 3%. Through a tag bank it
+takes 0.594% and 0.626%.
 
 
 Figures that rest on typical-only SRAM models
@@ -455,16 +459,8 @@ timed this way.
 Not delivered or not signed off
 -------------------------------
 
-- Revision B's figures in these notes are P49's, whose flat ``clk`` skew at
-  SS was 127.3 ps against the specification's 100 ps. Its tree was rebuilt in
-  run P51, which ends its sign-off run in SIGNOFF PASS and reads 88.6 ps at
-  SS and 81.2 ps at FF in the flat check. P51's views have not been written
-  through ``make handoff`` yet.
-- ``make signoff`` has not been run whole from a clean checkout. Each level of
-  both revisions was built by make and signed off on its own (revision A in
-  P45, revision B in P50 and P51).
-- The sign-off command's release run (``signoff run --release``) has not been
-  run on any level.
+- Revision A's sign-off run and the flat timing, IR split and scan shift
+  checks of P52 had not ended when these notes were written.
 - The GDS holds the SRAMs as empty cells, because the kit ships no layout
   for them.
 - The timing models cover the functional mode only. The shift mode is given

@@ -828,6 +828,18 @@ table.
      - 30,050 top cells, 8.1% SLVT; SIGNOFF PASS (29 checks); IR 0.356%; flat clk skew 88.6 ps at SS, 81.2 ps at FF (own check passes)
      - top_revb_skew
 
+   * - P52
+     - all five configurations
+     - release build: one make signoff from a clean checkout (commit edac503), every final database byte-identical to P45's (revision A) and P50's and P51's (revision B)
+     - synthesis to sign-off runs with the release bars, own checks and hand-off
+     - as P45, P50 and P51 (sign-off: tag bank +35.81, bus interface +19.38 and +6.32, top B +14.98)
+     - 0
+     - sign-off: +5.57, +5.17, +3.00, top B +9.50
+     - 0
+     - 0 (sign-off DRC passes at every finished level)
+     - SIGNOFF PASS with the release bars: tag bank, bus interface A and B, top B; top A and make checks running at the record's commit
+     - release_build
+
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
 and is written by ``signoff run ... --record``.
