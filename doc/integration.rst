@@ -171,9 +171,7 @@ to the registers, with the partitions' trees included.
 
 The insertion columns are the delivered Liberty's, as ``make check-handoff``
 reads them (typical: 326.9 to 401.7 ps in revision A, 319.9 to 400.2 ps in
-revision B). The skew column is the project's flat timing check, run on the same final
-databases in P45 (revision A) and P51 (revision B); P52's run of it had not
-ended when these notes were written. That
+revision B). The skew column is the project's flat timing check in P52. That
 check reads about 12 ps more insertion (433.6 to 525.2 ps for revision A at
 SS, at most 516.9 ps for revision B), because its constraints put a BUFx4
 driver on ``clk``. It gives ``clk_axi`` at most 457.8 ps at SS in revision A
@@ -301,8 +299,9 @@ and 1.27 ns in revision B (P52's slow models). The chip takes that arc over
 the 10 ns shift period.
 
 ``make check-scan-shift`` simulates this protocol on both revisions, asserts
-it, and compares every chain before and after the capture. It passed on both
-revisions' databases of P45 and P51, which P52 built again byte for byte.
+it, and compares every chain before and after the capture. In P52 it passed
+on both revisions: 84 chains through the block, 438 shift cycles on each side
+of a capture, the protocol held at 10 ns.
 
 
 Port budgets
@@ -459,8 +458,6 @@ timed this way.
 Not delivered or not signed off
 -------------------------------
 
-- Revision A's sign-off run and the flat timing, IR split and scan shift
-  checks of P52 had not ended when these notes were written.
 - The GDS holds the SRAMs as empty cells, because the kit ships no layout
   for them.
 - The timing models cover the functional mode only. The shift mode is given

@@ -28,7 +28,7 @@ changed).
 Steps and wall time
 -------------------
 
-``build/signoff_times.txt`` as ``make signoff`` wrote it up to the time of this record's commit, while the run went on:
+``build/signoff_times.txt`` as ``make signoff`` wrote it:
 
 .. code-block:: text
 
@@ -52,6 +52,24 @@ Steps and wall time
    handoff-hca_top          0-1    2026-12-23 21:13:37  2026-12-23 21:15:38     121  exit 0
    handoff-hca_top_revb     0-1    2026-12-23 21:15:38  2026-12-23 21:17:33     115  exit 0
    check-handoff            0-1    2026-12-23 21:17:33  2026-12-23 21:17:40       7  exit 0
+   checks-databases         2      2026-12-23 21:13:37  2026-12-23 22:01:19    2862  exit 0
+   signoff-hca_top          3-6    2026-12-23 21:13:37  2026-12-23 22:21:53    4096  exit 0
+   checks                   7-14   2026-12-23 22:21:53  2026-12-23 22:25:21     208  exit 0
+   make signoff ended 2026-12-23 22:25:21 after 20164 s, failed: none
+
+It ran 20,164 s (5 h 36 min) against an estimate of 4.2 h. The chain that
+set it: revision B's bus interface built in 131 minutes (estimated 112),
+then the sign-off runs of revision B's and revision A's bus interface ran one
+after the other on cores 0-2 (74 and 59 minutes), and revision A's top, whose
+run waits for both partitions' runs, signed off in 68 minutes on cores 3-6,
+which had been idle since 19:58. From 18:52 to 19:43 a CI rehearsal ran on
+cores 0-2 beside revision B's bus interface sign-off run, which slowed it;
+from 16:49 to 17:27 a trial release run of the tag bank on the older build
+shared cores 0-2 with the tag bank's build, which was not on the chain; the
+other overlaps were short (drawing the two layout pictures on cores 3-6).
+Giving the partitions' sign-off runs cores of their own, or starting revision
+A's bus interface run on cores 3-6 while they idle, would take about an hour
+off; that was not tried.
 
 Verdicts
 --------
@@ -68,6 +86,7 @@ configuration    verdict       release bars  checks passed  not applicable  fail
 hca_tag_bank     SIGNOFF PASS  yes           28             6               none    none
 hca_bus_if       SIGNOFF PASS  yes           28             6               none    none
 hca_bus_if_revb  SIGNOFF PASS  yes           29             5               none    none
+hca_top          SIGNOFF PASS  yes           29             5               none    none
 hca_top_revb     SIGNOFF PASS  yes           30             4               none    none
 ===============  ============  ============  =============  ==============  ======  =======
 
@@ -77,8 +96,19 @@ configuration    setup slack ps  hold slack ps  worst slew ps  power mW  IR drop
 hca_tag_bank     +35.81          +5.57          260.8          16.89     0.270      36.8           24540         51.1           12672    0                  0
 hca_bus_if       +19.38          +5.17          312.3          21.38     0.292      49.9           46316         51.2           20460    0                  0
 hca_bus_if_revb  +6.32           +3.00          298.5          20.78     0.819      61.4           46209         58.2           18005    0                  0
+hca_top          +41.68          +10.00         288.7          100.18    0.324      63.2           29681         78.6           96800    0                  0
 hca_top_revb     +14.98          +9.50          289.7          99.53     0.356      58.3           30050         78.5           93896    0                  0
 ===============  ==============  =============  =============  ========  =========  =============  ============  =============  =======  =================  ==============
+
+The lines that ended each run:
+
+.. code-block:: text
+
+   SIGNOFF PASS hca_tag_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hca_bus_if: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hca_bus_if_revb: 29 passed; not applicable: lock, antenna, rebuilt, levels, faults
+   SIGNOFF PASS hca_top: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+   SIGNOFF PASS hca_top_revb: 30 passed; not applicable: lock, antenna, rebuilt, faults
 
 Own checks
 ----------
@@ -95,13 +125,20 @@ summaries.
    checks-netlists   reset X: tag bank 12, bus interface 24, top 22 control outputs known after reset (401 cycles)
                      gate-sim hca_tag_bank,hca_bus_if,hca_top: 2 runs (stride, reset_core) PASS
    checks-databases  SLVT share: bank 9.6%, bus interface 16.0% (A) and 15.7% (B), top 8.3% (A) and 8.1% (B)
-                     scan shift: tag bank 11 chains, 368 shift cycles each side of a capture, scan protocol held;
-                     the bus interfaces and the tops still running
+                     scan shift, scan protocol held at 10000 ps: tag bank 11 chains (368 shift cycles each side
+                     of a capture), bus interface A and B 26 chains (405), top A and B 84 chains (438)
    check-handoff     PASS handoff: hca_top and hca_top_revb at slow, typical and fast
                      clk insertion (rise) A: 421.7-513.4 ps slow, 326.9-401.7 typical, 273.2-342.7 fast
                                          B: 418.6-507.7 ps slow, 319.9-400.2 typical, 260.6-342.3 fast
                      port budgets from 467.5 ps (A) and 463.1 ps (B) at slow; worst setup +78.9 ps (A), +86.2 ps (B)
-   checks            not started (it waits for both tops' sign-off runs)
+   checks            IR split: 0.270% + 0.324% = 0.594% and 0.292% + 0.324% = 0.616% (A);
+                     0.270% + 0.356% = 0.626% and 0.819% + 0.356% = 1.175% (B), at most 3%
+                     flat timing, func and shift at SS and FF, both revisions PASS:
+                       A func SS  setup +20.3 ps, hold +16.4 ps, clk 433.6-525.2 ps (skew 91.6), clk_axi 431.8-457.8 ps (26.0)
+                       A func FF  setup +279.1 ps, hold +4.2 ps, clk 278.9-346.9 ps (skew 68.1), clk_axi 277.8-293.6 ps (15.8)
+                       B func SS  setup +6.3 ps, hold +17.3 ps, clk 428.3-516.9 ps (skew 88.6), clk_axi 440.6-464.1 ps (23.5)
+                       B func FF  setup +272.0 ps, hold +3.6 ps, clk 265.1-346.3 ps (skew 81.2), clk_axi 275.9-289.2 ps (13.3)
+                       shift: hold +16.4/+4.2 ps (A), +17.3/+3.6 ps (B) at SS/FF
 
 Same databases as the earlier runs
 ----------------------------------
@@ -116,6 +153,6 @@ revision A byte for byte; revision B's is ``hca_top_revb_p52_final.png``.
 What failed
 -----------
 
-Nothing had failed up to this record's commit. Revision A's top sign-off
-run, the scan shift of the bus interfaces and tops, and ``make checks``
-(flat timing, IR split) were still running.
+Nothing: ``make signoff ended 2026-12-23 22:25:21 after 20164 s, failed:
+none``. Every configuration ended in ``SIGNOFF PASS`` with the release
+bars, the record check included, and every own check passed.

@@ -832,12 +832,12 @@ table.
      - all five configurations
      - release build: one make signoff from a clean checkout (commit edac503), every final database byte-identical to P45's (revision A) and P50's and P51's (revision B)
      - synthesis to sign-off runs with the release bars, own checks and hand-off
-     - as P45, P50 and P51 (sign-off: tag bank +35.81, bus interface +19.38 and +6.32, top B +14.98)
+     - as P45, P50 and P51 (sign-off: tag bank +35.81, bus interface +19.38 and +6.32, top +41.68 and +14.98)
      - 0
-     - sign-off: +5.57, +5.17, +3.00, top B +9.50
+     - sign-off: +5.57, +5.17, +3.00, top +10.00 and +9.50
      - 0
-     - 0 (sign-off DRC passes at every finished level)
-     - SIGNOFF PASS with the release bars: tag bank, bus interface A and B, top B; top A and make checks running at the record's commit
+     - 0 (sign-off DRC passes at every level)
+     - SIGNOFF PASS with the release bars at all five configurations; every own check passes (flat clk skew 91.6 ps A and 88.6 ps B at SS); make signoff 20,164 s, failed: none
      - release_build
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.

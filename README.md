@@ -21,22 +21,25 @@ top's own cells, partitions in red), written by `flow/scripts/image_top.tcl`
 with `TOP_IMAGE_STAGE=6_final`; revision A's drawing equals P45's file byte
 for byte, since P52's database is the same.
 
-**Release 1.0 is being built by run P52.** Its figures come from P52: one
-`make signoff` from a fresh clone with an empty build folder at commit
-`edac503`, whose flow and configurations release 1.0 keeps (the commits
-after it change only records, documents and the summary script). P52 built
+**Release 1.0 is the commit tagged `release-1.0`.** Its figures come from
+run P52: one `make signoff` from a fresh clone with an empty build folder at
+commit `edac503`, whose RTL, flow and configurations release 1.0 keeps (the
+commits after it change only records, documents and a summary script that
+reads the sign-off reports). P52 built
 every level of both revisions, ran the sign-off command with its release
 bars (`signoff run --release`) on each of the five configurations, the
 project's own checks and the hand-off views with their read-back, in
-a run that had not ended at this commit (see below) ([runs/release_build.rst](runs/release_build.rst)).
-**At this commit P52 is still running**: four of the five
-configurations had ended in `SIGNOFF PASS` with the release bars, the
-settings, floorplan, pin, reset-X, gate-level, SLVT and hand-off checks had
-passed, and revision A's top sign-off run, the scan shift and the flat
-timing and IR split checks had not ended. Every final database of P52 is
-byte-identical to the one signed off before (P45 for revision A, P50 and P51
-for revision B). The open items stand in [signoff/pending](signoff/pending)
-and under "Open" below.
+20,164 s (5 h 36 min) ([runs/release_build.rst](runs/release_build.rst)).
+**Both revisions are signed off from this one clean build**: all five
+configurations end in `SIGNOFF PASS` with the release bars, and the
+project's own checks pass on its outputs: flat timing with clock skew and
+insertion delay in both revisions and both modes at SS and FF, the IR-drop
+split, the SLVT share, scan shift with the tester protocol held, reset X,
+gate-level runs, floorplan, revision B's pins, the settings, and the
+hand-off read-back at three corners. Every final database of P52 is
+byte-identical to the one that signed its level off before (P45 for
+revision A, P50 and P51 for revision B). What is not signed off is under
+"Open" below; [signoff/pending](signoff/pending) is empty.
 
 RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
 reason from a report, a review or a failing test. One such change followed:
@@ -52,7 +55,7 @@ command's reports in `build/signoff/NAME/` or the project's own checks that
 
 | target | specification | measured in P52 | source |
 |---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS at every level | PASS for the tag bank (28 checks), the bus interface A (28) and B (29, frozen included) and the top B (30, frozen and levels included); the top A's run had not ended at this commit | `signoff run --release`, five runs |
+| sign-off, release bars | SIGNOFF PASS at every level | PASS at all five: tag bank (28 checks), bus interface A (28) and B (29, frozen included), top A (29, levels included) and B (30, frozen and levels included); the record check's figures equal runs/signoff.csv | `signoff run --release`, five runs |
 | snoops per kcycle | at least 1,000 | 1,000 | bench, test=workload |
 | core lookups per kcycle | at least 3,000 | 3,000 | bench, test=workload |
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench, test=workload |
@@ -61,18 +64,18 @@ command's reports in `build/signoff/NAME/` or the project's own checks that
 | mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | mutants check |
 | setup slack at SS | at least 0 | bank +35.8, bus interface +19.4 (A) and +6.3 (B), top +41.7 (A) and +15.0 (B) ps | slack check |
 | hold slack at every corner | at least 0 | bank +5.6, bus interface +5.2 (A) and +3.0 (B), top +10.0 (A) and +9.5 (B) ps | slack check |
-| slew | at most 320 ps | worst 260.8 (bank), 312.3 (bus interface A), 298.5 (B), 288.7 (top A, P45), 289.7 ps (top B) | electrical check |
-| clock skew, flat | at most 100 ps | clk 91.6 ps at SS and 68.1 ps at FF (A), 88.6 and 81.2 ps (B); clk_axi 26.0 and 15.8 ps (A), 23.5 and 13.3 ps (B) | check_flat_timing.sh, one corner per session, on P45 and P51, the same databases; P52's run had not ended |
-| clk insertion delay, flat | at most 595 ps | 525.2 ps at SS, 346.9 at FF (A); 516.9 and 346.3 ps (B) | check_flat_timing.sh on P45 and P51, the same databases; P52's run had not ended |
-| clk_axi insertion delay, flat | at most 714 ps | 457.8 ps at SS, 293.6 at FF (A); 464.1 and 289.2 ps (B) | check_flat_timing.sh on P45 and P51, the same databases; P52's run had not ended |
-| static IR drop | 1.5% per level, 3% summed | bank 0.270%, bus interface 0.292% (A) and 0.819% (B), top 0.324% (A) and 0.356% (B); summed through the bus interface 0.616% (A) and 1.175% (B) | ir check; the sums by check_ir_split.tcl on P45 and P51, the same databases |
+| slew | at most 320 ps | worst 260.8 (bank), 312.3 (bus interface A), 298.5 (B), 288.7 (top A), 289.7 ps (top B) | electrical check |
+| clock skew, flat | at most 100 ps | clk 91.6 ps at SS and 68.1 ps at FF (A), 88.6 and 81.2 ps (B); clk_axi 26.0 and 15.8 ps (A), 23.5 and 13.3 ps (B) | check_flat_timing.sh, one corner per session |
+| clk insertion delay, flat | at most 595 ps | 525.2 ps at SS, 346.9 at FF (A); 516.9 and 346.3 ps (B) | check_flat_timing.sh |
+| clk_axi insertion delay, flat | at most 714 ps | 457.8 ps at SS, 293.6 at FF (A); 464.1 and 289.2 ps (B) | check_flat_timing.sh |
+| static IR drop | 1.5% per level, 3% summed | bank 0.270%, bus interface 0.292% (A) and 0.819% (B), top 0.324% (A) and 0.356% (B); summed through the bus interface 0.616% (A) and 1.175% (B) | ir check, check_ir_split.tcl |
 | power at 1.25 ns, typical corner | reported | top 100.2 mW (A) and 99.5 mW (B), partitions included; bank 16.9, bus interface 21.4 (A) and 20.8 mW (B) | power check |
 | die area (goal at RTL freeze) | tag bank 12,672, bus interface 20,460, top 96,800 um2 | 12,672; 20,460 (A) and 18,004.8 (B); 96,800 (A) and 93,896 (B) um2 | goals check |
 | utilization at placement | bank 54%, bus interface 50% (56% in B) | bank 49.0%, bus interface 47.9% (A) and 54.3% (B) | check-floorplan |
 | channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
 | north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-settings, check-floorplan |
 | SLVT share | at most 32% | bank 9.6%, bus interface 16.0% (A) and 15.7% (B), top 8.3% (A) and 8.1% (B), final databases | check_slvt.tcl on the final databases |
-| scan chains | at most 400 flops | longest 374; 11 chains (bank), 26 (bus interface), 84 through the top | scan_chains.txt |
+| scan chains | at most 400 flops | longest 374; 11 chains (bank), 26 (bus interface), 84 through the top; every chain shifts with the tester protocol held | scan_chains.txt, check-scan-shift |
 | reset | no X on a control output after reset | every control output known after reset: 12 (bank), 24 (bus interface), 22 (top), 401 cycles watched | check_reset_x.tcl |
 | cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
 | hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC | written for both revisions; read back at slow, typical and fast: pins of LEF, Liberty and RTL agree, arcs from clk, limits, port budgets met (worst setup +78.9 ps A, +86.2 ps B at SS), revision B's pins at revision A's places and order | make handoff, check-handoff |
@@ -91,13 +94,14 @@ Closed in release 1.0:
   every run passing and the workload meeting every throughput goal; the
   mutant bars met at every level.
 - Both revisions built, signed off and handed off by one `make signoff` from a
-  clean checkout (P52): `SIGNOFF PASS` with the release bars for the
-  tag bank, both bus interfaces and revision B's top; revision A's top
-  sign-off was still running at this commit (its database is P45's, which
-  ended its own run in `SIGNOFF PASS`).
-- The project's own checks on P52's outputs that had ended at this commit:
-  the settings check, floorplan and revision B's pins, reset X, the
-  gate-level runs, the SLVT share and the hand-off read-back. Each of them fails on its bad input
+  clean checkout (P52): `SIGNOFF PASS` with the release bars for all
+  five configurations (tag bank, bus interface A and B, top A and B), the
+  `die_area_um2` goals in.
+- The project's own checks on P52's outputs: flat timing across the
+  hierarchy with skew and insertion delay in both modes at SS and FF, the
+  IR-drop split, the SLVT share, scan shift with the tester protocol
+  asserted, reset X, floorplan and revision B's pins, the settings check, and
+  the hand-off read-back. Each of them fails on its bad input
   (`make checks-fail`, [runs/own_checks.rst](runs/own_checks.rst)).
 - Revision B freezes against revision A in its sign-off configurations
   (`[frozen]`: ports, logic, pins, pin order, with the rewired scan chains
@@ -110,11 +114,10 @@ Closed in release 1.0:
 
 Open:
 
-- P52 had not ended at this commit: revision A's top sign-off run and the
-  `make checks` step (flat timing, IR split, scan shift) were still running.
-  On the same databases P45 and P51 passed the flat timing (clk skew 91.6 ps
-  at SS in revision A and 88.6 ps in revision B), IR split and scan shift
-  checks.
+- `make signoff` took 5 h 36 min in P52, inside one session's six hours but
+  not well inside: the partitions' sign-off runs share three cores one after
+  the other and revision A's top waits for them (the record names the
+  chain); a CI rehearsal shared those cores for 51 minutes.
 - The SRAMs are timed from the kit's typical-only views at every corner, so
   every slack through them and the power and IR figures (4 mW and 3 mW per
   SRAM) are estimates; the GDS holds the SRAMs as empty cells, because the
@@ -187,7 +190,7 @@ three cores shared with P52's sign-off runs, passed in 3,048 s.
 | command | what it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff` | the release build: every level of both revisions from a clean checkout, levels side by side on pinned cores, `signoff run --release` on each of the five configurations, the settings, floorplan and pin checks, the project's checks and the hand-off views with their read-back; each step's log in `build/logs/` and its time in `build/signoff_times.txt` (P52: a run that had not ended at this commit (see below)) |
+| `make signoff` | the release build: every level of both revisions from a clean checkout, levels side by side on pinned cores, `signoff run --release` on each of the five configurations, the settings, floorplan and pin checks, the project's checks and the hand-off views with their read-back; each step's log in `build/logs/` and its time in `build/signoff_times.txt` (P52: 20,164 s (5 h 36 min)) |
 | `make model` | both Murphi models, five minutes at most each |
 | `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, final, views); the eco stage buffers slow register clock pins, then makes threshold swaps |
 | `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route`, `make top-eco` and `make top-final` route it, delay early clock taps in a clock round, repair its hold and long nets in two hold rounds and write its GDS (`make top-revb-final` for revision B) |
