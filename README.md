@@ -117,7 +117,7 @@ Open:
 - `make signoff` took 5 h 36 min in P52, inside one session's six hours but
   not well inside: the partitions' sign-off runs share three cores one after
   the other and revision A's top waits for them (the record names the
-  chain); a CI rehearsal shared those cores for 51 minutes.
+  chain); a CI rehearsal shared three of its cores for 51 minutes.
 - The SRAMs are timed from the kit's typical-only views at every corner, so
   every slack through them and the power and IR figures (4 mW and 3 mW per
   SRAM) are estimates; the GDS holds the SRAMs as empty cells, because the
@@ -184,8 +184,11 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench and mutant checks at every level, the
 flow through placement of the tag bank with the constraint and floorplan
 checks, `signoff run --early` on every level, and the settings check. The
-last rehearsal, on a fresh clone of commit `e729700` with an empty HOME and
-three cores shared with P52's sign-off runs, passed in 3,048 s.
+last rehearsal, on a fresh clone of commit `22f4fd8` (the same RTL, flow and
+configurations as release 1.0) with an empty HOME on eight cores, passed in
+1,179 s. As a new user would, `make ci` (that rehearsal), `make signoff`
+(P52) and `make model` were run from fresh clones; `make model` passed once
+`rumur` was installed.
 
 | command | what it does |
 |---|---|
@@ -199,8 +202,7 @@ three cores shared with P52's sign-off runs, passed in 3,048 s.
 | `make gate-sim` | the stride and core-reset runs on the final netlists of all three levels together |
 
 A stage is redone when the content of its inputs changes. `build/` can be a link
-to a cache folder. `make model`, run from a fresh clone with an empty HOME,
-passed once `rumur` was installed (`apt-get install rumur`).
+to a cache folder.
 
 ## Tools
 
@@ -209,4 +211,4 @@ The project needs the machine's `signoff` command, which is its sign-off
 Verilator, Icarus Verilog, KLayout with its Python module, Tcl 8.6 and GNU
 make, with the ASAP7 platform files of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`
-package, which it does not install.
+package (`apt-get install rumur`), which it does not install.
