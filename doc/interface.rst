@@ -5,7 +5,6 @@ Hokkaido-CA keeps the L2 tags of one four-core cluster, answers the snoops of
 the cluster fabric and steers the L2 data array on its east side. This note
 gives what is seen at its ports and in its AXI4-Lite registers. The testbench
 is written from it, so every rule below is meant to be checkable at the pins.
-Encodings are those of the package ``hca_pkg``.
 
 Conventions
 -----------
@@ -29,6 +28,18 @@ tag    a[37:10] 28-bit tag
 
 A bank holds 8 ways per set. The data array holds two 256-bit beats per way.
 Beat 0 carries bytes 0 to 31 of the line.
+
+The two-bit codes are:
+
+============================== ============ ============= ============= ===========
+port                           0            1             2             3
+============================== ============ ============= ============= ===========
+fab_snp_op, fab_req_op         FOP_READ     FOP_RFO       FOP_UPGRADE   FOP_CASTOUT
+fab_presp_resp, fab_cresp_resp RESP_NULL    RESP_SHARED   RESP_MODIFIED RESP_RETRY
+coreN_rsp_status               CST_HIT      CST_FILL      CST_RETRY     CST_ERROR
+coreN_rsp_state (MESI state)   I            S             E             M
+da_bN_op                       DA_CORE_READ DA_FILL_WRITE DA_AGENT_READ
+============================== ============ ============= ============= ===========
 
 Ports
 -----
@@ -176,7 +187,8 @@ Resets
 ------
 
 Both resets are synchronous and active low. They can be asserted alone or
-together. At power-on both are asserted together, ``rst_n`` for at least 16
+together. ``rst_n``, once sampled low, stays low for at least 2 ``clk``
+cycles. At power-on both are asserted together, ``rst_n`` for at least 16
 ``clk`` cycles and ``axi_aresetn`` for at least 4 ``clk_axi`` edges inside that
 time, with the strobe running.
 
@@ -223,8 +235,8 @@ running and keep their values. In the first ``clk_axi`` cycle with
 ``axi_aresetn`` high the master may present a new read and a new write, and
 they complete normally.
 
-Configuration registers take their reset values only when rst_n and
-axi_aresetn are low together.
+Configuration registers take their reset values at a ``clk_axi`` edge at
+which ``rst_n`` and ``axi_aresetn`` are both sampled low, and at no other.
 
 Core ports
 ----------
@@ -258,12 +270,13 @@ any         any        CST_ERROR I, on a tag parity error in the lookup
 
 A READ is granted S or E only. A READ that hits a modified line is granted E,
 since the dirty data stays in the data array and the agent keeps the line M.
-CST_RETRY is given only when a resource is exhausted: a miss entry, a fill
-line, or the bank's four replay slots, for a lookup that must be replayed
-while all four hold earlier lookups. Every CST_HIT and CST_FILL response is paired with exactly one
-DA_CORE_READ on the line's bank, carrying its set, way, core and id. The order
-of the response and this command is free, and both fall within 32 cycles of
-each other.
+CST_RETRY is given only when a resource is exhausted: a miss entry, for a
+lookup that must allocate one, or the bank's four replay slots, for a lookup
+that must be replayed for a cause listed in the specification, section Core
+lookups and replays, while all four hold earlier lookups. Every CST_HIT and
+CST_FILL response is paired with exactly one DA_CORE_READ on the line's bank,
+carrying its set, way, core and id. The order of the response and this command
+is free, and both fall within 32 cycles of each other.
 
 A lookup to a line that has an own miss in progress, a state change waiting
 for its combined response, or that is the victim of an own miss, does not
@@ -378,7 +391,7 @@ After the eighth retry every further issue of that request has
 ``fab_req_prio`` high. The agent has at most one own priority request
 outstanding, from its first priority issue until a combined response other
 than retry. A second request that reaches its eighth retry in that time waits
-and is issued with the priority bit after the first completes.
+and is issued with the priority bit after that combined response.
 
 The agent keeps a priority-block table with one entry per agent, its own
 included:
@@ -435,9 +448,10 @@ A non-priority snoop is answered retry also when:
 
 * the priority-block entry of another agent than the snoop's holds the line
   (this holds for READ, RFO and UPGRADE snoops, not for CASTOUT),
-* the line is modified here and no intervention slot is free,
-* the bank's tag write queue is past its high-water mark, or its pending-snoop
-  queue is full,
+* the line is modified here and no intervention slot is free, or an
+  intervention hold is set (see below),
+* the bank's tag write queue is at its high-water mark, or a write hold is
+  set (see below),
 * a ready tag write of the bank has waited 4 cycles (the write age limit).
   The bank then answers the next non-priority snoop retry without reading its
   tags and gives that snoop's slot to the write, as for the high-water mark.
@@ -460,9 +474,25 @@ The new state is written only if the combined response is not retry. A line
 that is the clean victim of an own miss counts as I from the miss onwards, and
 a modified victim counts as I once its castout data has left.
 
-A priority snoop is never retried for want of a slot or a queue entry. Each
-bank keeps room for one priority snoop from each of the seven other agents,
-and the fabric guarantees at most one priority request outstanding per agent.
+Each bank keeps room for one tag write and one intervention of each of the
+seven other agents' priority snoops. An agent can send its next priority
+request right after the combined response of its last one, before the bank has
+written that tag or read that line, so the bank sets a hold for the agent:
+
+* a write hold when its priority snoop is answered with a state change
+  (shared or modified),
+* an intervention hold when its priority snoop is answered modified.
+
+While the agent's hold is set in a bank, its priority snoops of that bank are
+answered retry without a tag read. While any write hold is set, the bank
+answers non-priority snoops and replays stores as at the high-water mark, and
+while any intervention hold is set, it answers non-priority snoops of modified
+lines retry as when no slot is free. The write holds clear together once the
+bank has no tag write queued or waiting for its combined response, and the
+intervention holds once all its slots are free. Otherwise a priority snoop is
+never retried for want of a slot or a queue entry. The holds clear in a
+bounded time, so every priority request completes, and no state change whose
+combined response is not retry is lost.
 
 Interventions
 ~~~~~~~~~~~~~
@@ -471,7 +501,8 @@ A snoop answered modified whose combined response is not retry owes an
 intervention. The agent reads the line with DA_AGENT_READ after the combined
 response and sends both beats on ``fab_dout`` with the requester's tid. The
 memory controller takes the same beats. Each bank has 12 intervention slots,
-of which 7 are kept for priority snoops, so at most 5 non-priority modified
+of which 7 are kept for priority snoops, one for each other agent (see Answers
+to foreign snoops), so at most 5 non-priority modified
 answers per bank are outstanding between the partial response and the
 array read. A slot of a retried transaction is freed by its combined response.
 
@@ -503,7 +534,9 @@ The agent relies on these properties of the rest of the fabric:
   snoops to the line. Of two transactions to one line whose snoops are 10 or
   fewer cycles apart, the later one gets a retry combined response unless the
   earlier one did.
-* Each agent has at most one priority request outstanding.
+* Each agent has at most one priority request outstanding, from its first
+  priority issue until its combined response other than retry, as for the
+  agent's own.
 * Other agents apply the priority rule above to this agent's requests.
 
 Data array
@@ -539,7 +572,9 @@ ignore writes.
 offset name            access    fields                                       reset
 ====== =============== ========= ============================================ ===========
 0x000  ID              RO        0x48434101                                   
-0x004  AGENT           RW        [2:0] agent id, the source field of own tids 0
+0x004  AGENT           RW        [2:0] agent id, the source field of own      0
+                                 tids, written only while no own request,
+                                 castout or fill is in progress
 0x008  CTRL            RW        [0] parity check enable,                     0x3
                                  [1] event counters enable
 0x00C  BACKOFF         RW        [3:0] backoff base exponent B                0x4
@@ -561,10 +596,13 @@ offset name            access    fields                                       re
 The counters are 32 bits, wrap, count only while CTRL[1] is set, and belong to
 the core domain, so a core reset clears them. A write to a counter clears it,
 whatever its data and strobes. A counter event in the same cycle as the clear
-may be kept or lost. CNT_SNOOP_RETRY counts the merged partial responses
-that are retry, whichever unit gave them, the lost UPGRADE's answer to its
-own snoop included. With counting enabled and no snoop between its sampling
-and its partial response, it equals the number of retry answers on
+may be kept or lost. A counter counts an event within 8 cycles of the port
+cycle that shows it. CNT_HIT counts a hit at some edge from the request's
+acceptance to its response, and CNT_MISS a miss from its lookup's acceptance
+to the miss's first fabric request. CNT_SNOOP_RETRY counts the merged partial
+responses that are retry, whichever unit gave them, the lost UPGRADE's answer
+to its own snoop included. With counting enabled and no snoop between its
+sampling and its partial response, it equals the number of retry answers on
 ``fab_presp`` since it was last cleared. STATUS[1] is high from the rise of
 rst_n until the tag clear ends.
 
@@ -660,7 +698,8 @@ Fabric data out
     never sent in two interleaved halves.
 
 Counters and clears
-    A counter event and a write clear in the same cycle are ordered freely.
+    The outcome of a counter event near a write clear is given under
+    Registers.
 
 Reset and traffic
     A core reset drops every transfer begun before it, including owed

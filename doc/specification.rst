@@ -164,7 +164,7 @@ a new read. The write queue, the miss buffer and the pending-snoop FIFO keep a
 write as its set, way and new 32-bit entry, never as a copy of the row.
 
 A store that hits E needs a write-queue entry for its change to M. A store
-that finds the queue full is replayed.
+that finds the write queue at its high-water mark is replayed.
 
 Every compare, for a snoop or a core lookup, sees the row overlaid with every
 queued or in-pipeline write to its set, newest last. A store whose E to M write
@@ -193,15 +193,16 @@ takes the next free slot, and a new change to a way that already has a queued
 write updates that write in place.
 
 A non-priority snoop is retried without an SRAM read, and its slot goes to
-the oldest ready write, when either of these holds:
+the oldest ready write, when any of these holds:
 
 - 6 tag writes are queued or waiting in the FIFO for their combined response
   (the high-water mark),
+- a write hold of a priority snoop is set (section Retry),
 - a ready write has waited 4 cycles (the write age limit).
 
 The 10 entries above the mark are kept for one priority snoop of each other
-agent (7) and for the changes that arrive while the registered count catches
-up. The mark alone keeps a snoop stream on one bank (a 256-byte stride) from
+agent (7), which the priority holds enforce, and for the changes that arrive
+while the registered count catches up. The mark alone keeps a snoop stream on one bank (a 256-byte stride) from
 overflowing the queue and losing an invalidation. The age limit is needed as
 well, because fewer writes than the mark would otherwise wait behind a snoop
 in every cycle without bound, and lookups of their ways would replay all that
@@ -248,11 +249,17 @@ Core lookups and replays
 
 A core lookup is compared with the miss entries' lines, with their victims,
 and by set and way with the state changes in the pending-snoop FIFO and the
-queued tag writes. A lookup that matches is replayed:
+queued tag writes. A lookup is replayed:
 
 - after the install, for a line that has a miss entry or is a victim,
 - after the change has been written, for a match in the FIFO or the write
-  queue.
+  queue,
+- after 15 cycles, for a store or a miss while a snoop in its first two
+  cycles is on its set or the lookup before it changed a tag of its set, or
+  while the bank's queue of messages to the bus interface has room for fewer
+  than two, and for a store while the write queue is at its high-water mark,
+- after 15 cycles, for a miss that finds no way to take (section Miss
+  buffer).
 
 The bank holds four replayed lookups. A lookup that must be replayed while
 all four slots are taken is answered CST_RETRY.
@@ -536,21 +543,38 @@ the same cycle.
    * - the line is the dirty victim of an outstanding miss, and its data has
        not left
      - every snoop
-   * - 6 tag writes are queued or waiting for their combined response, or a
-       ready tag write has waited 4 cycles
+   * - 6 tag writes are queued or waiting for their combined response, a
+       write hold is set, or a ready tag write has waited 4 cycles
      - non-priority snoops
-   * - the line is M here and no non-priority intervention slot is free
+   * - the line is M here and no non-priority intervention slot is free, or
+       an intervention hold is set
      - non-priority snoops
    * - the line has a retried priority request of another agent in the
        priority-block table
      - non-priority snoops other than castouts
+   * - the bank has a write or intervention hold set for the snoop's agent
+     - priority snoops
 
 An in-flight miss or castout retries priority snoops too, because that entry
 is ordered first or holds the only copy. A miss entry lets a priority castout
 through because a castout passes ownership to nobody, and the colliding miss
-is itself retried by the castout entry. A priority snoop is never retried for
-want of a slot or queue entry, since every bank keeps room for one priority
-snoop of each other agent.
+is itself retried by the castout entry.
+
+Every bank keeps room for one tag write and one intervention of each other
+agent's priority snoops. The fabric allows one priority request per agent, but
+the agent may send its next one right after the combined response of the last,
+while the bank still holds that snoop's write or intervention. The bank
+therefore keeps a write hold and an intervention hold per agent. A priority
+snoop that queues a state change sets its agent's write hold, and one answered
+modified sets its intervention hold. A priority snoop of an agent with a hold
+set is retried without an SRAM read, and its slot goes to the oldest ready
+write. Any write hold also counts as the high-water mark, and any intervention
+hold closes the slots to non-priority snoops, so the queue and the slots drain
+with no new work but the other agents' priority snoops, one each. The write
+holds clear together when no tag write is queued or waiting for its combined
+response, the intervention holds when all 12 slots are free. Any other
+priority snoop finds its room free, so it is never retried for want of a slot
+or queue entry.
 
 Own snoops
 ~~~~~~~~~~
@@ -577,19 +601,22 @@ Lost shared copy
 ~~~~~~~~~~~~~~~~
 
 An upgrade entry that is waiting or in backoff does not protect its line. When
-a foreign RFO or upgrade invalidates the line's way at its combined response,
-the entry's lost-copy flag is set. The own upgrade snoop is then answered retry
-and the bank sends ``BQ_REOP``, and the bus interface reissues the entry as an
-RFO after its backoff. The entry is not in flight, so it retries nobody, and
-the retry counts toward the eight that raise the priority bit. Without the
-flag, the unchanged upgrade would later be granted ownership with no data.
+a foreign RFO or upgrade of the line is answered other than retry here, the
+entry's lost-copy flag is set, whatever that snoop's combined response. The
+own upgrade snoop is then answered retry and the bank sends ``BQ_REOP``, and
+the bus interface reissues the entry as an RFO after its backoff. The entry is
+not in flight, so it retries nobody, and the retry counts toward the eight
+that raise the priority bit. Without the flag, the unchanged upgrade would
+later be granted ownership with no data.
 
 Interventions and their slots
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A bank answers modified only after reserving one of its 12 intervention slots
 in the bus interface. Seven are kept for priority snoops, one for each other
-agent, and a non-priority snoop that finds only those is answered retry. A
+agent, and a non-priority snoop that finds only those is answered retry. An
+agent's priority snoop is retried while its intervention hold is set, so the
+seven cover the other agents at all times (section Retry). A
 retry combined response returns the slot at once. Otherwise the slot is held
 until the intervention has read the data array.
 
@@ -615,14 +642,16 @@ Priority requests
 
 After its eighth retry a request is reissued with ``fab_req_prio`` set. An
 agent has at most one priority request outstanding, and a second request that
-reaches its eighth retry stays in backoff until the first has completed.
+reaches its eighth retry stays in backoff until the first has its combined
+response other than retry.
 
 The priority bit alone does not end a retry loop, because the in-flight misses
 of other agents retry it, and two other agents can take turns. So once a
-priority request of agent A has been retried, every agent, A included,
-answers retry to non-priority snoops of that line from agents other than A,
-castouts excepted, until A's request completes. A's own snoops are never
-blocked. The bus interface keeps this in its priority-block table:
+priority request of agent A has been retried, every agent, A included, answers
+retry to non-priority snoops of that line from agents other than A, castouts
+excepted, until A's request has a combined response other than retry. A's own
+snoops are never blocked. The bus interface keeps this in its priority-block
+table:
 
 .. list-table::
    :header-rows: 1
@@ -649,12 +678,13 @@ by the table reaches the priority bit itself, and its priority request then
 retries A's again.
 
 The timeout clears the entries of an agent that has gone offline. The fabric
-drops that agent's request, and without the timeout every non-priority
-request to the line would be retried for good. The time is counted in steps
-of 512 cycles, so an entry clears between 4,097 and 4,608 cycles after the
-last priority snoop from its agent. A live requester is snooped again well
-inside that, since its longest backoff window is 1,024 cycles. The agent's
-own entry is cleared only by its request's completion or by a reset.
+drops that agent's request, and without the timeout every non-priority request
+to the line would be retried for good. The time is counted in steps of 512
+cycles, so an entry clears between 4,097 and 4,608 cycles after the last
+priority snoop from its agent. A live requester is snooped again well inside
+that, since its longest backoff window is 1,024 cycles. The agent's own entry
+is cleared only by its request's combined response other than retry, or by a
+core reset.
 
 Backoff
 ~~~~~~~
@@ -1059,8 +1089,8 @@ Both resets are synchronous and active low.
 - ``axi_aresetn`` resets the AXI domain and is sampled on ``clk_axi``. It ends
   the handshakes in progress and leaves the configuration, the counters and
   the core domain as they were.
-- The configuration registers take their reset values only when both resets
-  are low together (power-on).
+- The configuration registers take their reset values only at a ``clk_axi``
+  edge at which both resets are sampled low, as at power-on.
 
 ``clk_axi_en_q`` is cleared by neither reset, so the ``clk_axi`` phase never
 moves. The port behaviour around each reset, cycle by cycle, is in the
@@ -1347,7 +1377,8 @@ the design, given in full in the sections named.
 - D9. A miss takes an invalid way first and never a way that another miss
   entry or a queued tag write holds. An upgrade keeps its way, also as an RFO
   (Miss buffer).
-- D10. A store that finds no free write-queue entry is replayed (Tag writes).
+- D10. A store that finds the write queue at its high-water mark is replayed
+  (Tag writes).
 - D11. A ready tag write that has waited 4 cycles, the write age limit, makes
   the next non-priority snoop retry and takes its slot, besides the
   high-water mark (Pending-snoop FIFO and write queue).

@@ -103,7 +103,7 @@ TOP_PARTITION_MACROS := fakeram_256x128 fakeram7_64x256
 TOP_BANK_VIEWS ?= build/hca_tag_bank/views
 TOP_BUS_IF_VIEWS_A ?= build/hca_bus_if/views
 TOP_BUS_IF_VIEWS_B ?= build/hca_bus_if_revb/views
-TOP_BANK_OUTLINE := 72:176
+TOP_BANK_OUTLINE := 66:176
 TOP_BUS_IF_OUTLINE_A := 110:186
 TOP_BUS_IF_OUTLINE_B := 96.8:186
 

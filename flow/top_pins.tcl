@@ -1,16 +1,17 @@
 # EDGE SPANS (um)
 # Each span gives the centres of its first and last pin. North and south pins
-# stay west of 384.12 um, the 90% mark of revision B's width, so both
-# revisions share their coordinates. The core pins stay west of the bus
-# interface, whose revision B outline reaches into the north band. The fabric
-# data pins lie below the bus interface, and 384.06 um is the last M5 track
-# whose pin lies wholly west of the mark. East pins keep their heights in both
-# revisions and follow the east edge.
-set north_south_limit 384.1
+# stay west of 362.52 um, the 90% mark of revision B's width (0.9 x 402.8), so
+# both revisions share their coordinates. The core pins end over bank 3's east
+# edge (286 um), west of the bus interface, whose revision B outline reaches
+# into the north band. The fabric data pins lie below the bus interface from
+# its west edge (296 um), and 362.46 um is the last M5 track whose pin lies
+# wholly west of the mark. East pins keep their heights in both revisions and
+# follow the east edge.
+set north_south_limit 362.5
 set pin_rows {
-  north {layer M5 start 18.0  end 310.0  patterns {core0_* core1_* core2_* core3_*}}
-  south {layer M5 start 20.0  end 300.0  patterns {fab_snp_* fab_cresp_* fab_presp_* fab_online fab_req_*}}
-  south {layer M5 start 320.0 end 384.06 patterns {fab_din_* fab_dout_*}}
+  north {layer M5 start 18.0  end 286.0  patterns {core0_* core1_* core2_* core3_*}}
+  south {layer M5 start 20.0  end 276.0  patterns {fab_snp_* fab_cresp_* fab_presp_* fab_online fab_req_*}}
+  south {layer M5 start 296.0 end 362.46 patterns {fab_din_* fab_dout_*}}
   west  {layer M4 start 4.0   end 216.0  patterns {rst_n clk_axi_en scan_en scan_in* scan_out* axi_*}}
   east  {layer M4 start 26.0  end 174.0  patterns {da_r* da_w*}}
   east  {layer M4 start 178.0 end 198.0  patterns {da_b0_* da_b1_* da_b2_* da_b3_*}}

@@ -64,8 +64,6 @@ module hca_tag_bank
   output logic [WAY_W-1:0]       par_err_way,
   output logic                   evt_snoop,
   output logic                   evt_snoop_retry,
-  output logic                   evt_lookup,
-  output logic                   evt_hit,
   output logic                   evt_miss
 );
 
@@ -252,6 +250,10 @@ module hca_tag_bank
   logic                   wq_high_q;
   logic                   write_late;  // a ready write has waited WRITE_WAIT_LIMIT cycles
 
+  // priority holds, one per agent
+  logic [7:0]             hold_write;  // its priority snoop queued a state change
+  logic [7:0]             hold_iv;     // its priority snoop took an intervention slot
+
   // write engine
   logic [1:0]          eng_st;
   logic [1:0]          eng_kind;
@@ -307,7 +309,9 @@ module hca_tag_bank
 
   logic [SET_W-1:0]       s1_set;
   logic                   s1_foreign;
-  logic                   s1_high;   // retried for a tag write, no read
+  logic [AGENT_W-1:0]     s1_agent;
+  logic                   s1_held;
+  logic                   s1_high;   // retried without a read
   logic                   s1_read;
   logic [MISS_DEPTH-1:0]  s1_set_eq;
   logic [MISS_DEPTH-1:0]  s1_line_eq;
@@ -323,7 +327,9 @@ module hca_tag_bank
 
   assign s1_set     = s1_addr[SET_W-1:0];
   assign s1_foreign = s1_valid && !s1_own && online_q;
-  assign s1_high    = s1_foreign && !s1_prio && (wq_high_q || write_late);
+  assign s1_agent   = s1_tid[TID_W-1 -: AGENT_W];
+  assign s1_held    = hold_write[s1_agent] || hold_iv[s1_agent];
+  assign s1_high    = s1_foreign && (s1_prio ? s1_held : wq_high_q || write_late);
   assign s1_read    = s1_foreign && !s1_high;
   assign cr_push    = cr_valid_q && !cr_retry && sf_write[sf_head];
   assign s1_next_head = sf_head + {3'd0, cr_valid_q};
@@ -517,7 +523,7 @@ module hca_tag_bank
   end
 
   assign s2_miss_retry = |(s2_line_eq & s2_flight) && !(s2_prio && s2_op == FOP_CASTOUT);
-  assign s2_iv_ok      = s2_prio ? iv_free != 0 : iv_free > 4'(IV_KEEP);
+  assign s2_iv_ok      = s2_prio ? iv_free != 0 : iv_free > 4'(IV_KEEP) && hold_iv == '0;
 
   always_comb begin
     s2_resp      = RESP_NULL;
@@ -734,8 +740,9 @@ module hca_tag_bank
   // from the lookup pipeline. A push to a set and way already queued updates
   // that entry, so the queue holds at most one change per way besides the
   // one in the write engine. Non-priority snoops are retried once WRITE_HIGH
-  // changes are queued or pending; the entries above it are kept for one
-  // priority snoop of each other agent and for the one-cycle lag of the count.
+  // changes are queued or pending, or while a priority write is held; the
+  // entries above it are kept for one priority snoop of each other agent and
+  // for the one-cycle lag of the count.
   logic                wq_pop;
   logic                pb_valid;
   logic                pb_scrub;
@@ -781,7 +788,7 @@ module hca_tag_bank
       end
       wq_tail   <= wq_tail + {3'd0, pa_append} + {3'd0, pb_append};
       wq_count  <= wq_count + {4'd0, pa_append} + {4'd0, pb_append} - {4'd0, wq_pop};
-      wq_high_q <= wq_count + sf_writes >= 5'(WRITE_HIGH);
+      wq_high_q <= wq_count + sf_writes >= 5'(WRITE_HIGH) || hold_write != '0;
     end
   end
 
@@ -807,6 +814,35 @@ module hca_tag_bank
       wq_set[pb_slot]   <= pb_set;
       wq_way[pb_slot]   <= pb_way;
       wq_state[pb_slot] <= pb_state;
+    end
+  end
+
+  // ---------------------------------------------------------------------
+  // PRIORITY HOLDS
+  // ---------------------------------------------------------------------
+  // The room above WRITE_HIGH and IV_KEEP is one tag write and one
+  // intervention for each other agent. An agent may send its next priority
+  // request right after the last one's combined response, long before the
+  // bank has written that tag or the array has been read, so a priority
+  // snoop that takes either sets a hold for its agent, and the agent's next
+  // priority snoop is retried without a read while it is set. Any hold
+  // closes the queue or the slots to non-priority snoops and stores, so they
+  // drain, and the holds clear together once they are empty.
+  logic [7:0] s2_agent_bit;
+  logic       writes_empty;
+  logic       slots_empty;
+
+  assign s2_agent_bit = 8'(1) << s2_tid[TID_W-1 -: AGENT_W];
+  assign writes_empty = wq_count == '0 && sf_writes == '0;
+  assign slots_empty  = iv_free == 4'(IV_SLOTS);
+
+  always_ff @(posedge clk) begin
+    if (!rst_q) begin
+      hold_write <= '0;
+      hold_iv    <= '0;
+    end else begin
+      hold_write <= (writes_empty ? 8'd0 : hold_write) | (s2_push_write && s2_prio ? s2_agent_bit : 8'd0);
+      hold_iv    <= (slots_empty ? 8'd0 : hold_iv) | (s2_push_iv && s2_prio ? s2_agent_bit : 8'd0);
     end
   end
 
@@ -970,7 +1006,6 @@ module hca_tag_bank
   // LOOKUP STAGE 1: WAITING FOR A SLOT
   // ---------------------------------------------------------------------
   logic                l1_valid;
-  logic                l1_first;
   logic [1:0]          l1_op;
   logic [BADDR_W-1:0]  l1_addr;
   logic [1:0]          l1_core;
@@ -1001,13 +1036,11 @@ module hca_tag_bank
 
   always_ff @(posedge clk) begin
     if (l1_from_replay) begin
-      l1_first <= 1'b0;
       l1_op    <= rq_op[rq_ready_index];
       l1_addr  <= rq_addr[rq_ready_index];
       l1_core  <= rq_core[rq_ready_index];
       l1_id    <= rq_id[rq_ready_index];
     end else if (l1_from_fifo) begin
-      l1_first <= 1'b1;
       l1_op    <= lf_op[lf_head];
       l1_addr  <= lf_addr[lf_head];
       l1_core  <= lf_core[lf_head];
@@ -1336,7 +1369,6 @@ module hca_tag_bank
   // LOOKUP STAGE 2: TAG COMPARE, BUFFER COMPARES, VICTIM CHOICE
   // ---------------------------------------------------------------------
   logic [1:0]          p2_kind;
-  logic                p2_first;
   logic [1:0]          p2_op;
   logic [BADDR_W-1:0]  p2_addr;
   logic [1:0]          p2_core;
@@ -1358,13 +1390,11 @@ module hca_tag_bank
 
   always_ff @(posedge clk) begin
     if (slot_lookup) begin
-      p2_first <= l1_first;
       p2_op    <= l1_op;
       p2_addr  <= l1_addr;
       p2_core  <= l1_core;
       p2_id    <= l1_id;
     end else begin
-      p2_first <= 1'b0;
       p2_op    <= COP_READ;
       p2_addr  <= {eng_tag, eng_set};
       p2_core  <= eng_core;
@@ -1495,7 +1525,6 @@ module hca_tag_bank
   // LOOKUP STAGE 3 REGISTERS
   // ---------------------------------------------------------------------
   logic [1:0]          p3_kind;
-  logic                p3_first;
   logic [1:0]          p3_op;
   logic [BADDR_W-1:0]  p3_addr;
   logic [CID_W-1:0]    p3_id;
@@ -1527,7 +1556,6 @@ module hca_tag_bank
   end
 
   always_ff @(posedge clk) begin
-    p3_first        <= p2_first;
     p3_op           <= p2_op;
     p3_addr         <= p2_addr;
     p3_core         <= p2_core;
@@ -1785,8 +1813,6 @@ module hca_tag_bank
       da_way     <= '0;
       da_core    <= '0;
       da_id      <= '0;
-      evt_lookup <= 1'b0;
-      evt_hit    <= 1'b0;
       evt_miss   <= 1'b0;
     end else begin
       rsp_valid  <= (p3_lookup && l3_rsp) || p3_kind == PK_INSTALL;
@@ -1799,8 +1825,6 @@ module hca_tag_bank
       da_way     <= p3_lookup ? p3_hit_way : p3_way;
       da_core    <= p3_core;
       da_id      <= p3_id;
-      evt_lookup <= p3_lookup && p3_first;
-      evt_hit    <= p3_lookup && l3_rsp && l3_status == CST_HIT;
       evt_miss   <= p3_lookup && l3_alloc;
     end
   end
@@ -2121,6 +2145,9 @@ module hca_tag_bank
       // intervention slots follow their credits
       assert (!s2_push_iv || !iv_valid[iv_alloc_index]);
       assert (iv_free <= 4'(IV_SLOTS));
+      // an agent holds one priority write and one intervention at most
+      assert (!(s2_push_write && s2_prio && (s2_agent_bit & hold_write) != '0));
+      assert (!(s2_push_iv && s2_prio && (s2_agent_bit & hold_iv) != '0));
       // credits
       assert (!lkp_valid_q || lf_count < 3'(LKP_DEPTH));
       assert (bq_count <= OUT_CREDITS && da_count <= DA_CREDITS);

@@ -201,8 +201,6 @@ module hca_top
   logic [3:0][WAY_W-1:0]       par_err_way;
   logic [3:0]                  evt_snoop;
   logic [3:0]                  evt_snoop_retry;
-  logic [3:0]                  evt_lookup;
-  logic [3:0]                  evt_hit;
   logic [3:0]                  evt_miss;
 
   logic                        bus_snp_valid;
@@ -241,9 +239,7 @@ module hca_top
   logic                        dr_valid;
   logic                        dr_beat;
   logic [BEAT_W-1:0]           dr_data;
-  logic                        evt_req;
   logic                        evt_req_retry;
-  logic                        evt_prio;
 
   logic [AGENT_W-1:0]          agent_id;
   logic                        parity_enable;
@@ -305,8 +301,6 @@ module hca_top
     .par_err_way     (par_err_way[0]),
     .evt_snoop       (evt_snoop[0]),
     .evt_snoop_retry (evt_snoop_retry[0]),
-    .evt_lookup      (evt_lookup[0]),
-    .evt_hit         (evt_hit[0]),
     .evt_miss        (evt_miss[0])
   );
 
@@ -364,8 +358,6 @@ module hca_top
     .par_err_way     (par_err_way[1]),
     .evt_snoop       (evt_snoop[1]),
     .evt_snoop_retry (evt_snoop_retry[1]),
-    .evt_lookup      (evt_lookup[1]),
-    .evt_hit         (evt_hit[1]),
     .evt_miss        (evt_miss[1])
   );
 
@@ -423,8 +415,6 @@ module hca_top
     .par_err_way     (par_err_way[2]),
     .evt_snoop       (evt_snoop[2]),
     .evt_snoop_retry (evt_snoop_retry[2]),
-    .evt_lookup      (evt_lookup[2]),
-    .evt_hit         (evt_hit[2]),
     .evt_miss        (evt_miss[2])
   );
 
@@ -482,8 +472,6 @@ module hca_top
     .par_err_way     (par_err_way[3]),
     .evt_snoop       (evt_snoop[3]),
     .evt_snoop_retry (evt_snoop_retry[3]),
-    .evt_lookup      (evt_lookup[3]),
-    .evt_hit         (evt_hit[3]),
     .evt_miss        (evt_miss[3])
   );
 
@@ -545,9 +533,9 @@ module hca_top
     .co_left_valid    (co_left_valid),
     .co_left_entry    (co_left_entry),
     .iv_credit        (iv_credit),
-    .evt_req          (evt_req),
+    .evt_req          (),
     .evt_req_retry    (evt_req_retry),
-    .evt_prio         (evt_prio)
+    .evt_prio         ()
   );
 
   // The top's own chains are stitched after synthesis.
@@ -606,6 +594,8 @@ module hca_top
   logic [3:0][CID_W-1:0]         core_rsp_id;
   logic [3:0][1:0]               core_rsp_state;
   logic [3:0][1:0]               core_rsp_status;
+  logic [3:0]                    core_evt_lookup;
+  logic [3:0]                    core_evt_hit;
 
   assign core_req_valid[0] = core0_req_valid;
   assign core_req_op[0] = core0_req_op;
@@ -671,6 +661,7 @@ module hca_top
       .req_op          (core_req_op[n]),
       .req_addr        (core_req_addr[n]),
       .req_id          (core_req_id[n]),
+      .evt_lookup      (core_evt_lookup[n]),
       .queue_valid     (queue_valid[n]),
       .queue_rfo       (queue_rfo[n]),
       .queue_addr      (queue_addr[n]),
@@ -684,7 +675,8 @@ module hca_top
       .rsp_valid       (core_rsp_valid[n]),
       .rsp_id          (core_rsp_id[n]),
       .rsp_state       (core_rsp_state[n]),
-      .rsp_status      (core_rsp_status[n])
+      .rsp_status      (core_rsp_status[n]),
+      .evt_hit         (core_evt_hit[n])
     );
   end
 
@@ -797,6 +789,9 @@ module hca_top
   );
 
   // FABRIC REQUESTS AND DATA
+  logic                        fab_evt_req;
+  logic                        fab_evt_prio;
+
   hca_top_fabric_port u_fabric_port (
     .clk            (clk),
     .rst_n          (core_reset_n),
@@ -812,6 +807,8 @@ module hca_top
     .fab_req_addr   (fab_req_addr),
     .fab_req_tid    (fab_req_tid),
     .fab_req_prio   (fab_req_prio),
+    .evt_req        (fab_evt_req),
+    .evt_prio       (fab_evt_prio),
     .fab_din_valid  (fab_din_valid),
     .fab_din_tid    (fab_din_tid),
     .fab_din_beat   (fab_din_beat),
@@ -847,13 +844,13 @@ module hca_top
     .counter_clear     (counter_clear),
     .parity_clear      (parity_clear),
     .bank_evt_snoop    (evt_snoop),
-    .bank_evt_lookup   (evt_lookup),
-    .bank_evt_hit      (evt_hit),
     .bank_evt_miss     (evt_miss),
     .presp_retry       (fab_presp_valid && (fab_presp_resp == RESP_RETRY)),
-    .bus_evt_req       (evt_req),
     .bus_evt_req_retry (evt_req_retry),
-    .bus_evt_prio      (evt_prio),
+    .core_evt_lookup   (core_evt_lookup),
+    .core_evt_hit      (core_evt_hit),
+    .fab_evt_req       (fab_evt_req),
+    .fab_evt_prio      (fab_evt_prio),
     .par_err_valid     (par_err_valid),
     .par_err_set       (par_err_set),
     .par_err_way       (par_err_way),
@@ -868,7 +865,7 @@ module hca_top
   hca_top_axi u_axi (
     .clk_axi         (clk_axi),
     .axi_aresetn     (axi_aresetn),
-    .core_reset_n    (core_reset_n),
+    .rst_n           (rst_n),
     .axi_awvalid     (axi_awvalid),
     .axi_awready     (axi_awready),
     .axi_awaddr      (axi_awaddr),

@@ -4,7 +4,7 @@ module hca_top_axi
 (
   input  logic                  clk_axi,
   input  logic                  axi_aresetn,
-  input  logic                  core_reset_n,    // configuration resets only with both low
+  input  logic                  rst_n,           // core reset pin, sampled here on clk_axi
 
   // AXI4-LITE SLAVE
   input  logic                  axi_awvalid,
@@ -110,9 +110,24 @@ module hca_top_axi
     end
   end
 
+  // CONFIGURATION RESET
+  // Both pins are registered at the same clk_axi edge, so the configuration
+  // resets one edge after they were sampled low together and never on a low
+  // of either pin alone.
+  logic core_reset_sample_q;
+  logic axi_reset_sample_q;
+  logic config_reset;
+
+  always_ff @(posedge clk_axi) begin
+    core_reset_sample_q <= rst_n;
+    axi_reset_sample_q <= axi_aresetn;
+  end
+
+  assign config_reset = !core_reset_sample_q && !axi_reset_sample_q;
+
   // CONFIGURATION REGISTERS
   always_ff @(posedge clk_axi) begin
-    if (!axi_aresetn && !core_reset_n) begin
+    if (config_reset) begin
       agent_id <= '0;
       parity_enable <= 1'b1;
       count_enable <= 1'b1;

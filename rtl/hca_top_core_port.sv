@@ -12,6 +12,7 @@ module hca_top_core_port
   input  logic [1:0]            req_op,
   input  logic [LINE_W-1:0]     req_addr,
   input  logic [CID_W-1:0]      req_id,
+  output logic                  evt_lookup,     // request with a legal op accepted
 
   // QUEUE HEADS, ONE PER BANK
   output logic [3:0]            queue_valid,
@@ -31,7 +32,8 @@ module hca_top_core_port
   output logic                  rsp_valid,
   output logic [CID_W-1:0]      rsp_id,
   output logic [1:0]            rsp_state,
-  output logic [1:0]            rsp_status
+  output logic [1:0]            rsp_status,
+  output logic                  evt_hit         // CST_HIT response on the port
 );
 
   localparam int INPUT_DEPTH = 2;
@@ -67,6 +69,8 @@ module hca_top_core_port
     .head_data  (input_head),
     .count      (input_count)
   );
+
+  assign evt_lookup = req_valid && req_ready && ((req_op == COP_READ) || (req_op == COP_RFO));
 
   assign {head_op, head_addr, head_id} = input_head;
   assign head_legal = (head_op == COP_READ) || (head_op == COP_RFO);
@@ -206,5 +210,7 @@ module hca_top_core_port
       bank_rsp_credit <= response_pop;
     end
   end
+
+  assign evt_hit = rsp_valid && (rsp_status == CST_HIT);
 
 endmodule

@@ -13,13 +13,13 @@ module hca_top_counters
 
   // EVENTS
   input  logic [3:0]            bank_evt_snoop,
-  input  logic [3:0]            bank_evt_lookup,
-  input  logic [3:0]            bank_evt_hit,
   input  logic [3:0]            bank_evt_miss,
   input  logic                  presp_retry,
-  input  logic                  bus_evt_req,
   input  logic                  bus_evt_req_retry,
-  input  logic                  bus_evt_prio,
+  input  logic [3:0]            core_evt_lookup, // per core port
+  input  logic [3:0]            core_evt_hit,    // per core port
+  input  logic                  fab_evt_req,
+  input  logic                  fab_evt_prio,
 
   // PARITY ERRORS
   input  logic [3:0]            par_err_valid,
@@ -34,6 +34,7 @@ module hca_top_counters
 );
 
   // EVENT CAPTURE
+  // Each event is taken with CTRL[1] as it stands in the cycle of the event.
   logic [3:0] snoop_q;
   logic [3:0] lookup_q;
   logic [3:0] hit_q;
@@ -54,14 +55,14 @@ module hca_top_counters
       req_retry_q <= 1'b0;
       prio_q <= 1'b0;
     end else begin
-      snoop_q <= bank_evt_snoop;
-      lookup_q <= bank_evt_lookup;
-      hit_q <= bank_evt_hit;
-      miss_q <= bank_evt_miss;
-      retry_q <= presp_retry;
-      req_q <= bus_evt_req;
-      req_retry_q <= bus_evt_req_retry;
-      prio_q <= bus_evt_prio;
+      snoop_q <= bank_evt_snoop & {4{count_enable}};
+      lookup_q <= core_evt_lookup & {4{count_enable}};
+      hit_q <= core_evt_hit & {4{count_enable}};
+      miss_q <= bank_evt_miss & {4{count_enable}};
+      retry_q <= presp_retry && count_enable;
+      req_q <= fab_evt_req && count_enable;
+      req_retry_q <= bus_evt_req_retry && count_enable;
+      prio_q <= fab_evt_prio && count_enable;
     end
   end
 
@@ -89,7 +90,7 @@ module hca_top_counters
         counter[i] <= '0;
       end else if (counter_clear[i] && axi_edge) begin
         counter[i] <= '0;
-      end else if (count_enable) begin
+      end else begin
         counter[i] <= counter[i] + 32'(increment[i]);
       end
     end

@@ -20,6 +20,8 @@ module hca_top_fabric_port
   output logic [LINE_W-1:0]   fab_req_addr,
   output logic [TID_W-1:0]    fab_req_tid,
   output logic                fab_req_prio,
+  output logic                evt_req,          // request accepted by the fabric
+  output logic                evt_prio,         // the same, with the priority bit
 
   // FILL DATA IN
   input  logic                fab_din_valid,
@@ -94,6 +96,9 @@ module hca_top_fabric_port
       fab_req_addr <= buffer_head[TID_W+1 +: LINE_W];
     end
   end
+
+  assign evt_req = fab_req_valid && fab_req_ready;
+  assign evt_prio = evt_req && fab_req_prio;
 
   // FILL DATA PORT REGISTER
   always_ff @(posedge clk) begin

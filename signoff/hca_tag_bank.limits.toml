@@ -24,7 +24,7 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.040]
 
-# Outline at RTL freeze: 72 x 176 um
+# Outline at 54% utilization at placement: about 66 x 176 um
 [[goal]]
 figure = "die_area_um2"
-max = 12672
+max = 11616

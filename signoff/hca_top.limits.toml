@@ -90,7 +90,8 @@ min = 500
 figure = "bench_snoop_latency_max"
 max = 7
 
-# Outline at RTL freeze: 440 x 220 um (revision B: 426.8 x 220 um)
+# Outline with the tag banks at 54% utilization: about 416 x 220 um
+# (revision B: about 402.8 x 220 um)
 [[goal]]
 figure = "die_area_um2"
-max = 96800
+max = 91520

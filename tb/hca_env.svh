@@ -431,6 +431,7 @@ class hca_env;
       resp = combine_resp(rec.observed ? rec.presp : RESP_RETRY, rec.other);
       rec.cresp_done = 1;
       rec.cresp = resp;
+      rec.cresp_edge = k;
       i.cresp_valid = 1;
       i.cresp_resp = resp;
       i.cresp_tid = rec.tid;
@@ -977,6 +978,10 @@ class hca_env;
           fail($sformatf("partial response %0d cycles after its snoop", k - rec.stamp));
         if (rec.castout_check && entry.castout_left >= 0 && rec.stamp > entry.castout_left - 4)
           rec.allowed = rec.allowed | (4'b1 << RESP_NULL) | (rec.prio ? 4'b0 : 4'b1000);
+        if (rec.prio && !rec.own && o.presp_resp == RESP_RETRY && !rec.allowed[RESP_RETRY] && model.prio_held(rec)) begin
+          rec.allowed[RESP_RETRY] = 1;
+          rec.reason = "last priority change of the agent held";
+        end
         if (!rec.allowed[o.presp_resp])
           fail($sformatf("snoop %s%s line %h tid %h at %0d answered %s (%s, allowed %b)", rec.prio ? "priority " : "", fop_name(rec.op), rec.addr, rec.tid, rec.stamp, resp_name(o.presp_resp), rec.reason, rec.allowed));
         if (verbose)
@@ -988,9 +993,12 @@ class hca_env;
         if (rec.upgrade != null && o.presp_resp != RESP_RETRY && !(rec.upgrade.phase == TX_INFLIGHT && rec.upgrade.snoop_edge > rec.stamp))
           rec.upgrade.copy_lost = 2;
         if (rec.alt_valid && o.presp_resp == rec.alt_answer && o.presp_resp != rec.answer) begin
+          rec.old_state = entry.alt_state;
           entry.state = entry.alt_state;
           rec.new_state = rec.alt_new_state;
         end
+        rec.changed = o.presp_resp == RESP_MODIFIED || (o.presp_resp != RESP_RETRY && rec.new_state != rec.old_state);
+        model.prio_answered(rec);
         if (o.presp_resp == RESP_RETRY && model.counters_on) begin
           model.cnt_retry_all++;
           if (!rec.own)

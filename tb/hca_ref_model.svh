@@ -128,11 +128,14 @@ class snoop_rec;
   bit [3:0]    allowed;
   logic [1:0]  answer;
   logic [1:0]  new_state;
+  logic [1:0]  old_state;
+  bit          changed;
   bit          from_install;
   bit          observed;
   logic [1:0]  presp;
   bit          cresp_done;
   logic [1:0]  cresp;
+  int          cresp_edge;
   bit          retry_known;
   bit          castout_check;
   bit          alt_valid;
@@ -154,11 +157,14 @@ class snoop_rec;
     allowed = 0;
     answer = RESP_NULL;
     new_state = MESI_I;
+    old_state = MESI_I;
+    changed = 0;
     from_install = 0;
     observed = 0;
     presp = RESP_NULL;
     cresp_done = 0;
     cresp = RESP_NULL;
+    cresp_edge = -1;
     retry_known = 0;
     castout_check = 0;
     alt_valid = 0;
@@ -207,6 +213,9 @@ class hca_ref_model;
   int          block_set [8];
   int          prio_seen [8];
 
+  // last priority snoop of each agent that each bank answered other than retry
+  snoop_rec    prio_last [8][4];
+
   // expected event counters
   longint      cnt_snoop;
   longint      cnt_lookup;
@@ -238,6 +247,8 @@ class hca_ref_model;
       block_tid[a] = 0;
       block_set[a] = -1000;
       prio_seen[a] = -100000;
+      for (int b = 0; b < 4; b++)
+        prio_last[a][b] = null;
     end
   endfunction
 
@@ -341,6 +352,26 @@ class hca_ref_model;
     return 0;
   endfunction
 
+  // PRIORITY HOLDS
+  // A priority snoop may be retried while its bank holds a write or an
+  // intervention hold for its agent, set by the agent's last priority snoop
+  // there that changed the state or was answered modified. The holds clear
+  // when the bank's queue or slots have drained, which the ports do not show,
+  // so such a retry is accepted without a time bound. The priority runs
+  // check that every request completes.
+  function bit prio_held(snoop_rec sn);
+    snoop_rec last;
+    last = prio_last[int'(sn.tid[8:6])][line_bank(sn.addr)];
+    if (last == null)
+      return 0;
+    return last.changed;
+  endfunction
+
+  function void prio_answered(snoop_rec sn);
+    if (sn.prio && !sn.own && sn.presp != RESP_RETRY)
+      prio_last[int'(sn.tid[8:6])][line_bank(sn.addr)] = sn;
+  endfunction
+
   // EXPECTED PARTIAL RESPONSE
   // Called once every combined response sampled at the snoop's stamp + 1 has
   // been applied, which is the view the retry decision has.
@@ -427,6 +458,7 @@ class hca_ref_model;
       endcase
     end
     sn.answer = snoop_answer(state, sn.op);
+    sn.old_state = state;
     sn.new_state = snoop_new_state(state, sn.op);
     if (must_retry)
       sn.allowed = 4'b1000;

@@ -317,6 +317,57 @@
     check_counters("after the core reset");
   endtask
 
+  // Returns at the falling edge just after a clk_axi edge.
+  task automatic after_axi_edge();
+    do
+      @(stepped);
+    while (!master_rose);
+  endtask
+
+  // The configuration resets only at a clk_axi edge that samples both resets
+  // low. Each order runs with the change of rst_n sampled at a clk_axi edge
+  // (phase 0) and between two of them (phase 1).
+  task automatic case_reset_pair();
+    for (int phase = 0; phase < 2; phase++) begin
+      // AXI reset from the first edge that samples rst_n high
+      configure(5, 9, 1);
+      rst_n_next = 0;
+      cycles(20);
+      after_axi_edge();
+      cycles(phase);
+      rst_n_next = 1;
+      cycles(1);
+      axi_aresetn = 0;
+      for (int edges = 0; edges < 6; edges++)
+        after_axi_edge();
+      axi_aresetn = 1;
+      while (env.in_reset)
+        @(stepped);
+      reg_expect(12'h004, 5, $sformatf("AGENT after an AXI reset just after a core reset (phase %0d)", phase));
+      reg_expect(12'h008, 1, $sformatf("CTRL after an AXI reset just after a core reset (phase %0d)", phase));
+      reg_expect(12'h00C, 9, $sformatf("BACKOFF after an AXI reset just after a core reset (phase %0d)", phase));
+
+      // AXI reset whose last low clk_axi edge is the first one of a core reset
+      configure(5, 9, 1);
+      after_axi_edge();
+      axi_aresetn = 0;
+      cycles(4 - phase);
+      rst_n_next = 0;
+      cycles(2 + phase);
+      if (!master_rose)
+        bench_error("clk_axi edges not every second cycle in the configuration reset case");
+      axi_aresetn = 1;
+      cycles(20);
+      rst_n_next = 1;
+      while (env.in_reset)
+        @(stepped);
+      reg_expect(12'h004, 0, $sformatf("AGENT after both resets met at one clk_axi edge (phase %0d)", phase));
+      reg_expect(12'h008, 3, $sformatf("CTRL after both resets met at one clk_axi edge (phase %0d)", phase));
+      reg_expect(12'h00C, 4, $sformatf("BACKOFF after both resets met at one clk_axi edge (phase %0d)", phase));
+    end
+    configure(5, 3, 3);
+  endtask
+
   // AXI RESET IN MID-TRAFFIC
   task automatic test_reset_axi();
     logic [31:0] data;
@@ -378,6 +429,8 @@
       @(stepped);
     wait_quiet(20000);
     check_counters("after the AXI reset");
+
+    case_reset_pair();
   endtask
 
   // RANDOM COLLISIONS AND RETRIES
@@ -508,11 +561,13 @@
       bench_error("backoff delays crowd the top of their windows");
 
     // another agent's retried priority request blocks non-priority ones
+    // A priority READ of a shared line changes no state, so it sets no write
+    // hold and the block's last cycle shows at the port.
     configure(1, 2, 3);
     blocked = make_line(1, 9, 'h20);
     preload(0, blocked, MESI_S);
-    prio_request = snoop_next(1, FOP_RFO, blocked, 3, 1, RESP_RETRY);
-    expect_presp(prio_request, RESP_SHARED, "priority RFO of a shared line");
+    prio_request = snoop_next(1, FOP_READ, blocked, 3, 1, RESP_RETRY);
+    expect_presp(prio_request, RESP_SHARED, "priority READ of a shared line");
     request = snoop_next(1, FOP_READ, blocked, 4, 0, RESP_NULL);
     expect_presp(request, RESP_RETRY, "READ behind a retried priority request");
     request = snoop_next(1, FOP_RFO, blocked, 5, 0, RESP_NULL);
@@ -530,11 +585,11 @@
     prio_request = env.reissue(prio_request, cycle + 1, RESP_NULL);
     request = snoop_next(11, FOP_READ, blocked, 4, 0, RESP_NULL);
     second_request = snoop_next(12, FOP_READ, blocked, 5, 0, RESP_NULL);
-    expect_presp(prio_request, RESP_SHARED, "priority RFO reissued");
+    expect_presp(prio_request, RESP_SHARED, "priority READ reissued");
     expect_presp(request, RESP_RETRY, "READ whose decision comes before the priority combined response");
-    expect_presp(second_request, RESP_NULL, "READ whose decision meets the priority combined response");
+    expect_presp(second_request, RESP_SHARED, "READ whose decision meets the priority combined response");
     request = snoop_next(1, FOP_READ, blocked, 4, 0, RESP_NULL);
-    expect_presp(request, RESP_NULL, "READ after the priority request completed");
+    expect_presp(request, RESP_SHARED, "READ after the priority request completed");
     wait_quiet(5000);
     check_counters("after the priority cases");
 
@@ -609,6 +664,140 @@
   `include "hca_tests_directed.svh"
   `include "hca_tests_resources.svh"
 
+  // COUNTING POINTS
+  // Counters are cleared only when the agent is quiet.
+  task automatic clear_all_counters();
+    for (int a = 12'h020; a <= 12'h03C; a += 4)
+      reg_write(a[11:0], 32'h0);
+    env.model.clear_counters();
+  endtask
+
+  // CNT_REQ and CNT_PRIO count at the edge that fab_req is accepted.
+  task automatic case_request_counts();
+    logic [37:0] line;
+    core_req     pushed;
+    core_req     request;
+
+    clear_all_counters();
+    env.fabric.ready_mode = 2;
+    for (int n = 0; n < 8; n++)
+      void'(core_start(n % 4, COP_READ, make_line(n % 4, 60 + n / 4, 'h600)));
+    cycles(80);
+    reg_expect(12'h034, 0, "CNT_REQ with fab_req_ready held low");
+    env.fabric.ready_mode = 0;
+    wait_quiet(5000);
+    check_counters("after requests held by fab_req_ready");
+
+    // the first priority issue waits for fab_req_ready
+    line = make_line(2, 62, 'h601);
+    env.model.line(line).forced_retries = 8;
+    pushed = core_start(1, COP_READ, line);
+    while (env.model.cnt_req_retry < 8)
+      @(stepped);
+    env.fabric.ready_mode = 2;
+    while (!(freq_valid && freq_prio))
+      @(stepped);
+    cycles(40);
+    reg_expect(12'h03C, 0, "CNT_PRIO with the priority request held by fab_req_ready");
+    reg_expect(12'h034, env.model.cnt_req, "CNT_REQ with the priority request held by fab_req_ready");
+    env.fabric.ready_mode = 0;
+    core_finish(pushed, request);
+    wait_quiet(5000);
+    check_counters("after a priority request held by fab_req_ready");
+  endtask
+
+  // CNT_LOOKUP counts at the core port, while a snoop in every cycle on
+  // bank 0 holds that bank's lookups off, and CTRL[1] at acceptance decides.
+  task automatic case_lookup_counts();
+    logic [37:0] lines [4];
+
+    for (int c = 0; c < 4; c++)
+      lines[c] = make_line(0, 64 + c, 'h610);
+    for (int c = 0; c < 4; c++)
+      preload(c, lines[c], MESI_E);
+    wait_quiet(2000);
+    for (int enabled = 1; enabled >= 0; enabled--) begin
+      core_req reads [4];
+      clear_all_counters();
+      if (!enabled)
+        configure(2, 2, 1);
+      for (int n = 0; n < 300; n++)
+        void'(snoop_next(1 + n, FOP_READ, make_line(0, 96 + n % 128, 'h620 + n / 128), foreign_id(n), 0, RESP_NULL));
+      cycles(20);
+      for (int c = 0; c < 4; c++)
+        reads[c] = core_start(c, COP_READ, lines[c]);
+      for (int c = 0; c < 4; c++)
+        while (reads[c].accept_edge < 0)
+          @(stepped);
+      cycles(40);
+      if (enabled)
+        reg_expect(12'h028, 4, "CNT_LOOKUP 40 cycles after four lookups accepted behind a snoop stream");
+      else
+        configure(2, 2, 3);
+      for (int c = 0; c < 4; c++)
+        while (!reads[c].done)
+          @(stepped);
+      wait_quiet(2000);
+      for (int c = 0; c < 4; c++)
+        if (reads[c].status != CST_HIT)
+          bench_error($sformatf("core %0d READ of line %h behind the snoop stream not answered CST_HIT", c, lines[c]));
+      if (enabled)
+        check_counters("after lookups held off by a snoop stream");
+      else
+        reg_expect(12'h028, 0, "CNT_LOOKUP of lookups accepted while counting was off");
+    end
+    clear_all_counters();
+  endtask
+
+  // CNT_HIT counts at the core response port. Counting stops at the edge of
+  // the CTRL write, which bvalid shows, while every core streams hits.
+  task automatic case_hit_counts();
+    logic [37:0] lines [16];
+    longint      seen [int];
+    int          write_edge;
+    int          start;
+    logic [31:0] count;
+
+    for (int n = 0; n < 16; n++) begin
+      lines[n] = make_line(n % 4, 80 + n / 4, 'h630);
+      void'(core_start(n % 4, COP_READ, lines[n]));
+    end
+    wait_quiet(2000);
+    clear_all_counters();
+    write_edge = -1;
+    start = cycle;
+    fork
+      begin
+        cycles(60);
+        reg_write(12'h008, 32'h1);
+      end
+      while (cycle - start < 160) begin
+        longint hits;
+        for (int c = 0; c < 4; c++)
+          while (env.cores[c].queue.size() < 3)
+            void'(env.cores[c].push(COP_READ, lines[env.rnd() % 16]));
+        hits = 0;
+        for (int c = 0; c < 4; c++)
+          hits += env.cores[c].hits;
+        seen[cycle] = hits;
+        if (bvalid && write_edge < 0)
+          write_edge = cycle - 1;
+        @(stepped);
+      end
+    join
+    wait_quiet(2000);
+    reg_read(12'h02C, count);
+    if (write_edge < 0 || !seen.exists(write_edge + 1))
+      bench_error("CTRL write of the hit case not seen");
+    else begin
+      $display("hit counts: CNT_HIT %0d, CST_HIT responses up to edges %0d to %0d: %0d %0d %0d", count, write_edge - 1, write_edge + 1, seen[write_edge - 1] - seen[start], seen[write_edge] - seen[start], seen[write_edge + 1] - seen[start]);
+      if (count < seen[write_edge - 1] - seen[start] || count > seen[write_edge + 1] - seen[start])
+        bench_error($sformatf("CNT_HIT reads %0d, %0d CST_HIT responses up to the CTRL write at %0d", count, seen[write_edge] - seen[start], write_edge));
+    end
+    configure(2, 2, 3);
+    clear_all_counters();
+  endtask
+
   // REGISTERS, PARITY STATUS AND CLOCK PHASE
   task automatic test_registers();
     logic [31:0] data;
@@ -667,6 +856,11 @@
       reg_write(a[11:0], 32'h0);
     env.model.clear_counters();
     reg_expect(12'h020, 0, "CNT_SNOOP after a clear");
+
+    // counting points of CNT_REQ, CNT_PRIO, CNT_LOOKUP and CNT_HIT
+    case_request_counts();
+    case_lookup_counts();
+    case_hit_counts();
 
     // reads and writes at the same time, on every strobe pattern
     for (int mode = 0; mode < 3; mode++) begin

@@ -205,6 +205,198 @@
     configure(env.model.agent, 2, 3);
   endtask
 
+  // PRIORITY STREAMS
+  // Seven agents each upgrade six shared lines of one bank with the priority
+  // bit. An agent sends its next request a fixed gap after the combined
+  // response of its last, and sends a retried one again after the same gap,
+  // so the priority snoops come every (12 + gap) / 7 cycles. Non-priority
+  // READs fill the cycles between, of absent lines or, with exclusive set,
+  // of exclusive lines. Own misses of the bank are requested just before
+  // the stream, and their fills arrive during it. Another agent may answer
+  // retry to each agent's request number retried_line until this agent has
+  // answered it from the tags, so that a change is dropped at its combined
+  // response while others are queued. No change may be lost: every upgraded
+  // line must miss
+  // afterwards, and every downgraded exclusive line must ask the fabric for
+  // a store.
+  task automatic case_priority_stream(int bank, int set_base, int gap, bit exclusive, int own_misses, int retried_line);
+    logic [37:0] lines [$];
+    logic [37:0] owned [$];
+    foreign_req  current [7];
+    foreign_req  filler_sent [$];
+    core_req     misses [$];
+    core_req     reads [$];
+    core_req     done;
+    int          sent [7];
+    bit          answered [7];  // request retried_line answered from the tags
+    int          spacing;
+    int          base;
+    int          open;
+    int          filled;
+    int          retried;
+    int          waited;
+
+    // shared lines for the upgrades, exclusive lines for the fillers
+    for (int n = 0; n < 42; n++) begin
+      lines.push_back(make_line(bank, set_base + n, 'h2C0));
+      env.model.line(lines[n]).ext = MESI_S;
+      void'(env.cores[n % 4].push(COP_READ, lines[n]));
+      if (exclusive) begin
+        owned.push_back(make_line(bank, set_base + n, 'h2C1));
+        void'(env.cores[(n + 1) % 4].push(COP_READ, owned[n]));
+      end
+    end
+    wait_quiet(6000);
+    foreach (lines[n])
+      if (env.model.line(lines[n]).state != MESI_S)
+        bench_error($sformatf("line %h not shared before the priority stream", lines[n]));
+
+    // own misses whose fills arrive back to back during the stream
+    if (own_misses > 0) begin
+      env.fabric.fill_delay_min = 60;
+      env.fabric.fill_delay_max = 60;
+    end
+    for (int n = 0; n < own_misses; n++)
+      misses.push_back(core_start(n % 4, COP_READ, make_line(bank, set_base + 42 + n, 'h2C2)));
+    waited = 0;
+    foreach (misses[n])
+      while (waited < 1000 && (env.model.line(misses[n].addr).own == null || env.model.line(misses[n].addr).own.cresp_edge < 0)) begin
+        @(stepped);
+        waited++;
+      end
+
+    // the stream
+    spacing = (12 + gap) / 7;
+    base = cycle + 4;
+    for (int a = 0; a < 7; a++) begin
+      sent[a] = 0;
+      answered[a] = 0;
+      current[a] = env.snoop_at(base + spacing * a, FOP_UPGRADE, lines[6 * a], foreign_id(a), 1, RESP_NULL);
+    end
+    open = 7;
+    filled = 0;
+    retried = 0;
+    waited = 0;
+    while (open > 0 && waited < 3000) begin
+      int offset;
+      @(stepped);
+      waited++;
+      for (int a = 0; a < 7; a++)
+        if (current[a] != null && current[a].rec != null && current[a].rec.cresp_done) begin
+          if (current[a].rec.cresp == RESP_RETRY) begin
+            retried++;
+            if (current[a].rec.presp != RESP_RETRY)
+              answered[a] = 1;
+            current[a] = env.reissue(current[a], cycle + gap, sent[a] == retried_line && !answered[a] ? int'(RESP_RETRY) : -1);
+          end
+          else if (++sent[a] < 6)
+            current[a] = env.snoop_at(cycle + gap, FOP_UPGRADE, lines[6 * a + sent[a]], foreign_id(a), 1, sent[a] == retried_line ? RESP_RETRY : RESP_NULL);
+          else begin
+            current[a] = null;
+            open--;
+          end
+        end
+      offset = (cycle + 1 - base) % spacing;
+      if (open > 0 && cycle + 1 > base && offset != 0) begin
+        logic [37:0] addr;
+        addr = exclusive && filled < owned.size() ? owned[filled] : make_line(bank, (set_base + filled) % 256, 'h2C8 + filled / 256);
+        filler_sent.push_back(snoop_next(1, FOP_READ, addr, foreign_id(filled + 3), 0, RESP_NULL));
+        filled++;
+      end
+    end
+    if (open > 0)
+      bench_error($sformatf("bank %0d: %0d agents still have a priority UPGRADE open after %0d cycles", bank, open, waited));
+    wait_quiet(6000);
+    env.fabric.fill_delay_min = 0;
+    env.fabric.fill_delay_max = 0;
+    $display("priority stream on bank %0d: %0d priority retries in %0d cycles", bank, retried, waited);
+
+    // every change written, checked eight lines at a time to stay clear of
+    // CST_RETRY
+    foreach (lines[n]) begin
+      reads.push_back(core_start(n % 4, COP_READ, lines[n]));
+      if (reads.size() == 8 || n == lines.size() - 1) begin
+        foreach (reads[r]) begin
+          core_finish(reads[r], done);
+          if (done.status != CST_FILL)
+            bench_error($sformatf("bank %0d: READ of line %h after its priority UPGRADE answered %0d state %s, expected a miss", bank, done.addr, done.status, state_name(done.state)));
+        end
+        reads.delete();
+      end
+    end
+    foreach (filler_sent[n])
+      if (filler_sent[n].addr inside {owned} && filler_sent[n].rec.presp == RESP_SHARED && filler_sent[n].rec.cresp != RESP_RETRY) begin
+        core_do(n % 4, COP_RFO, filler_sent[n].addr, done);
+        if (done.status != CST_FILL)
+          bench_error($sformatf("bank %0d: store to line %h after a READ snoop took it to S answered %0d, expected a miss", bank, done.addr, done.status));
+      end
+    wait_quiet(6000);
+  endtask
+
+  // Interventions of one bank wait behind the other banks' on the array
+  // read path while the bank takes five non-priority and then six priority
+  // modified answers. The first priority one, from agent 0, completes, and
+  // the agent sends its next priority READ two cycles after that combined
+  // response, before the intervention is read, so it may be retried until
+  // then. A seventh agent, which holds nothing in the bank, sends its first
+  // priority READ in the next cycle, and it must be answered modified. With
+  // seventh_first, the seventh agent comes before agent 0's next READ.
+  task automatic case_priority_slots(int bank, int set_base, bit seventh_first);
+    logic [37:0] others [15];
+    logic [37:0] own_lines [13];
+    foreign_req  requests [$];
+    foreign_req  first;
+    foreign_req  next;
+    foreign_req  seventh;
+    int          base;
+    int          attempts;
+    for (int n = 0; n < 15; n++) begin
+      others[n] = make_line((bank + 1 + n % 3) % 4, set_base + n / 3, 'h2D0);
+      void'(env.cores[n % 4].push(COP_RFO, others[n]));
+    end
+    for (int n = 0; n < 13; n++) begin
+      own_lines[n] = make_line(bank, set_base + n, 'h2D1);
+      void'(env.cores[n % 4].push(COP_RFO, own_lines[n]));
+    end
+    wait_quiet(4000);
+
+    base = cycle + 4;
+    for (int n = 0; n < 15; n++)
+      requests.push_back(env.snoop_at(base + n, FOP_READ, others[n], foreign_id(n % 6 + 1), 0, RESP_NULL));
+    for (int n = 0; n < 5; n++)
+      requests.push_back(env.snoop_at(base + 15 + n, FOP_READ, own_lines[1 + n], foreign_id(n + 1), 0, RESP_NULL));
+    first = env.snoop_at(base + 20, FOP_READ, own_lines[0], foreign_id(0), 1, RESP_NULL);
+    for (int n = 0; n < 5; n++)
+      requests.push_back(env.snoop_at(base + 21 + n, FOP_READ, own_lines[6 + n], foreign_id(n + 1), 1, RESP_NULL));
+    if (seventh_first)
+      seventh = env.snoop_at(base + 26, FOP_READ, own_lines[11], foreign_id(6), 1, RESP_NULL);
+    wait_snoop(first);
+    if (first.rec == null) begin
+      wait_quiet(4000);
+      return;
+    end
+    if (first.rec.cresp == RESP_RETRY)
+      bench_error("first priority READ of the slot case retried");
+    next = env.snoop_at(first.rec.cresp_edge + 2, FOP_READ, own_lines[12], foreign_id(0), 1, RESP_NULL);
+    if (!seventh_first)
+      seventh = env.snoop_at(first.rec.cresp_edge + 3, FOP_READ, own_lines[11], foreign_id(6), 1, RESP_NULL);
+    expect_presp(seventh, RESP_MODIFIED, "first priority READ of an agent that holds nothing in the bank");
+
+    // agent 0 sends its READ again after every retry
+    attempts = 1;
+    wait_snoop(next);
+    while (next.rec != null && next.rec.cresp == RESP_RETRY && attempts < 40) begin
+      next = env.reissue(next, next.rec.cresp_edge + 2, -1);
+      attempts++;
+      wait_snoop(next);
+    end
+    if (next.rec != null && next.rec.cresp == RESP_RETRY)
+      bench_error($sformatf("bank %0d: priority READ of line %h still retried after %0d attempts", bank, next.addr, attempts));
+    foreach (requests[n])
+      wait_snoop(requests[n]);
+    wait_quiet(4000);
+  endtask
+
   task automatic test_resources();
     configure(3, 2, 3);
     for (int b = 0; b < 4; b++)
@@ -228,6 +420,11 @@
       for (int w = 0; w < 8; w++)
         case_invalid_way(b, 230 + w, w);
     case_many_priority();
+    case_priority_stream(3, 66, 2, 0, 0, -1);
+    case_priority_stream(2, 66, 2, 1, 0, 2);
+    case_priority_stream(3, 120, 16, 0, 16, -1);
+    case_priority_slots(1, 140, 0);
+    case_priority_slots(0, 120, 1);
     wait_quiet(4000);
     check_counters("after the resource cases");
   endtask

@@ -46,13 +46,13 @@ set core [$block getCoreArea]
 
 # TARGETS OF THE SPECIFICATION
 set utilization_target {hca_tag_bank 54.0 hca_bus_if.A 50.0 hca_bus_if.B 56.0}
-set north_south_mark 384.1
-set fabric_data_span {320.0 384.1}
-set north_limit 312.0
+set north_south_mark 362.5
+set fabric_data_span {296.0 362.5}
+set north_limit 288.0
 set channel_limit 12.0
 set chain_limit 400
-set revision_a_width 440.0
-set revision_b_width 426.8
+set revision_a_width 416.0
+set revision_b_width 402.8
 set stack_offset 2.0
 set stagger_floor 5.4
 set bus_if_width_a 110.0
@@ -280,8 +280,9 @@ switch -glob $level {
   }
 
   hca_top {
+    # About two to one, taken as within 10%: revision B's 402.8 x 220 um is 1.83 to one.
     set width [expr {$revision eq "B" ? $revision_b_width : $revision_a_width}]
-    result [expr {abs($die_x1 - $width) < 0.01 && $die_x1 >= 1.9 * $die_y1}] "outline" \
+    result [expr {abs($die_x1 - $width) < 0.01 && $die_x1 >= 1.8 * $die_y1 && $die_x1 <= 2.2 * $die_y1}] "outline" \
       [format "%.2f x %.2f um, revision %s wants %.1f wide, long side south" $die_x1 $die_y1 $revision $width]
 
     # Sides by port prefix; the first matching pattern binds
@@ -355,7 +356,7 @@ switch -glob $level {
     set banks [lsearch -all -inline -index 1 $partitions hca_tag_bank]
     result [expr {[llength $banks] == 4 && [llength $partitions] == 5}] "partitions/count" \
       "[llength $banks] banks, [llength $partitions] partitions"
-    set strip [expr {0.97 * $revision_a_width}]
+    set strip $revision_b_width
     foreach bank $banks {
       result [expr {[lindex $bank 4] <= $strip}] "partitions/[lindex $bank 0]" \
         "east edge [lindex $bank 4] um, revision B removes everything east of $strip um"

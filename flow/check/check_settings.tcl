@@ -53,11 +53,11 @@ proc read_settings {path revision} {
 # TARGETS OF THE SPECIFICATION
 set chain_limit 400
 set partition_layer M6
-set outlines {hca_tag_bank.A {72 176} hca_bus_if.A {110 186} hca_bus_if.B {96.8 186}}
+set outlines {hca_tag_bank.A {66 176} hca_bus_if.A {110 186} hca_bus_if.B {96.8 186}}
 set rtl_chains {hca_tag_bank rtl/hca_tag_bank.sv hca_bus_if rtl/hca_bus_if.sv}
-set north_south_mark 384.12
-set north_limit 312.0
-set fabric_data_span {320.0 384.12}
+set north_south_mark 362.52
+set north_limit 288.0
+set fabric_data_span {296.0 362.52}
 
 # PARTITIONS
 foreach {level revision} {hca_tag_bank A hca_bus_if A hca_bus_if B} {

@@ -2,10 +2,12 @@ source flow/common.tcl
 source flow/scripts/partitions_top.tcl
 
 # REVISION
-# Revision B gives up the east 3% of the width, and the bus interface and the
-# east band move west with the edge.
+# Revision A is the west band, four banks, the channels, the 110 um bus
+# interface and the east band: 16 + 4 x 66 + 3 x 2 + 10 + 110 + 10 = 416 um.
+# Revision B gives up the east 13.2 um (3.2% of that) for the neighbour, and
+# the bus interface and the east band move west with the edge.
 set revision $::env(REVISION)
-set die_width [dict get {A 440.0 B 426.8} $revision]
+set die_width [dict get {A 416.0 B 402.8} $revision]
 set die_height 220.0
 
 # REGIONS (um, origin SW)
@@ -13,13 +15,13 @@ set west_band_right 16.0
 set south_band_top 24.0
 set north_band_bottom 200.0
 set east_band_left [expr {$die_width - 10.0}]
-set bus_if_left 320.0
 
 # The banks stand 2 um apart, which leaves 10 um between bank 3 and the bus
 # interface. About 350 wires climb that channel to the bus interface's west
 # pins, which a 4 um channel could not hold at global route.
-set bank_width 72.0
-set bank_pitch 74.0
+set bank_width 66.0
+set bank_pitch 68.0
+set bus_if_left [expr {$west_band_right + 3 * $bank_pitch + $bank_width + 10.0}]
 set bus_if_box [list $bus_if_left $south_band_top $east_band_left 210.0]
 
 # DESIGN

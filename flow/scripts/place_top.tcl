@@ -110,7 +110,7 @@ set bands {west 0 south 0 north 0 east 0 other 0}
 set inside 0
 set router_east 0
 set command_out 0
-set router_limit [ord::microns_to_dbu 312.0]
+set router_limit [ord::microns_to_dbu 288.0]
 foreach inst [$block getInsts] {
   if {![is_logic [$inst getMaster]]} {
     continue
@@ -143,7 +143,7 @@ foreach inst [$block getInsts] {
 }
 puts $report "cells by band: $bands"
 puts $report "cells under keep-outs: $inside"
-puts $report "router registers east of 312 um: $router_east"
+puts $report "router registers east of 288 um: $router_east"
 puts $report "data-array port registers outside the east band: $command_out of [dict size $members]"
 close $report
 if {$inside} {

@@ -36,16 +36,16 @@ fresh() {
   done
 }
 
-# Inner half of the boundary net evt_hit (bank output to the top) removed
+# Inner half of the boundary net evt_miss (bank output to the top) removed
 fresh boundary_half
 rm $cases/boundary_half/hca_tag_bank/parasitics/SS.spef
-drop_net $source_dir/hca_tag_bank/parasitics/SS.spef evt_hit > $cases/boundary_half/hca_tag_bank/parasitics/SS.spef
+drop_net $source_dir/hca_tag_bank/parasitics/SS.spef evt_miss > $cases/boundary_half/hca_tag_bank/parasitics/SS.spef
 
-# Both halves of the evt_hit[0] boundary net removed
+# Both halves of the evt_miss[0] boundary net removed
 fresh boundary_whole
 rm $cases/boundary_whole/hca_tag_bank/parasitics/FF.spef $cases/boundary_whole/hca_top/parasitics/FF.spef
-drop_net $source_dir/hca_tag_bank/parasitics/FF.spef evt_hit > $cases/boundary_whole/hca_tag_bank/parasitics/FF.spef
-drop_net $source_dir/hca_top/parasitics/FF.spef 'evt_hit\[0\]' > $cases/boundary_whole/hca_top/parasitics/FF.spef
+drop_net $source_dir/hca_tag_bank/parasitics/FF.spef evt_miss > $cases/boundary_whole/hca_tag_bank/parasitics/FF.spef
+drop_net $source_dir/hca_top/parasitics/FF.spef 'evt_miss\[0\]' > $cases/boundary_whole/hca_top/parasitics/FF.spef
 
 # One clk_axi leaf net and one clk leaf net of the top with 1000 times their resistance
 fresh late_leaves

@@ -12,6 +12,18 @@ revision A, 440 x 220 um, and revision B, 426.8 x 220 um, which leaves the
 east 13.2 um to the data-array neighbor's redundancy columns. The chip uses
 one of the two.
 
+**This commit is release 1.1 under way, and is not signed off.** It
+repairs five defects of release 1.0's RTL (a priority snoop's state change
+lost when a bank's tag write queue overflowed, a priority snoop retried for
+want of an intervention slot, a configuration reset by an AXI reset just
+after a core reset, and CNT_REQ, CNT_PRIO and CNT_LOOKUP counting away from
+their port events), each with a testbench case that fails on release 1.0, and
+shrinks the tag bank to 66 x 176 um and the tops to 416 x 220 um (A) and
+402.8 x 220 um (B) for the specification's die-area goals. Its layouts and
+sign-off runs are being built. Every figure and picture below is still
+release 1.0's (run P52 at commit `edac503`) and holds for that commit, not for
+this one.
+
 | revision A, 440 x 220 um | revision B, 426.8 x 220 um |
 |---|---|
 | ![Revision A of the top, final database of run P52](runs/hca_top_p45_final.png) | ![Revision B of the top, final database of run P52](runs/hca_top_revb_p52_final.png) |
@@ -21,7 +33,7 @@ top's own cells, partitions in red), written by `flow/scripts/image_top.tcl`
 with `TOP_IMAGE_STAGE=6_final`; revision A's drawing equals P45's file byte
 for byte, since P52's database is the same.
 
-**Release 1.0 is the commit tagged `release-1.0`.** Its figures come from
+**Release 1.0 is commit `b081586`.** Its figures come from
 run P52: one `make signoff` from a fresh clone with an empty build folder at
 commit `edac503`, whose RTL, flow and configurations release 1.0 keeps (the
 commits after it change only records, documents and a summary script that
