@@ -101,7 +101,7 @@ of them pass is recorded in the README, not here.
      - About 80 fabric data pins planned up to 388.8 um lay east of
        revision B's 90% mark (377.1 um on the first outline).
      - serious
-     - North and south pins stay west of revision B's mark (384.1 um) in both
+     - North and south pins stay west of revision B's mark (362.5 um) in both
        revisions.
      - floorplan check (make check-floorplan)
    * - DR-11
@@ -171,17 +171,19 @@ of them pass is recorded in the README, not here.
        (5,340 um2). On the first-cut outlines that is 56.7% for a 64 um bank
        and about 80% for the 118 x 126 um bus interface, against 54% and 50%.
      - serious
-     - Banks grow to 72 um on a 76 um pitch (4 um channels) and the bus
-       interface takes the full partition height and 10 um of the north band
-       (y 24 to 210). The data-array command mux moves into the east band.
-       The die stays 440 x 220 um.
+     - The bus interface takes the full partition height and 10 um of the
+       north band (y 24 to 210), and the data-array command mux moves into
+       the east band. The banks grew to 72 um in a 440 x 220 um die for
+       release 1.0. They are now 66 um wide on a 68 um pitch (2 um channels),
+       in a die of 416 x 220 um (402.8 um in revision B).
      - floorplan check (make check-floorplan) on every level
    * - R3-2
      - A 68 um bank, the first proposal, holds 53.2% at placement and 56.0%
        after another 10% of growth from the clock tree and hold buffers.
      - serious
-     - 72 um banks: 50.1% at placement, 52.8% after 10% growth. MISS_DEPTH
-       is 16.
+     - MISS_DEPTH is 16. Release 1.0 took 72 um banks (50.1% at placement,
+       52.8% after 10% growth). The limit applies at placement, and the
+       66 um banks now place at 53.5%.
      - floorplan check
    * - R3-3
      - With 96 address registers swapped to scan flops (266 um2 more), a
@@ -195,14 +197,15 @@ of them pass is recorded in the README, not here.
        core pins allowed up to 384.1 um, leaving their registers a 10 um
        strip.
      - minor
-     - Core pins and the core router stay west of 312 um in both revisions.
+     - Core pins and the core router stay west of 288 um in both revisions.
      - floorplan check (pins/north_span)
    * - R3-5
      - Fabric data pins from 312 um lie partly over the 316 to 320 channel,
        and 384.1 um is not on an M5 track, so the last pin's edge would touch
        revision B's 90% mark.
      - minor
-     - Fabric data pins run from 320 to 384.06 um.
+     - Fabric data pins run from the bus interface's west edge to the last
+       M5 track wholly west of the mark, now 296 to 362.46 um.
      - floorplan check (pins/fabric_data)
    * - F4
      - A priority read of A is retried, and the blocked agents B and C keep

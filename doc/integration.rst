@@ -2,13 +2,13 @@ Integration notes
 =================
 
 Hokkaido-CA is delivered as one hard block, ``hca_top``, in two revisions.
-Revision A is 440 x 220 um. Revision B is 426.8 x 220 um and leaves the east
-13.2 um (3% of the width) to the data-array neighbor's redundancy columns,
-which still await the yield team's approval. The chip uses one of the two.
-Both have the same logic, the same pins on the north, south and west edges,
-and the same east pins in the same order at the same heights. The tag banks
-are the same databases in both. The bus interface and the block's own logic
-of revision B were placed and routed again, and their scan chains were
+Revision A is 416 x 220 um. Revision B is 402.8 x 220 um and leaves the east
+13.2 um (3.2% of revision A's width) to the data-array neighbor's redundancy
+columns, which still await the yield team's approval. The chip uses one of the
+two. Both have the same logic, the same pins on the north, south and west
+edges, and the same east pins in the same order at the same heights. The tag
+banks are the same databases in both. The bus interface and the block's own
+logic of revision B were placed and routed again, and their scan chains were
 stitched again by location. The port behaviour and the registers are in the
 interface specification, and the design in the specification.
 
@@ -84,34 +84,34 @@ agrees with both revisions' abstracts.
      - ``core0_*`` to ``core3_*``
      - 220
      - M5
-     - x 18 to 310
+     - x 18 to 286
      - same coordinates
    * - south
      - ``fab_snp_*``, ``fab_presp_*``, ``fab_cresp_*``, ``fab_req_*``,
        ``fab_online``
      - 119
      - M5
-     - x 20 to 300, under the banks
+     - x 20 to 276, under the banks
      - same coordinates
    * - south
      - ``fab_din_*``, ``fab_dout_*``
      - 534
      - M5
-     - x 320 to 384.06
+     - x 296 to 362.46, under the bus interface
      - same coordinates
    * - east
      - ``da_rvalid``, ``da_rbeat``, ``da_rdata``, ``da_wvalid``,
        ``da_wbeat``, ``da_wdata``
      - 516
      - M4
-     - x 440, y 26 to 174
-     - x 426.8, same order and y
+     - x 416, y 26 to 174
+     - x 402.8, same order and y
    * - east
      - ``da_b0_*`` to ``da_b3_*``
      - 80
      - M4
-     - x 440, y 178 to 198
-     - x 426.8, same order and y
+     - x 416, y 178 to 198
+     - x 402.8, same order and y
    * - west
      - ``axi_*`` (with ``axi_aresetn``), ``rst_n``, ``clk_axi_en``,
        ``scan_en``, ``scan_in[83:0]``, ``scan_out[83:0]``
@@ -126,7 +126,7 @@ agrees with both revisions' abstracts.
      - x 8
      - same coordinates
 
-North and south pins stay west of 384.12 um, revision B's 90% mark, in both
+North and south pins stay west of 362.52 um, revision B's 90% mark, in both
 revisions, so the eastmost tenth of those edges is free for the east
 neighbor's final size. The LEF of each revision gives the exact shapes.
 
@@ -234,10 +234,11 @@ Both resets are active low and synchronous.
   specification bounds the whole interval at 320 cycles.
 - ``axi_aresetn`` is timed against ``clk_axi`` as an AXI port. It ends the AXI
   handshakes in progress and touches nothing else.
-- The configuration registers take their reset values only when both resets
-  are low together, so a power-on reset must assert both, with the strobe
-  running. The interface specification, section Resets, gives the least
-  lengths.
+- The configuration registers take their reset values only at a ``clk_axi``
+  edge at which both resets are sampled low, so a power-on reset must assert
+  both over at least one such edge, with the strobe running. ``rst_n`` must
+  stay low for at least 2 ``clk`` cycles. The interface specification,
+  section Resets, gives the least lengths.
 
 While ``fab_online`` is low the fabric must send the block no snoops, take its
 partial responses as null, expect no data from it and drop its outstanding

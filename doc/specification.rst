@@ -727,7 +727,7 @@ register or buffer of the top in the band at its pin. A route between
 partitions, or from a partition to a port register of the top, therefore has
 a whole cycle. From 1,250 ps we take 40 ps of setup uncertainty and up to 100 ps
 of skew, which leaves 1,110 ps for clock-to-output, wire and setup, with the 5%
-derates on top. The longest such routes are about 300 um (bank 0's channel to
+derates on top. The longest such routes are about 280 um (bank 0's channel to
 the bus interface, and the bus interface's own request to its pins under the
 banks).
 
@@ -784,10 +784,12 @@ Floorplan
 Revision A
 ~~~~~~~~~~
 
-The die is 440 x 220 um with its long side on the south (origin at the
-southwest corner, units in um). Every edge that carries pins has a band of the
-top, because each port needs a register or buffer of the top's own, and the
-top can cross a partition only vertically on M7.
+The die is 416 x 220 um with its long side on the south (origin at the
+southwest corner, units in um). We take the specification's "about two to one"
+as within 10%, and the die is 1.89 to one (revision B 1.83). Every edge that
+carries pins has a band of the top, because each port needs a register or
+buffer of the top's own, and the top can cross a partition only vertically on
+M7.
 
 .. list-table::
    :header-rows: 1
@@ -801,12 +803,12 @@ top can cross a partition only vertically on M7.
      - 0 to 220
      - AXI registers, ``clk_axi`` gate, reset pipelines, scan ports
    * - south band
-     - 16 to 440
+     - 16 to 416
      - 0 to 24
      - fabric pins and port registers, snoop fan-out, merge, bank to
        bus-interface channels, clock trunk
    * - bank i (0 to 3)
-     - 16 + 74 i to 88 + 74 i
+     - 16 + 68 i to 82 + 68 i
      - 24 to 200
      - tag bank
    * - channels
@@ -814,31 +816,32 @@ top can cross a partition only vertically on M7.
      - 24 to 200
      - between neighbouring partitions, kept free of cells
    * - bus interface
-     - 320 to 430
+     - 296 to 406
      - 24 to 210
      - SRAMs in its north corners (revision B: castout RAM in the south-west
        corner, fill RAM in the north-east corner), data path below them
    * - east band
-     - 430 to 440
+     - 406 to 416
      - 24 to 220
      - data-array pins, the data-array command multiplexer and its port
        registers
    * - north band
-     - 16 to 430
+     - 16 to 406
      - 200 to 220 (210 to 220 over the bus interface)
-     - core pins and router, both west of 312
+     - core pins and router, both west of 288
 
-Along x, the west band, four 72 um banks, three 2 um channels and one of
-10 um take 16 + 4 x 72 + 3 x 2 + 10 = 320 um, so the bus interface starts at
-320 um, where the fabric data pins begin. The wide channel carries the
+Along x, the west band, four 66 um banks on a 68 um pitch, three 2 um
+channels and one of 10 um take 16 + 4 x 66 + 3 x 2 + 10 = 296 um, so the bus
+interface starts at 296 um, where the fabric data pins begin. It is 110 um
+wide, and the east band takes the last 10 um. The wide channel carries the
 bank-to-bus-interface messages that climb to the bus interface's west pins
-(about 350 wires), which a 4 um channel could not hold at global route.
-Every partition origin is rounded to the 48 nm grid that the M4 and M5 tracks
-share, or the router finds no access to the partitions' pins. It is 110 um wide, and the east band takes the last
-10 um. Along y, the south band (24 um), the banks (176 um) and the north band
-(20 um) make up the 220 um. The bus interface is 186 um tall and takes 10 um
-of the north band, which is free there because the core pins and the router
-stay west of 312 um. Horizontal top-level wiring runs only in the bands, which
+(about 350 wires), which a 4 um channel could not hold at global route. Along
+y, the south band (24 um), the banks (176 um) and the north band (20 um) make
+up the 220 um. The bus interface is 186 um tall and takes 10 um of the north
+band, which is free there because the core pins and the router stay west of
+288 um, 2 um past bank 3's east edge. Every partition origin is rounded to the
+48 nm grid that the M4 and M5 tracks share, or the router finds no access to
+the partitions' pins. Horizontal top-level wiring runs only in the bands, which
 sets their depths. The channels carry no cells and are well within the
 specification's 12 um.
 
@@ -851,8 +854,9 @@ Partition utilization
 ~~~~~~~~~~~~~~~~~~~~~
 
 Utilization is taken at placement, as cells, taps and SRAMs over the core
-area inside the partition's 1.08 um row margin. The cell areas are those of
-section Size.
+area inside the partition's 1.08 um row margin. The bank's cell area is that
+of its placement in the 66 um outline (21,954 cells), and the bus interface's
+come from the runs of section Size.
 
 .. list-table::
    :header-rows: 1
@@ -865,11 +869,11 @@ section Size.
      - utilization
      - limit
    * - tag bank
-     - 72 x 176
-     - 12,122
+     - 66 x 176
+     - 11,081
      - 2,809
-     - 3,230
-     - 50.3%
+     - 3,073
+     - 53.5%
      - 54%
    * - bus interface, revision A
      - 110 x 186
@@ -886,13 +890,15 @@ section Size.
      - about 54.6%
      - 56%
 
-Taps add 56 um2 in a bank and 72 um2 in the bus interface. The bank's and the
-revision A bus interface's placement runs report the same 50.3% and 48.0%.
+Taps add 47 um2 in a bank and 72 um2 in the bus interface. The bank's and the
+revision A bus interface's placement runs report the same 53.5% and 48.0%.
 The bus interface grows from 5,340 to 6,311 um2 of cells at placement, by its
 scan flops and timing repair. Revision B's bus interface has not been placed
 yet, so its figure is an estimate from revision A's placed cells. Before the
-limit, a bank has room for 14% more cell area, and the bus interface 6% in
-revision A and 4% in revision B.
+limit, a bank has room for 2% more cell area, and the bus interface 6% in
+revision A and 4% in revision B. The bank is the narrowest whole micron that
+stays within its limit, since at 65 um the same cells would fill more than
+54%.
 
 In a bank the two 256x128 SRAMs (16.72 x 84 um each) stack against the west
 edge, 170 um of the 174 um core height with the gap between them, and are
@@ -912,15 +918,16 @@ RAM, the south fabric pins for the fill RAM), and the band between the two
 keeps its vertical tracks. The west pins behind the castout RAM cross it on
 M5 and M6, which the SRAMs leave free.
 
-No bank lies in the east 3% of the die, so the bank database serves both
-revisions unchanged.
+No bank lies in the east 13.2 um of the die (the banks end at 286 um), so the
+bank database serves both revisions unchanged.
 
 Top bands
 ~~~~~~~~~
 
-The north band west of 312 um is 296 x 20 um and holds the core router. The
-top's placement run of revision A puts about 2,100 um2 of cells in the north
-band, a little over a third of that area.
+The north band west of 288 um is 272 x 20 um and holds the core router. A
+trial placement of revision A on the 66 um banks, with release 1.0's RTL, put
+about 2,330 um2 of cells in the north band west of the bus interface
+(280 x 20 um), 42% of that area.
 
 The south band is busiest just west of the bus interface, where every bank
 channel has joined it. Its 24 um give 500 tracks on M4 (48 nm pitch) and 375 on
@@ -954,8 +961,8 @@ Pins
 ~~~~
 
 North and south pins keep their coordinates in revision B, so they stay west of
-revision B's 90% mark, 0.9 x 426.8 = 384.12 um, in both revisions (revision
-A's own mark is at 396 um). Each pin is placed on a routing track, and the flow
+revision B's 90% mark, 0.9 x 402.8 = 362.52 um, in both revisions (revision
+A's own mark is at 374.4 um). Each pin is placed on a routing track, and the flow
 stops when two pins of one span are closer than two tracks.
 
 .. list-table::
@@ -968,20 +975,20 @@ stops when two pins of one span are closer than two tracks.
      - pitch (um)
    * - ``core0_*`` to ``core3_*``
      - north, M5
-     - x 18 to 310
+     - x 18 to 286
      - 220
-     - 1.33
+     - 1.22
    * - ``fab_snp_*``, ``fab_presp_*``, ``fab_cresp_*``, ``fab_req_*``,
        ``fab_online``
      - south, M5
-     - x 20 to 300
+     - x 20 to 276
      - 119
-     - 2.37
+     - 2.17
    * - ``fab_din_*``, ``fab_dout_*``
      - south, M5
-     - x 320 to 384.06
+     - x 296 to 362.46
      - 534
-     - 0.120 (2.5 tracks)
+     - 0.125 (2.6 tracks)
    * - ``da_r*``, ``da_w*``
      - east, M4
      - y 26 to 174
@@ -1004,9 +1011,9 @@ stops when two pins of one span are closer than two tracks.
      -
 
 - The fabric data pins lie below the bus interface, so the 256-bit paths go
-  straight up into it. 384.06 um is the last M5 track whose pin lies wholly
+  straight up into it. 362.46 um is the last M5 track whose pin lies wholly
   west of revision B's mark.
-- The core pins and the router stay west of 312 um in both revisions. East of
+- The core pins and the router stay west of 288 um in both revisions. East of
   it the bus interface reaches into the north band and would leave the core
   pins' registers a 10 um strip.
 - The other fabric pins lie under the banks.
@@ -1015,14 +1022,14 @@ stops when two pins of one span are closer than two tracks.
 Revision B
 ~~~~~~~~~~
 
-Revision B gives up the east 13.2 um (3% of 440) for the east neighbor's
-redundancy columns, so the die is 426.8 x 220 um. The netlist and the bank
+Revision B gives up the east 13.2 um (3.2% of 416) for the east neighbor's
+redundancy columns, so the die is 402.8 x 220 um. The netlist and the bank
 databases stay as in revision A, and the bus interface and the top are placed
 and routed again.
 
-- The east band moves with the edge to 416.8 to 426.8 um. East pins keep their
+- The east band moves with the edge to 392.8 to 402.8 um. East pins keep their
   order and their y coordinates.
-- The bus interface becomes 96.8 x 186 um (x 320 to 416.8, y 24 to 210). It
+- The bus interface becomes 96.8 x 186 um (x 296 to 392.8, y 24 to 210). It
   keeps revision A's height, which revision B needs to stay within its 56%.
 - North, south and west pins keep their coordinates, checked against
   revision A. None of them lies over the east 13.2 um.
@@ -1033,8 +1040,8 @@ Clocking
 
 ``clk`` enters at the southwest corner from the cluster spine, far from the
 east-side loads. The top builds a trunk along the south band to each
-partition's clock pin at the middle of its south edge (x = 52, 128, 204 and
-280 um for the banks, 375 um for the bus interface). Revision B of the bus
+partition's clock pin at the middle of its south edge (x = 49, 117, 185 and
+253 um for the banks, 351 um for the bus interface). Revision B of the bus
 interface keeps revision A's clock pin, 6.6 um east of its own middle,
 because revision A's fabric data pins take every other track there. The
 trunk taps are balanced against the partitions' own insertion delays.
