@@ -10,11 +10,11 @@ TOP_SDC := flow/sdc/hca_top.sdc
 TOP_PINS := flow/top_pins.tcl
 TOP_COMMON := flow/common.tcl flow/scripts/partitions_top.tcl
 TOP_ECO_SCRIPTS := flow/scripts/eco_top.tcl flow/scripts/eco_clock_top.tcl flow/scripts/eco_top_apply.tcl flow/scripts/eco_procs.tcl
-# Revision B's ECO rounds route with retries after DRT-1231 (drt_retry.tcl): its clock round on run P47's
-# views stopped there. Revision A's rounds routed without a stop (run P45) and keep the plain route.
-TOP_ECO_APPLY_A := flow/scripts/eco_top_apply.tcl
+# The ECO rounds route with retries after DRT-1231 (drt_retry.tcl): revision B's clock round on run
+# P47's views stopped there, and revision A's first hold round on the 66 um banks (run P53).
+TOP_ECO_APPLY_A := flow/scripts/eco_top_apply_retry.tcl
 TOP_ECO_APPLY_B := flow/scripts/eco_top_apply_retry.tcl
-TOP_ECO_RETRY_SCRIPTS_A :=
+TOP_ECO_RETRY_SCRIPTS_A := flow/scripts/eco_top_apply_retry.tcl flow/scripts/drt_retry.tcl
 TOP_ECO_RETRY_SCRIPTS_B := flow/scripts/eco_top_apply_retry.tcl flow/scripts/drt_retry.tcl
 # Every run of the top takes four cores of its own.
 TOP_CPUS ?= 11-14

@@ -840,6 +840,18 @@ table.
      - SIGNOFF PASS with the release bars at all five configurations; every own check passes (flat clk skew 91.6 ps A and 88.6 ps B at SS); make signoff 20,164 s, failed: none
      - release_build
 
+   * - P53
+     - hca_tag_bank, hca_bus_if A and B
+     - release 1.1: RTL repairs with priority holds, 66 x 176 um banks (commit 7488e8a); bus interfaces from release 1.0's sources
+     - synthesis to sign-off runs (--record)
+     - bank +20.8 at its final stage (sign-off +11.58); bus interfaces as P52 (sign-off +19.38 and +6.32)
+     - 0
+     - sign-off: bank +7.31, bus interfaces +5.17 and +3.00
+     - 0
+     - 0 (sign-off DRC passes at every level)
+     - bank 21,941 cells at placement, 53.5%, 11.8% SLVT; SIGNOFF PASS; bus interfaces SIGNOFF FAIL on the mutants' control bar alone (13 of 20)
+     - release_1_1
+
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
 and is written by ``signoff run ... --record``.

@@ -271,6 +271,52 @@
     wait_quiet(3000);
   endtask
 
+  // Thirty-two upgrades wait for their own snoops, so every read tag is in
+  // use, while remote RFOs take their lines. Every reissue must be an RFO.
+  task automatic case_lost_upgrade_tags(int base_set);
+    logic [37:0] lines [32];
+    core_req loads [32];
+    core_req stores [32];
+    core_req request;
+    foreign_req remote [32];
+    int waited;
+    for (int n = 0; n < 32; n++) begin
+      lines[n] = make_line(n % 4, base_set + n / 4, 'hA8);
+      env.model.line(lines[n]).ext = MESI_S;
+      loads[n] = core_start(n % 4, COP_READ, lines[n]);
+    end
+    foreach (loads[n]) begin
+      core_finish(loads[n], request);
+      if (request.status != CST_FILL || request.state != MESI_S)
+        bench_error($sformatf("read of shared line %h got status %0d state %s", lines[n], request.status, state_name(request.state)));
+    end
+    wait_quiet(4000);
+
+    env.fabric.hold_own = 1;
+    foreach (lines[n])
+      stores[n] = core_start(n % 4, COP_RFO, lines[n]);
+    waited = 0;
+    foreach (lines[n])
+      while (env.model.line(lines[n]).own == null && waited < 2000) begin
+        @(stepped);
+        waited++;
+      end
+    if (waited >= 2000)
+      bench_error("thirty-two upgrades did not all reach the fabric");
+
+    foreach (lines[n])
+      remote[n] = snoop_next(1 + n, FOP_RFO, lines[n], foreign_id(n), 0, RESP_NULL);
+    foreach (remote[n])
+      expect_presp(remote[n], RESP_SHARED, "remote RFO of a line with an upgrade waiting");
+    env.fabric.hold_own = 0;
+    foreach (stores[n]) begin
+      core_finish(stores[n], request);
+      if (request.status != CST_FILL || request.state != MESI_M)
+        bench_error($sformatf("upgrade of line %h that lost its copy ended with status %0d state %s", lines[n], request.status, state_name(request.state)));
+    end
+    wait_quiet(4000);
+  endtask
+
   // Review case 4: modified answers need intervention slots, and a fill
   // waits for the intervention read of its way.
   task automatic case_intervention_slots();
@@ -333,6 +379,7 @@
       case_invalid_first(b, 50 + b);
     case_lost_upgrade(70, RESP_NULL);
     case_lost_upgrade(71, RESP_RETRY);
+    case_lost_upgrade_tags(110);
     case_intervention_slots();
     wait_quiet(4000);
     check_counters("after the directed cases");

@@ -1,0 +1,151 @@
+Release 1.1 build P53: RTL repairs, 66 um tag banks and 416 um tops
+===================================================================
+
+Run P53 builds release 1.1 at commit ``7488e8a``: every level of both
+revisions, in the project's tree on a machine of 15 cores and 47 GB, by the
+flow's stage targets (``make hca_bus_if-views``, the revision B build of the
+bus interface, ``make hca_tag_bank-views``, ``make top-synth``, ``make
+top-final`` and ``make top-revb-final``) with the core sets of ``make
+signoff``, then ``signoff run ... --record`` on each of the five
+configurations and the project's own checks. It is not one ``make signoff``
+from a clean checkout, which takes longer than the time that was left: the
+bus interfaces were started from the release 1.0 sources at 17:48, while the
+RTL repairs were written, since the repairs leave their sources as they were.
+
+RTL repairs
+-----------
+
+Five defects of release 1.0 (commit ``b081586``) broke the interface
+specification with legal input. Each has a testbench case that fails on
+release 1.0 and passes on release 1.1 (``tests/cases/bench_runs.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - defect
+     - cause
+     - repair
+     - run and release 1.0's failure
+   * - a priority snoop's state change lost under a stream of priority
+       upgrades (seven agents, each the next request two cycles after the
+       last combined response)
+     - a tag write costs three SRAM slots and the stream brings one every
+       second cycle; the entries kept above the high-water mark held one
+       burst of seven, not a stream, and the queue appended over an occupied
+       entry
+     - priority holds: an agent's priority snoop that queues a change sets
+       its write hold, and its next priority snoop is retried without a read
+       while it is set; any write hold counts as the high-water mark, and the
+       holds clear when no write is queued or waiting
+     - resources: ``Assertion failed in hca_tb.dut.u_bank3`` (the append
+       check); without assertions ``core 3 READ line 00000b0117 hit in S,
+       model holds I``
+   * - a priority snoop retried for want of an intervention slot
+     - a slot is freed only when its intervention has read the array, so an
+       agent that sends its next priority request right after the last
+       combined response holds two of the seven kept slots
+     - the intervention hold, set when an agent's priority snoop is answered
+       modified, cleared when all slots are free; any hold closes the slots
+       to non-priority snoops
+     - resources: ``first priority READ of an agent that holds nothing in
+       the bank: line 00000b465d answered retry, expected modified``
+   * - the configuration reset by an AXI reset just after a core reset
+     - ``axi_aresetn`` was compared with ``rst_n`` registered twice on
+       ``clk``
+     - both pins sampled at the same ``clk_axi`` edge
+     - reset_axi: ``AGENT after an AXI reset just after a core reset (phase
+       0) (004) reads 00000000, expected 00000005``
+   * - CNT_REQ and CNT_PRIO counting requests the fabric had not accepted
+     - the events came from the bus interface's table, ahead of the top's
+       request buffer
+     - counted at the ``fab_req`` handshake in the top
+     - registers: ``CNT_REQ with fab_req_ready held low (034) reads
+       00000005, expected 00000000``
+   * - CNT_LOOKUP counting at the bank's lookup, which a snoop stream holds
+       off, and so outside CTRL[1]; CNT_HIT at the bank's response, up to 16
+       cycles before the port
+     - the bank raised the events
+     - counted at core-port acceptance and at the core response port; the
+       bank's ``evt_lookup`` and ``evt_hit`` outputs are removed
+     - registers: ``CNT_LOOKUP 40 cycles after four lookups accepted behind
+       a snoop stream (028) reads 00000000, expected 00000004``
+
+The bus interface's ``evt_req`` and ``evt_prio`` outputs are left open at
+the top, so that the bus interface's sources and layout stay those of
+release 1.0.
+
+The first version of the holds followed each agent's write from the snoop
+FIFO into the write queue and its intervention from the slot to its credit,
+and released each at once, a retry combined response included. It added
+about 100 flops and placed the 66 um bank at 54.7%, over the specification's
+54%:
+
+.. code-block:: text
+
+   cells 23264, cell area 3208.6 um2, taps 47.0 um2, macros 2809.0 um2, core 11081.2 um2
+   utilization 54.7% (target 54%)
+
+The holds that clear together when the queue or the slots have drained need
+16 flops, and the bank placed at 53.5% (53.6% with release 1.0's RTL). The
+price is that one priority change closes the bank's write queue to
+non-priority snoops until it has drained, which the interface specification
+states.
+
+Floorplan
+---------
+
+The tag bank is 66 x 176 um, the narrowest whole micron that keeps the
+specification's 54% at placement, and the tops lose the four banks' saving,
+24 um, with the bands, channels and bus interfaces as in release 1.0
+(``sizes_and_floorplan.rst`` gives the derivation and the trial runs on
+release 1.0's RTL).
+
+Sign-off runs
+-------------
+
+Each configuration was judged by ``signoff run signoff/NAME.toml --record -j
+3``, which also wrote its figures into ``signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS hca_tag_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL hca_bus_if (not signed off): 27 passed; failed: mutants; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL hca_bus_if_revb (not signed off): 28 passed; failed: mutants; not applicable: antenna, rebuilt, levels, faults, record
+           fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+The bus interfaces' sources are release 1.0's and their final databases
+give P52's figures (setup +19.38 and +6.32 ps, hold +5.17 and +3.00 ps). Their
+mutant draw is the same as in release 1.0, which caught 14 of its 20 control
+mutants. Two survivors, 97 and 107, break the reop check of one read-table
+entry each (tags 9 and 15), and the only case that made an upgrade lose its
+copy used one transaction, with a low tag. A directed case now loses 32
+upgrades at once, so every tag is taken; it fails with either mutant (``tid
+049 lost its line at its own snoop but was reissued as UPGRADE``) and passes
+without one. The bus interfaces' runs are repeated with it.
+
+The tag bank's figures against release 1.0's (P52):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P52 (72 x 176 um)
+     - P53 (66 x 176 um)
+   * - utilization at placement
+     - 49.0%
+     - 53.5%
+   * - setup slack at SS, sign-off
+     - +35.81 ps
+     - +11.58 ps
+   * - hold slack, sign-off
+     - +5.57 ps
+     - +7.31 ps
+   * - worst slew
+     - 260.8 ps
+     - 271.3 ps
+   * - static IR drop
+     - 0.270%
+     - 0.292%
+   * - power
+     - 16.89 mW
+     - 16.93 mW

@@ -1,144 +1,114 @@
-# Hokkaido-CA, release 1.0
+# Hokkaido-CA, release 1.1 (in progress)
 
 Hokkaido-CA is the L2 coherence agent of one four-core server cluster. It keeps
 the cluster's L2 tags in four interleaved tag banks, answers every snoop of the
 ordered, retry-based cluster fabric within its seven-cycle window, tracks the
 cluster's misses and castouts, and steers the L2 data array beside it. It is
 built in ASAP7 for 1.25 ns at the slow corner (SS, 0.63 V, 100 C) as three
-levels: the tag bank `hca_tag_bank` (hardened once, placed four times), the
-bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs in all.
-The top comes in two revisions with the same logic and the same pins:
-revision A, 440 x 220 um, and revision B, 426.8 x 220 um, which leaves the
+levels: the tag bank `hca_tag_bank` (hardened once, placed four times, 66 x
+176 um), the bus interface `hca_bus_if`, and the top `hca_top`, with ten SRAMs
+in all. The top comes in two revisions with the same logic and the same pins:
+revision A, 416 x 220 um, and revision B, 402.8 x 220 um, which leaves the
 east 13.2 um to the data-array neighbor's redundancy columns. The chip uses
 one of the two.
 
-**This commit is release 1.1 under way, and is not signed off.** It
-repairs five defects of release 1.0's RTL (a priority snoop's state change
-lost when a bank's tag write queue overflowed, a priority snoop retried for
-want of an intervention slot, a configuration reset by an AXI reset just
-after a core reset, and CNT_REQ, CNT_PRIO and CNT_LOOKUP counting away from
-their port events), each with a testbench case that fails on release 1.0, and
-shrinks the tag bank to 66 x 176 um and the tops to 416 x 220 um (A) and
-402.8 x 220 um (B) for the specification's die-area goals. Its layouts and
-sign-off runs are being built. Every figure and picture below is still
-release 1.0's (run P52 at commit `edac503`) and holds for that commit, not for
-this one.
-
-| revision A, 440 x 220 um | revision B, 426.8 x 220 um |
+| revision A of release 1.0, 440 x 220 um | revision B of release 1.0, 426.8 x 220 um |
 |---|---|
-| ![Revision A of the top, final database of run P52](runs/hca_top_p45_final.png) | ![Revision B of the top, final database of run P52](runs/hca_top_revb_p52_final.png) |
+| ![Revision A of the top, release 1.0, run P52](runs/hca_top_p45_final.png) | ![Revision B of the top, release 1.0, run P52](runs/hca_top_revb_p52_final.png) |
 
-Both pictures show the final databases of run P52 (placement density of the
-top's own cells, partitions in red), written by `flow/scripts/image_top.tcl`
-with `TOP_IMAGE_STAGE=6_final`; revision A's drawing equals P45's file byte
-for byte, since P52's database is the same.
+The pictures show release 1.0's final databases (run P52, placement density
+of the top's own cells, partitions in red); release 1.1's tops are still
+being built.
 
-**Release 1.0 is commit `b081586`.** Its figures come from
-run P52: one `make signoff` from a fresh clone with an empty build folder at
-commit `edac503`, whose RTL, flow and configurations release 1.0 keeps (the
-commits after it change only records, documents and a summary script that
-reads the sign-off reports). P52 built
-every level of both revisions, ran the sign-off command with its release
-bars (`signoff run --release`) on each of the five configurations, the
-project's own checks and the hand-off views with their read-back, in
-20,164 s (5 h 36 min) ([runs/release_build.rst](runs/release_build.rst)).
-**Both revisions are signed off from this one clean build**: all five
-configurations end in `SIGNOFF PASS` with the release bars, and the
-project's own checks pass on its outputs: flat timing with clock skew and
-insertion delay in both revisions and both modes at SS and FF, the IR-drop
-split, the SLVT share, scan shift with the tester protocol held, reset X,
-gate-level runs, floorplan, revision B's pins, the settings, and the
-hand-off read-back at three corners. Every final database of P52 is
-byte-identical to the one that signed its level off before (P45 for
-revision A, P50 and P51 for revision B). What is not signed off is under
-"Open" below; [signoff/pending](signoff/pending) is empty.
+Release 1.0 is commit `b081586` (run P52). Release 1.1 repairs five defects
+of release 1.0's RTL and shrinks the tag banks and the tops to the
+specification's die-area goals:
 
-RTL freeze: commit `8a3b806`, 2026-12-20. After it an RTL change needs a
-reason from a report, a review or a failing test. One such change followed:
-commit `6510fcc` enables the assertions only after a held reset, because the
-sign-off gate-level check starts registers at random
-([runs/gatesim_reset_checks.rst](runs/gatesim_reset_checks.rst)).
+- A bank lost a priority snoop's state change when a stream of priority
+  upgrades overflowed its tag write queue, and retried an agent's first
+  priority snoop for want of an intervention slot once another agent held
+  two. Each bank now keeps a write hold and an intervention hold per agent
+  (interface specification, Answers to foreign snoops).
+- An AXI reset just after a core reset reset the configuration registers;
+  both pins are now sampled at the same `clk_axi` edge.
+- CNT_REQ and CNT_PRIO counted requests that the fabric had not accepted, and
+  CNT_LOOKUP and CNT_HIT counted at the bank rather than at the core port;
+  all four now count at their port events.
+- The tag bank is 66 x 176 um (11,616 um2, 53.5% at placement) and the tops
+  are 416 x 220 um (91,520 um2) and 402.8 x 220 um.
 
-## Targets and results of the release build
+Each repair has a testbench case that fails on release 1.0 and passes now.
+The figures below come from run P53 at commit `7488e8a` (RTL, testbench and
+flow; the commits after it change documents, records, the pending list and
+the ECO rounds' route of revision A, as the record says), built in the
+project's tree by the flow's stage targets and judged by `signoff run
+--record` on each configuration ([runs/release_1_1.rst](runs/release_1_1.rst)).
 
-Every figure below is run P52's (commit `edac503`), from the sign-off
-command's reports in `build/signoff/NAME/` or the project's own checks that
-`make signoff` ran, as the last column says.
+**Release 1.1 is not signed off.** In P53 the tag bank ends in
+`SIGNOFF PASS`, and both bus interfaces failed only the mutants check's
+control bar (13 of 20 caught, 14 needed), whose two survivors on the reop
+path are now caught by a new directed case; their sign-off runs are being
+repeated with it. Both tops are in their ECO rounds. What is open is listed
+below and in [signoff/pending](signoff/pending).
 
-| target | specification | measured in P52 | source |
+## Targets and results of run P53
+
+Figures of P53 at commit `7488e8a`, from the sign-off command's reports in
+`build/signoff/NAME/`; the tops' rows are open until their runs end.
+
+| target | specification | measured in P53 | source |
 |---|---|---|---|
-| sign-off, release bars | SIGNOFF PASS at every level | PASS at all five: tag bank (28 checks), bus interface A (28) and B (29, frozen included), top A (29, levels included) and B (30, frozen and levels included); the record check's figures equal runs/signoff.csv | `signoff run --release`, five runs |
+| sign-off | SIGNOFF PASS at every level | tag bank PASS (28 checks); bus interface A and B FAIL on mutants alone (27 and 28 passed); tops not run yet | `signoff run --record`, one run per configuration |
 | snoops per kcycle | at least 1,000 | 1,000 | bench, test=workload |
 | core lookups per kcycle | at least 3,000 | 3,000 | bench, test=workload |
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench, test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench, test=workload |
-| coverage, lines and branches | at least 90% | top 96.8/95.4, bank 97.8/96.7, bus interface 94.7/92.3 | coverage check, eleven runs |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | top 27 (17), bank 27 (16), bus interface 27 (14) | mutants check |
-| setup slack at SS | at least 0 | bank +35.8, bus interface +19.4 (A) and +6.3 (B), top +41.7 (A) and +15.0 (B) ps | slack check |
-| hold slack at every corner | at least 0 | bank +5.6, bus interface +5.2 (A) and +3.0 (B), top +10.0 (A) and +9.5 (B) ps | slack check |
-| slew | at most 320 ps | worst 260.8 (bank), 312.3 (bus interface A), 298.5 (B), 288.7 (top A), 289.7 ps (top B) | electrical check |
-| clock skew, flat | at most 100 ps | clk 91.6 ps at SS and 68.1 ps at FF (A), 88.6 and 81.2 ps (B); clk_axi 26.0 and 15.8 ps (A), 23.5 and 13.3 ps (B) | check_flat_timing.sh, one corner per session |
-| clk insertion delay, flat | at most 595 ps | 525.2 ps at SS, 346.9 at FF (A); 516.9 and 346.3 ps (B) | check_flat_timing.sh |
-| clk_axi insertion delay, flat | at most 714 ps | 457.8 ps at SS, 293.6 at FF (A); 464.1 and 289.2 ps (B) | check_flat_timing.sh |
-| static IR drop | 1.5% per level, 3% summed | bank 0.270%, bus interface 0.292% (A) and 0.819% (B), top 0.324% (A) and 0.356% (B); summed through the bus interface 0.616% (A) and 1.175% (B) | ir check, check_ir_split.tcl |
-| power at 1.25 ns, typical corner | reported | top 100.2 mW (A) and 99.5 mW (B), partitions included; bank 16.9, bus interface 21.4 (A) and 20.8 mW (B) | power check |
-| die area (goal at RTL freeze) | tag bank 12,672, bus interface 20,460, top 96,800 um2 | 12,672; 20,460 (A) and 18,004.8 (B); 96,800 (A) and 93,896 (B) um2 | goals check |
-| utilization at placement | bank 54%, bus interface 50% (56% in B) | bank 49.0%, bus interface 47.9% (A) and 54.3% (B) | check-floorplan |
-| channels between partitions | at most 12 um | 2 um between banks, 10 um to the bus interface | floorplan of the top |
-| north and south pins west of revision B's 90% mark | 384.12 um | 384.06 um | check-settings, check-floorplan |
-| SLVT share | at most 32% | bank 9.6%, bus interface 16.0% (A) and 15.7% (B), top 8.3% (A) and 8.1% (B), final databases | check_slvt.tcl on the final databases |
-| scan chains | at most 400 flops | longest 374; 11 chains (bank), 26 (bus interface), 84 through the top; every chain shifts with the tester protocol held | scan_chains.txt, check-scan-shift |
-| reset | no X on a control output after reset | every control output known after reset: 12 (bank), 24 (bus interface), 22 (top), 401 cycles watched | check_reset_x.tcl |
-| cells | about 114,000 | 4 x 22,369 + 38,239 + 23,651 = 151,366 synthesized | synthesis of each level |
-| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC | written for both revisions; read back at slow, typical and fast: pins of LEF, Liberty and RTL agree, arcs from clk, limits, port budgets met (worst setup +78.9 ps A, +86.2 ps B at SS), revision B's pins at revision A's places and order | make handoff, check-handoff |
+| coverage, lines and branches | at least 90% | bank 97.8/96.7, bus interface 94.7/91.9 | coverage check, eleven runs |
+| mutants caught, general (control) | 26 of 30 (14 of 20) | bank 27 (16), bus interface 27 (13) | mutants check |
+| setup slack at SS | at least 0 | bank +11.6, bus interface +19.4 (A) and +6.3 (B) ps | slack check |
+| hold slack at every corner | at least 0 | bank +7.3, bus interface +5.2 (A) and +3.0 (B) ps | slack check |
+| slew | at most 320 ps | worst 271.3 (bank), 312.3 (bus interface A), 298.5 ps (B) | electrical check |
+| static IR drop | 1.5% per level, 3% summed | bank 0.292%, bus interface 0.292% (A) and 0.819% (B) | ir check |
+| die area | tag bank 11,616, bus interface 20,460, top 91,520 um2 | 11,616; 20,460 (A) and 18,004.8 (B); tops 91,520 (A) and 88,616 (B) by their outlines | goals check (partitions), floorplan |
+| utilization at placement | bank 54%, bus interface 50% (56% in B) | bank 53.5%, bus interface 47.9% (A) and 54.3% (B) | placement reports |
+| SLVT share | at most 32% | bank 11.8% at placement | placement report |
+
+The bus interfaces' databases are those of release 1.0 (their sources are
+unchanged), and their slack, slew, IR and power figures equal P52's.
 
 ## What is closed and what is open
 
-Closed in release 1.0:
+Closed in P53:
 
-- Specification, interface specification, integration notes and the design
-  review table in [doc/](doc/), with the floorplan changes and their reasons.
-- Murphi models of the fabric messages (three agents) and of the tag-bank
-  pipeline, clean with every rule on; each rule has a switch whose
-  counterexample was reproduced (`make model`).
-- RTL of every level at full size, MISS_DEPTH 16 from the measured cell count,
-  frozen; the self-checking testbench with a reference model and eleven runs,
-  every run passing and the workload meeting every throughput goal; the
-  mutant bars met at every level.
-- Both revisions built, signed off and handed off by one `make signoff` from a
-  clean checkout (P52): `SIGNOFF PASS` with the release bars for all
-  five configurations (tag bank, bus interface A and B, top A and B), the
-  `die_area_um2` goals in.
-- The project's own checks on P52's outputs: flat timing across the
-  hierarchy with skew and insertion delay in both modes at SS and FF, the
-  IR-drop split, the SLVT share, scan shift with the tester protocol
-  asserted, reset X, floorplan and revision B's pins, the settings check, and
-  the hand-off read-back. Each of them fails on its bad input
-  (`make checks-fail`, [runs/own_checks.rst](runs/own_checks.rst)).
-- Revision B freezes against revision A in its sign-off configurations
-  (`[frozen]`: ports, logic, pins, pin order, with the rewired scan chains
-  and the moved east pins excepted and their reasons).
-- The hand-off of each revision (`build/handoff/hca_top`,
-  `build/handoff/hca_top_revb`): GDS with the partitions merged in, LEF,
-  Liberty at slow, typical and fast (a session each), netlists, SPEF and SDC
-  by mode with numeric clock references; [doc/integration.rst](doc/integration.rst)
-  describes them.
+- RTL repairs of the five defects above, with their testbench cases; every
+  one of the eleven runs passes at commit `7488e8a`.
+- The tag bank at 66 x 176 um: `SIGNOFF PASS` (lock, die-area goal,
+  timing, electrical, IR, DRC, LVS, coverage and mutants included).
+- The specification's lock copied in; `signoff lock` prints `LOCK PASS`.
 
 Open:
 
-- `make signoff` took 5 h 36 min in P52, inside one session's six hours but
-  not well inside: the partitions' sign-off runs share three cores one after
-  the other and revision A's top waits for them (the record names the
-  chain); a CI rehearsal shared three of its cores for 51 minutes.
+- Both tops: ECO rounds, sign-off runs and the project's own checks (flat
+  timing, IR split, scan shift, reset X, gate-level runs, floorplan and pin
+  checks at 416 and 402.8 um, hand-off) are still running; revision A's
+  first hold round stopped at `DRT-1231`, so its rounds now route with the
+  retry that revision B's have, and revision B's rounds run again because
+  the settings of the ECO stage changed.
+- The bus interfaces' mutants control bar (13 of 20 in P53) until their
+  repeated runs end; survivors 91, 94, 95, 102 and 108 have no catching test.
+- The tag bank's run used the testbench of commit `7488e8a`, without the
+  directed case added after it.
+- The release bars (`signoff run --release`) were not run for release 1.1,
+  and `make signoff` as a whole was not run from a clean checkout; the flow
+  was run stage by stage in the project's tree.
+- One priority change closes a bank's write queue to non-priority snoops
+  until it drains, and one priority intervention closes its slots; the
+  repairs trade that throughput under priority traffic for a bank 2% smaller
+  than per-agent tracking would need.
 - The SRAMs are timed from the kit's typical-only views at every corner, so
-  every slack through them and the power and IR figures (4 mW and 3 mW per
-  SRAM) are estimates; the GDS holds the SRAMs as empty cells, because the
-  kit ships no layout for them.
-- The lock check of P52's runs reads N/A, because the clone's parent folder
-  holds no copy of the specification's lock; `signoff lock` in the project's
-  tree printed `LOCK PASS` at the same configurations.
-- Revision A keeps the tree settings it was signed off with; revision B's
-  new clock settings were not tried on it.
+  every slack through them and the power and IR figures are estimates; the
+  GDS holds the SRAMs as empty cells, because the kit ships no layout for
+  them.
 - The top's final stage renames nets that share an instance's name instead
   of the tree stage naming them apart.
 - A burst of 16 misses to one bank within four cycles, with the fabric
@@ -150,7 +120,7 @@ Open:
 
 ## How the levels closed
 
-Each level was first signed off on its own, in runs built by the flow of its
+Each level of release 1.0 was first signed off on its own, in runs built by the flow of its
 time (records in [runs/runs.rst](runs/runs.rst)); P52 rebuilt them all at one
 commit and gave the same final databases (byte-identical `6_final.odb` and `6_final.v`: P45 for the tag bank and revision A, P50 for revision B's bus interface, P51 for revision B's top).
 
@@ -205,7 +175,7 @@ configurations as release 1.0) with an empty HOME on eight cores, passed in
 | command | what it does |
 |---|---|
 | `make ci` | the checks above |
-| `make signoff` | the release build: every level of both revisions from a clean checkout, levels side by side on pinned cores, `signoff run --release` on each of the five configurations, the settings, floorplan and pin checks, the project's checks and the hand-off views with their read-back; each step's log in `build/logs/` and its time in `build/signoff_times.txt` (P52: 20,164 s (5 h 36 min)) |
+| `make signoff` | the release build: every level of both revisions from a clean checkout, levels side by side on pinned cores, `signoff run --release` on each of the five configurations, the settings, floorplan and pin checks, the project's checks and the hand-off views with their read-back; each step's log in `build/logs/` and its time in `build/signoff_times.txt` (P52: 20,164 s (5 h 36 min)); the release bars refuse any row in `signoff/pending`, so it cannot pass while one stands |
 | `make model` | both Murphi models, five minutes at most each |
 | `make hca_tag_bank-place`, `make hca_bus_if-final` | a partition to a stage (synth, floorplan, scan, pdn, place, cts, route, eco, final, views); the eco stage buffers slow register clock pins, then makes threshold swaps |
 | `make top`, `make top-revb` | the top of revision A or B through the clock tree; `make top-grt`, `make top-route`, `make top-eco` and `make top-final` route it, delay early clock taps in a clock round, repair its hold and long nets in two hold rounds and write its GDS (`make top-revb-final` for revision B) |
@@ -219,7 +189,7 @@ to a cache folder.
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off
-(version 1.6d made P52's verdicts), and OpenROAD, Yosys with `read_slang`,
+(version 1.6d made P52's and P53's verdicts), and OpenROAD, Yosys with `read_slang`,
 Verilator, Icarus Verilog, KLayout with its Python module, Tcl 8.6 and GNU
 make, with the ASAP7 platform files of OpenROAD-flow-scripts at
 `$FLOW_HOME/platforms/asap7`. `make model` also needs Debian's `rumur`
