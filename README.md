@@ -12,13 +12,13 @@ revision A, 416 x 220 um, and revision B, 402.8 x 220 um, which leaves the
 east 13.2 um to the data-array neighbor's redundancy columns. The chip uses
 one of the two.
 
-| revision A of release 1.0, 440 x 220 um | revision B of release 1.0, 426.8 x 220 um |
+| revision A, 416 x 220 um | revision B, 402.8 x 220 um |
 |---|---|
-| ![Revision A of the top, release 1.0, run P52](runs/hca_top_p45_final.png) | ![Revision B of the top, release 1.0, run P52](runs/hca_top_revb_p52_final.png) |
+| ![Revision A of the top, final database of run P53](runs/hca_top_p53_final.png) | ![Revision B of the top, final database of run P53](runs/hca_top_revb_p53_final.png) |
 
-The pictures show release 1.0's final databases (run P52, placement density
-of the top's own cells, partitions in red); release 1.1's tops are still
-being built.
+Both pictures show the final databases of run P53 (placement density of the
+top's own cells, partitions in red), written by `flow/scripts/image_top.tcl`
+with `TOP_IMAGE_STAGE=6_final`.
 
 Release 1.0 is commit `b081586` (run P52). Release 1.1 repairs five defects
 of release 1.0's RTL and shrinks the tag banks and the tops to the
@@ -48,8 +48,11 @@ project's tree by the flow's stage targets and judged by `signoff run
 `SIGNOFF PASS`, and both bus interfaces failed only the mutants check's
 control bar (13 of 20 caught, 14 needed), whose two survivors on the reop
 path are now caught by a new directed case; their sign-off runs are being
-repeated with it. Both tops are in their ECO rounds. What is open is listed
-below and in [signoff/pending](signoff/pending).
+repeated with it; the repeated run of revision B met the bar and failed only
+on the pending row that the case had made stale. Both tops are built (setup
++11.1 ps in A and +1.5 ps in B at their final stage) and their sign-off runs
+are running. What is open is listed below and in
+[signoff/pending](signoff/pending).
 
 ## Targets and results of run P53
 
