@@ -19,6 +19,14 @@ views below. Its final databases are the same files as those of the earlier
 runs P45 (revision A) and P50 and P51 (revision B); the project's records
 name those runs where they explain how the design got there.
 
+Release 1.1 (run P53) changes the outlines and pins as given here, and its
+views have been written and read back, but its clock, budget, scan and power
+figures have not yet been carried into this document: the tables below still
+give release 1.0's. P53's read-back gives ``clk`` insertion of 435.6 to 528.7
+ps (revision A) and 389.5 to 498.0 ps (revision B) at slow, and ``clk``
+budgets from 482.1 ps (A) and 443.8 ps (B) at slow, with every port within
+its budget.
+
 
 Delivered views
 ---------------

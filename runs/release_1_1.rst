@@ -149,3 +149,56 @@ The tag bank's figures against release 1.0's (P52):
    * - power
      - 16.89 mW
      - 16.93 mW
+
+Tops
+----
+
+Both tops were built with ``make top-final`` and ``make top-revb-final`` on
+the new tag bank's views and release 1.0's bus interfaces. Global routing had
+no overflow in either revision, and the clock round predicted a skew of 94.7
+ps (A) and 83.0 ps (B). Revision A's first hold round stopped in its
+detailed route:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin g_core\[3\].u_port.g_queue\[0\].u_fifo.entry\[0\]\[28\]_reg/SE does not have access point
+   [ERROR DRT-1231] Pin g_core\[2\].u_port.g_queue\[2\].u_fifo.entry\[0\]\[21\]_reg/D does not have access point
+   Error: eco_top_apply.tcl, 314 DRT-1231
+
+Revision A's rounds now route with the retry that revision B's have used
+since P47 (``drt_retry.tcl``): the second session routed the two nets again
+and ended clean. The ECO stage's settings are shared by both revisions'
+stamps, so revision B's rounds ran again too, with the same result.
+
+.. code-block:: text
+
+   drt_retry: wires of net net7538 destroyed for g_core\[3\].u_port.g_queue\[0\].u_fifo.entry\[0\]\[28\]_reg/SE
+   drt_retry: wires of net _06133_ destroyed for g_core\[2\].u_port.g_queue\[2\].u_fifo.entry\[0\]\[21\]_reg/D
+   drt_retry: detailed route ended with 2 nets routed again for DRT-1231
+
+At the final stage the flow's own report gives setup +11.1 ps (A) and +1.5 ps
+(B) at SS; its hold estimate at FF (-61.1 and -55.1 ps) is the same kind of
+figure as release 1.0's (-57.8 ps in P45), which the sign-off run's extracted
+timing does not show.
+
+The pending row and the bus interfaces' repeated runs
+------------------------------------------------------
+
+``signoff/pending`` listed the bus interfaces' control bar while their runs
+were repeated with the directed case. The sign-off command reads the list
+when a run starts, and both repeated runs met the bar and then failed on the
+row itself:
+
+.. code-block:: text
+
+   FAIL  mutants      2 of 3 items passed, 3903 s
+           fail pending/control: nothing fails under the pending row hca_bus_if*:mutants:control: remove the row
+
+The row was removed, and each bus interface was judged once more, into a
+folder of its own (``--out``), since the tops' runs read
+``build/signoff/hca_bus_if*``. Revision A's repeated run also left no
+``report.json`` in ``build/signoff/hca_bus_if``, and revision A's top run that
+read it stopped with ``ERROR power`` and ``ERROR ir`` (``there is no file
+build/signoff/hca_bus_if/report.json``). That folder was restored from the
+bus interface's first P53 run (same database), and revision A's top was
+judged again.

@@ -82,15 +82,15 @@ hca_top_revb,bench_lines_fab_out_per_kcycle,500
 hca_top_revb,bench_lookups_per_kcycle,3000
 hca_top_revb,bench_snoop_latency_max,6
 hca_top_revb,bench_snoops_per_kcycle,1000
-hca_top_revb,cell_area_um2,4227.18
-hca_top_revb,core_area_um2,93096.7
-hca_top_revb,die_area_um2,93896
+hca_top_revb,cell_area_um2,4192.04
+hca_top_revb,core_area_um2,87853.1
+hca_top_revb,die_area_um2,88616
 hca_top_revb,excepted_endpoints,0
 hca_top_revb,exceptions,3
-hca_top_revb,hold_slack_ns,0.009499
+hca_top_revb,hold_slack_ns,0.009447
 hca_top_revb,period_ns,1.25
-hca_top_revb,power_mw,99.5269
-hca_top_revb,setup_slack_ns,0.014983
-hca_top_revb,synth_cells,23651
-hca_top_revb,timed_endpoints,25284
-hca_top_revb,wire_length_um,411237
+hca_top_revb,power_mw,99.8302
+hca_top_revb,setup_slack_ns,0.051483
+hca_top_revb,synth_cells,23379
+hca_top_revb,timed_endpoints,25292
+hca_top_revb,wire_length_um,397609

@@ -1,4 +1,4 @@
-# Hokkaido-CA, release 1.1 (in progress)
+# Hokkaido-CA, release 1.1 (not signed off)
 
 Hokkaido-CA is the L2 coherence agent of one four-core server cluster. It keeps
 the cluster's L2 tags in four interleaved tag banks, answers every snoop of the
@@ -35,79 +35,87 @@ specification's die-area goals:
   CNT_LOOKUP and CNT_HIT counted at the bank rather than at the core port;
   all four now count at their port events.
 - The tag bank is 66 x 176 um (11,616 um2, 53.5% at placement) and the tops
-  are 416 x 220 um (91,520 um2) and 402.8 x 220 um.
+  are 416 x 220 um (91,520 um2) and 402.8 x 220 um (88,616 um2).
 
 Each repair has a testbench case that fails on release 1.0 and passes now.
-The figures below come from run P53 at commit `7488e8a` (RTL, testbench and
-flow; the commits after it change documents, records, the pending list and
-the ECO rounds' route of revision A, as the record says), built in the
-project's tree by the flow's stage targets and judged by `signoff run
---record` on each configuration ([runs/release_1_1.rst](runs/release_1_1.rst)).
+The figures below come from run P53 ([runs/release_1_1.rst](runs/release_1_1.rst)):
+RTL, flow and tops at commit `7488e8a`, the testbench's directed case of
+`a803460` in the bus interfaces' and tops' runs, and revision A's ECO rounds
+with the route retry of that commit. P53 was built in the project's tree by
+the flow's stage targets and judged by `signoff run --record` on each
+configuration; it is not one `make signoff` from a clean checkout.
 
-**Release 1.1 is not signed off.** In P53 the tag bank ends in
-`SIGNOFF PASS`, and both bus interfaces failed only the mutants check's
-control bar (13 of 20 caught, 14 needed), whose two survivors on the reop
-path are now caught by a new directed case; their sign-off runs are being
-repeated with it; the repeated run of revision B met the bar and failed only
-on the pending row that the case had made stale. Both tops are built (setup
-+11.1 ps in A and +1.5 ps in B at their final stage) and their sign-off runs
-are running. What is open is listed below and in
-[signoff/pending](signoff/pending).
+**Release 1.1 is not signed off.** The tag bank ends in `SIGNOFF PASS`.
+Revision B's top ends in `SIGNOFF OPEN` (29 checks passed, levels open)
+Revision A's top run is still running. Both tops' levels check is open because the bus interfaces' runs
+that they read ended `SIGNOFF FAIL`: the first on the mutants' control bar
+(13 of 20 caught, 14 needed), the repeated ones, with a new directed case
+that catches two of the survivors, only on the pending row for that bar,
+which the case had made stale. A third run of each bus interface, into a folder of its own, is running. Revision B's flat clock skew is
+107.8 ps at SS, over the 100 ps limit. [signoff/pending](signoff/pending)
+lists both.
 
 ## Targets and results of run P53
 
-Figures of P53 at commit `7488e8a`, from the sign-off command's reports in
-`build/signoff/NAME/`; the tops' rows are open until their runs end.
+Figures from the sign-off command's reports in `build/signoff/NAME/` and the
+project's own checks, as the last column says.
 
 | target | specification | measured in P53 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | tag bank PASS (28 checks); bus interface A and B FAIL on mutants alone (27 and 28 passed); tops not run yet | `signoff run --record`, one run per configuration |
+| sign-off | SIGNOFF PASS at every level | tag bank PASS (28 checks); top B OPEN (29 passed, levels open); top A running; bus interfaces FAIL on the mutants check alone (first and repeated runs) | `signoff run --record`, one run per configuration |
 | snoops per kcycle | at least 1,000 | 1,000 | bench, test=workload |
 | core lookups per kcycle | at least 3,000 | 3,000 | bench, test=workload |
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench, test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench, test=workload |
 | coverage, lines and branches | at least 90% | bank 97.8/96.7, bus interface 94.7/91.9 | coverage check, eleven runs |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | bank 27 (16), bus interface 27 (13) | mutants check |
-| setup slack at SS | at least 0 | bank +11.6, bus interface +19.4 (A) and +6.3 (B) ps | slack check |
-| hold slack at every corner | at least 0 | bank +7.3, bus interface +5.2 (A) and +3.0 (B) ps | slack check |
-| slew | at most 320 ps | worst 271.3 (bank), 312.3 (bus interface A), 298.5 ps (B) | electrical check |
-| static IR drop | 1.5% per level, 3% summed | bank 0.292%, bus interface 0.292% (A) and 0.819% (B) | ir check |
-| die area | tag bank 11,616, bus interface 20,460, top 91,520 um2 | 11,616; 20,460 (A) and 18,004.8 (B); tops 91,520 (A) and 88,616 (B) by their outlines | goals check (partitions), floorplan |
-| utilization at placement | bank 54%, bus interface 50% (56% in B) | bank 53.5%, bus interface 47.9% (A) and 54.3% (B) | placement reports |
-| SLVT share | at most 32% | bank 11.8% at placement | placement report |
-
-The bus interfaces' databases are those of release 1.0 (their sources are
-unchanged), and their slack, slew, IR and power figures equal P52's.
+| mutants caught, general (control) | 26 of 30 (14 of 20) | bank 27 (16); bus interface 27 (13) in the first run, control bar met with the directed case; top (CI run of `a803460`) passed | mutants check |
+| setup slack at SS | at least 0 | bank +11.6, bus interface +19.4 (A) and +6.3 (B), top (running) (A) and +51.5 (B) ps | slack check |
+| hold slack at every corner | at least 0 | bank +7.3, bus interface +5.2 (A) and +3.0 (B), top (running) (A) and +9.5 (B) ps | slack check |
+| slew | at most 320 ps | worst 271.3 (bank), 312.3 (bus interface A), 298.5 (B), (running) (top A), 286.5 ps (top B) | electrical check |
+| clock skew, flat | at most 100 ps | clk 94.4 ps at SS and 64.5 ps at FF (A); **107.8 ps at SS (fails)** and 81.0 ps at FF (B); clk_axi 24.6 and 15.1 ps (A), 25.8 and 14.7 ps (B) | check_flat_timing.sh |
+| clk insertion delay, flat | at most 595 ps | 539.7 ps at SS, 348.6 at FF (A); 507.1 and 337.8 ps (B) | check_flat_timing.sh |
+| clk_axi insertion delay, flat | at most 714 ps | 484.2 ps at SS (A), 441.3 ps (B) | check_flat_timing.sh |
+| static IR drop | 1.5% per level, 3% summed | bank 0.292%, bus interface 0.292% (A) and 0.819% (B), top (running) (A) and 0.280% (B); summed through the bus interface (running)SUM (A) and 1.099% (B) | ir check, check_ir_split.tcl |
+| power at 1.25 ns, typical corner | reported | top (running) (A) and 99.8 mW (B), partitions included; bank 16.9, bus interface 21.4 (A) and 20.8 mW (B) | power check |
+| die area | tag bank 11,616, bus interface 20,460, top 91,520 um2 | 11,616; 20,460 (A) and 18,004.8 (B); 91,520 (A) and 88,616 (B) | goals check |
+| utilization at placement | bank 54%, bus interface 50% (56% in B) | bank 53.5%, bus interface 47.9% (A) and 54.3% (B) | check-floorplan |
+| outline | about two to one | 1.89 (A) and 1.83 (B) to one, read as within 10% | check-floorplan |
+| north and south pins west of revision B's 90% mark | 362.52 um | 362.46 um | check-settings, check-floorplan |
+| SLVT share | at most 32% | bank 12.5%, bus interface 16.0% (A) and 15.7% (B), tops 9.0%, final databases | check_slvt.tcl |
+| scan chains | at most 400 flops | every chain shifts with the tester protocol held: 11 (bank), 26 (bus interface), 84 through each top | check-scan-shift |
+| reset | no X on a control output after reset | 12 (bank), 24 (bus interface), 22 (top) control outputs known after reset | check_reset_x.tcl |
+| hand-off views | GDS, LEF, Liberty at three corners, netlists, SPEF, SDC | written for both revisions and read back at slow, typical and fast (worst port setup +117.6 ps A, +128.8 ps B at slow) | make handoff, check-handoff |
 
 ## What is closed and what is open
 
 Closed in P53:
 
-- RTL repairs of the five defects above, with their testbench cases; every
-  one of the eleven runs passes at commit `7488e8a`.
-- The tag bank at 66 x 176 um: `SIGNOFF PASS` (lock, die-area goal,
-  timing, electrical, IR, DRC, LVS, coverage and mutants included).
-- The specification's lock copied in; `signoff lock` prints `LOCK PASS`.
+- RTL repairs of the five defects above, with their testbench cases; all
+  eleven runs pass.
+- The tag bank at 66 x 176 um: `SIGNOFF PASS`, die-area goal met.
+- Both tops at the die-area goals, built through GDS; revision A's flat
+  timing passes in both modes at SS and FF; floorplan, settings, pins, SLVT,
+  scan shift, reset X, gate-level runs (stride and core reset on the final
+  netlists), IR split and the hand-off read-back pass.
+- The specification's lock copied in; `signoff lock` prints `LOCK PASS`,
+  and every P53 run's lock check passed.
 
 Open:
 
-- Both tops: ECO rounds, sign-off runs and the project's own checks (flat
-  timing, IR split, scan shift, reset X, gate-level runs, floorplan and pin
-  checks at 416 and 402.8 um, hand-off) are still running; revision A's
-  first hold round stopped at `DRT-1231`, so its rounds now route with the
-  retry that revision B's have, and revision B's rounds run again because
-  the settings of the ECO stage changed.
-- The bus interfaces' mutants control bar (13 of 20 in P53) until their
-  repeated runs end; survivors 91, 94, 95, 102 and 108 have no catching test.
-- The tag bank's run used the testbench of commit `7488e8a`, without the
-  directed case added after it.
+- Revision B's flat clk skew, 107.8 ps at SS against 100 ps (81.0 ps at FF
+  passes); the clock round had predicted 83.0 ps. Not yet worked on.
+- The tops' levels check, as above; the bus interfaces' third runs are running.
+- Survivors 91, 94, 95, 102 and 108 of the bus interface have no catching
+  test; the tag bank's run used the testbench before the directed case.
 - The release bars (`signoff run --release`) were not run for release 1.1,
-  and `make signoff` as a whole was not run from a clean checkout; the flow
-  was run stage by stage in the project's tree.
+  and `make signoff` was not run from a clean checkout. It cannot pass while
+  `signoff/pending` holds a row.
 - One priority change closes a bank's write queue to non-priority snoops
   until it drains, and one priority intervention closes its slots; the
-  repairs trade that throughput under priority traffic for a bank 2% smaller
-  than per-agent tracking would need.
+  repairs trade that throughput under priority traffic for a bank that fits
+  54% at 66 um (per-agent tracking placed at 54.7%).
+- The integration notes' clock, budget and power figures are release 1.0's
+  (P52); P53's hand-off read-back figures are in the record.
 - The SRAMs are timed from the kit's typical-only views at every corner, so
   every slack through them and the power and IR figures are estimates; the
   GDS holds the SRAMs as empty cells, because the kit ships no layout for
@@ -156,6 +164,11 @@ commit and gave the same final databases (byte-identical `6_final.odb` and `6_fi
   series buffer, the top's tree reads the views' rising edge only, leaves the
   banks unprobed, spaces its trunk nets and delays the banks with a 25 ps
   cell ([runs/top_revb_skew.rst](runs/top_revb_skew.rst)).
+- Release 1.1 (P53): the tag bank at 66 um placed at 53.5% once its priority
+  holds were reduced to one bit per agent and kind (per-agent tracking placed
+  at 54.7%); revision A's first hold round stopped at `DRT-1231` on the
+  smaller floorplan, and both revisions' ECO rounds now route with the retry
+  ([runs/release_1_1.rst](runs/release_1_1.rst)).
 - `make signoff` builds independent levels side by side on pinned cores and
   runs each sign-off as soon as its level is built; the ECO stages' repeated
   code lives once in `flow/scripts/eco_procs.tcl`; revision B's
@@ -169,11 +182,12 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench and mutant checks at every level, the
 flow through placement of the tag bank with the constraint and floorplan
 checks, `signoff run --early` on every level, and the settings check. The
-last rehearsal, on a fresh clone of commit `22f4fd8` (the same RTL, flow and
-configurations as release 1.0) with an empty HOME on eight cores, passed in
-1,179 s. As a new user would, `make ci` (that rehearsal), `make signoff`
-(P52) and `make model` were run from fresh clones; `make model` passed once
-`rumur` was installed.
+last rehearsal, on a fresh clone of commit `a803460` with an empty HOME,
+failed only in `ci-bus-if`, on the mutants' pending row that its own new case
+had made stale; the row was removed in `fb2ac90`, and the rehearsal was not
+repeated. Release 1.0's commands were run from fresh clones as a new user
+would (`make ci`, `make signoff` in P52, and `make model` once `rumur` was
+installed).
 
 | command | what it does |
 |---|---|
