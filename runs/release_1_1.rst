@@ -202,3 +202,40 @@ read it stopped with ``ERROR power`` and ``ERROR ir`` (``there is no file
 build/signoff/hca_bus_if/report.json``). That folder was restored from the
 bus interface's first P53 run (same database), and revision A's top was
 judged again.
+
+The third runs, with the row removed, into ``build/signoff_p53c/NAME``:
+
+.. code-block:: text
+
+   SIGNOFF PASS hca_bus_if: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+   SIGNOFF PASS hca_bus_if_revb: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+           control: 75 % (at least 70), 15 of 20 caught (1 others proved equivalent)
+
+The tops' runs had already read the folders of the earlier runs, so their
+levels check stays open until the tops are judged again with these reports in
+``build/signoff/hca_bus_if*``; that was not done in P53.
+
+Own checks
+----------
+
+.. code-block:: text
+
+   check-floorplan   tag bank 10 of 10, bus interface A 10 of 10 and B 11 of 11, top A 19 of 19 and B 20 of 20;
+                     utilization at placement 53.5% (bank), 47.9% (A), 54.3% (B)
+   check-settings    15 checked, 0 failed
+   top-pins-check    pins_check_top: 1748 pins, north, south and west in place, 596 east pins in order and at their heights
+   check-reset-x     tag bank 12, bus interface 24, top 22 control outputs known after reset (401 cycles)
+   gate-sim          hca_tag_bank,hca_bus_if,hca_top: 2 runs (stride, reset_core) PASS
+   check-slvt        bank 12.5%, bus interface 16.0% (A) and 15.7% (B), tops 9.0%
+   check-scan-shift  PASS: 11, 26, 26, 84 and 84 chains, scan protocol held
+   check-handoff     PASS handoff: hca_top and hca_top_revb at slow, typical and fast
+   check-ir-split    B: 0.292% + 0.280% = 0.572% and 0.819% + 0.280% = 1.099%, at most 3%
+   flat timing A     func SS setup +20.3 ps, hold +4.2 ps, clk 445.2-539.7 ps (skew 94.4), clk_axi skew 24.6 ps
+                     func FF setup +274.2 ps, hold +5.9 ps, clk 284.1-348.6 ps (skew 64.5); shift passes
+   flat timing B     func SS setup +6.3 ps, hold +17.4 ps, clk 399.2-507.1 ps (skew 107.8, limit 100: FAIL)
+                     func FF setup +288.4 ps, hold +4.5 ps, clk 256.8-337.8 ps (skew 81.0); shift passes
+
+Revision B's flat skew at SS is over its limit by 7.8 ps. The clock round
+predicted 83.0 ps from the views at routing, and the latest register is in
+the bus interface (``u_bus_if/read_way[8]_reg``, 507.1 ps), 108 ps after the
+earliest. It stands in ``signoff/pending`` and was not worked on in P53.

@@ -47,11 +47,11 @@ configuration; it is not one `make signoff` from a clean checkout.
 
 **Release 1.1 is not signed off.** The tag bank ends in `SIGNOFF PASS`.
 Revision B's top ends in `SIGNOFF OPEN` (29 checks passed, levels open)
-Revision A's top run is still running. Both tops' levels check is open because the bus interfaces' runs
+Revision A's top run had passed 24 checks (slack, electrical, power, IR, LVS, bench and coverage among them) with mutants, gate-level runs, DRC and levels still running when this was written. Both tops' levels check is open because the bus interfaces' runs
 that they read ended `SIGNOFF FAIL`: the first on the mutants' control bar
 (13 of 20 caught, 14 needed), the repeated ones, with a new directed case
 that catches two of the survivors, only on the pending row for that bar,
-which the case had made stale. A third run of each bus interface, into a folder of its own, is running. Revision B's flat clock skew is
+which the case had made stale. A third run of each bus interface, into a folder of its own, ended in `SIGNOFF PASS` (15 of 20 control mutants), but the tops had read the earlier runs. Revision B's flat clock skew is
 107.8 ps at SS, over the 100 ps limit. [signoff/pending](signoff/pending)
 lists both.
 
@@ -62,21 +62,21 @@ project's own checks, as the last column says.
 
 | target | specification | measured in P53 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | tag bank PASS (28 checks); top B OPEN (29 passed, levels open); top A running; bus interfaces FAIL on the mutants check alone (first and repeated runs) | `signoff run --record`, one run per configuration |
+| sign-off | SIGNOFF PASS at every level | tag bank PASS (28 checks); top B OPEN (29 passed, levels open); top A 24 checks passed, the rest running; bus interfaces FAIL on the mutants check alone in the first and repeated runs, PASS in the third (28 and 29 checks) | `signoff run --record`, one run per configuration |
 | snoops per kcycle | at least 1,000 | 1,000 | bench, test=workload |
 | core lookups per kcycle | at least 3,000 | 3,000 | bench, test=workload |
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench, test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench, test=workload |
 | coverage, lines and branches | at least 90% | bank 97.8/96.7, bus interface 94.7/91.9 | coverage check, eleven runs |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | bank 27 (16); bus interface 27 (13) in the first run, control bar met with the directed case; top (CI run of `a803460`) passed | mutants check |
-| setup slack at SS | at least 0 | bank +11.6, bus interface +19.4 (A) and +6.3 (B), top (running) (A) and +51.5 (B) ps | slack check |
-| hold slack at every corner | at least 0 | bank +7.3, bus interface +5.2 (A) and +3.0 (B), top (running) (A) and +9.5 (B) ps | slack check |
-| slew | at most 320 ps | worst 271.3 (bank), 312.3 (bus interface A), 298.5 (B), (running) (top A), 286.5 ps (top B) | electrical check |
+| mutants caught, general (control) | 26 of 30 (14 of 20) | bank 27 (16); bus interface 27 (13) in the first run and 27 (15) in the third, with the directed case; top (CI run of `a803460`) passed | mutants check |
+| setup slack at SS | at least 0 | bank +11.6, bus interface +19.4 (A) and +6.3 (B), top (flat +20.3) (A) and +51.5 (B) ps | slack check |
+| hold slack at every corner | at least 0 | bank +7.3, bus interface +5.2 (A) and +3.0 (B), top (flat +4.2) (A) and +9.5 (B) ps | slack check |
+| slew | at most 320 ps | worst 271.3 (bank), 312.3 (bus interface A), 298.5 (B), within limits (electrical check passed) (top A), 286.5 ps (top B) | electrical check |
 | clock skew, flat | at most 100 ps | clk 94.4 ps at SS and 64.5 ps at FF (A); **107.8 ps at SS (fails)** and 81.0 ps at FF (B); clk_axi 24.6 and 15.1 ps (A), 25.8 and 14.7 ps (B) | check_flat_timing.sh |
 | clk insertion delay, flat | at most 595 ps | 539.7 ps at SS, 348.6 at FF (A); 507.1 and 337.8 ps (B) | check_flat_timing.sh |
 | clk_axi insertion delay, flat | at most 714 ps | 484.2 ps at SS (A), 441.3 ps (B) | check_flat_timing.sh |
-| static IR drop | 1.5% per level, 3% summed | bank 0.292%, bus interface 0.292% (A) and 0.819% (B), top (running) (A) and 0.280% (B); summed through the bus interface (running)SUM (A) and 1.099% (B) | ir check, check_ir_split.tcl |
-| power at 1.25 ns, typical corner | reported | top (running) (A) and 99.8 mW (B), partitions included; bank 16.9, bus interface 21.4 (A) and 20.8 mW (B) | power check |
+| static IR drop | 1.5% per level, 3% summed | bank 0.292%, bus interface 0.292% (A) and 0.819% (B), top (ir check passed) (A) and 0.280% (B); summed through the bus interface (ir check passed)SUM (A) and 1.099% (B) | ir check, check_ir_split.tcl |
+| power at 1.25 ns, typical corner | reported | top (power check passed) (A) and 99.8 mW (B), partitions included; bank 16.9, bus interface 21.4 (A) and 20.8 mW (B) | power check |
 | die area | tag bank 11,616, bus interface 20,460, top 91,520 um2 | 11,616; 20,460 (A) and 18,004.8 (B); 91,520 (A) and 88,616 (B) | goals check |
 | utilization at placement | bank 54%, bus interface 50% (56% in B) | bank 53.5%, bus interface 47.9% (A) and 54.3% (B) | check-floorplan |
 | outline | about two to one | 1.89 (A) and 1.83 (B) to one, read as within 10% | check-floorplan |
@@ -104,7 +104,7 @@ Open:
 
 - Revision B's flat clk skew, 107.8 ps at SS against 100 ps (81.0 ps at FF
   passes); the clock round had predicted 83.0 ps. Not yet worked on.
-- The tops' levels check, as above; the bus interfaces' third runs are running.
+- The tops' levels check, as above; judging the tops again with the bus interfaces' third runs in place was not done; revision A's top run was not finished.
 - Survivors 91, 94, 95, 102 and 108 of the bus interface have no catching
   test; the tag bank's run used the testbench before the directed case.
 - The release bars (`signoff run --release`) were not run for release 1.1,
