@@ -851,6 +851,17 @@ table.
      - 0 (sign-off DRC passes at every level)
      - bank 21,941 cells at placement, 53.5%, 11.8% SLVT; SIGNOFF PASS; bus interfaces SIGNOFF FAIL on the mutants' control bar alone (13 of 20)
      - release_1_1
+   * - P53
+     - hca_top A and B
+     - 416 and 402.8 x 220 um tops on the 66 um banks (commit 7488e8a); ECO rounds with the DRT-1231 retry in both revisions (a803460)
+     - synthesis to sign-off runs (--record)
+     - final stage +11.1 (A), +1.5 (B); sign-off B +51.48; flat SS +20.3 (A), +6.3 (B)
+     - 0
+     - sign-off B +9.45; flat +4.2 (A), +4.5 (B) at FF
+     - 0
+     - 0 after each round (A's first hold round stopped at DRT-1231 and its second session ended clean)
+     - 29,390 (A) and 29,599 (B) top cells, 9.0% SLVT; B SIGNOFF OPEN (levels); A's run unfinished at the record; flat clk skew 94.4 ps (A) and 107.8 ps (B, own check fails) at SS
+     - release_1_1
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
