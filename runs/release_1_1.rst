@@ -239,3 +239,21 @@ Revision B's flat skew at SS is over its limit by 7.8 ps. The clock round
 predicted 83.0 ps from the views at routing, and the latest register is in
 the bus interface (``u_bus_if/read_way[8]_reg``, 507.1 ps), 108 ps after the
 earliest. It stands in ``signoff/pending`` and was not worked on in P53.
+
+Revision A's top run
+--------------------
+
+Revision A's top was judged again from 23:47 with ``-j 8``, beside revision
+B's top run, the bus interfaces' third runs and the checks. It passed lock,
+placement, size, grid, structure, design, crossings, electrical, parasitics,
+slack, corners, LVS, routing, equivalence, macros, exceptions, clocks,
+constrained, SDC, bench, power, coverage, RTL and IR, and was then stopped by
+the kernel:
+
+.. code-block:: text
+
+   Out of memory: Killed process 7405 (python3) total-vm:10309236kB, anon-rss:5820372kB
+
+Its mutants, gate-level, DRC, levels and goals checks did not end, and the
+run was not repeated, so revision A's top has no verdict in P53 and
+``runs/signoff.csv`` keeps its release 1.0 rows.

@@ -860,7 +860,7 @@ table.
      - sign-off B +9.45; flat +4.2 (A), +4.5 (B) at FF
      - 0
      - 0 after each round (A's first hold round stopped at DRT-1231 and its second session ended clean)
-     - 29,390 (A) and 29,599 (B) top cells, 9.0% SLVT; B SIGNOFF OPEN (levels); A's run unfinished at the record; flat clk skew 94.4 ps (A) and 107.8 ps (B, own check fails) at SS
+     - 29,390 (A) and 29,599 (B) top cells, 9.0% SLVT; B SIGNOFF OPEN (levels); A's run killed out of memory after 24 checks passed, no verdict; flat clk skew 94.4 ps (A) and 107.8 ps (B, own check fails) at SS
      - release_1_1
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.

@@ -47,7 +47,7 @@ configuration; it is not one `make signoff` from a clean checkout.
 
 **Release 1.1 is not signed off.** The tag bank ends in `SIGNOFF PASS`.
 Revision B's top ends in `SIGNOFF OPEN` (29 checks passed, levels open)
-Revision A's top run had passed 24 checks (slack, electrical, power, IR, LVS, bench and coverage among them) with mutants, gate-level runs, DRC and levels still running when this was written. Both tops' levels check is open because the bus interfaces' runs
+Revision A's top run passed 24 checks (slack, electrical, power, IR, LVS, bench and coverage among them) and was then killed by the machine's out-of-memory killer while its mutants, gate-level, DRC and levels checks ran beside five other runs; it was not repeated, so revision A has no verdict. Both tops' levels check is open because the bus interfaces' runs
 that they read ended `SIGNOFF FAIL`: the first on the mutants' control bar
 (13 of 20 caught, 14 needed), the repeated ones, with a new directed case
 that catches two of the survivors, only on the pending row for that bar,
@@ -62,7 +62,7 @@ project's own checks, as the last column says.
 
 | target | specification | measured in P53 | source |
 |---|---|---|---|
-| sign-off | SIGNOFF PASS at every level | tag bank PASS (28 checks); top B OPEN (29 passed, levels open); top A 24 checks passed, the rest running; bus interfaces FAIL on the mutants check alone in the first and repeated runs, PASS in the third (28 and 29 checks) | `signoff run --record`, one run per configuration |
+| sign-off | SIGNOFF PASS at every level | tag bank PASS (28 checks); top B OPEN (29 passed, levels open); top A no verdict (run killed out of memory after 24 checks passed); bus interfaces FAIL on the mutants check alone in the first and repeated runs, PASS in the third (28 and 29 checks) | `signoff run --record`, one run per configuration |
 | snoops per kcycle | at least 1,000 | 1,000 | bench, test=workload |
 | core lookups per kcycle | at least 3,000 | 3,000 | bench, test=workload |
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench, test=workload |
@@ -104,7 +104,7 @@ Open:
 
 - Revision B's flat clk skew, 107.8 ps at SS against 100 ps (81.0 ps at FF
   passes); the clock round had predicted 83.0 ps. Not yet worked on.
-- The tops' levels check, as above; judging the tops again with the bus interfaces' third runs in place was not done; revision A's top run was not finished.
+- The tops' levels check, as above; judging the tops again with the bus interfaces' third runs in place was not done, and revision A's top has no verdict (its run was killed out of memory).
 - Survivors 91, 94, 95, 102 and 108 of the bus interface have no catching
   test; the tag bank's run used the testbench before the directed case.
 - The release bars (`signoff run --release`) were not run for release 1.1,
