@@ -63,18 +63,18 @@ hca_top,bench_lines_fab_out_per_kcycle,500
 hca_top,bench_lookups_per_kcycle,3000
 hca_top,bench_snoop_latency_max,6
 hca_top,bench_snoops_per_kcycle,1000
-hca_top,cell_area_um2,4207.26
-hca_top,core_area_um2,95990.1
-hca_top,die_area_um2,96800
+hca_top,cell_area_um2,4165.33
+hca_top,core_area_um2,90734.7
+hca_top,die_area_um2,91520
 hca_top,excepted_endpoints,0
 hca_top,exceptions,3
-hca_top,hold_slack_ns,0.010001
+hca_top,hold_slack_ns,0.009022
 hca_top,period_ns,1.25
-hca_top,power_mw,100.18
-hca_top,setup_slack_ns,0.041684
-hca_top,synth_cells,23651
-hca_top,timed_endpoints,25284
-hca_top,wire_length_um,399271
+hca_top,power_mw,100.347
+hca_top,setup_slack_ns,0.031715
+hca_top,synth_cells,23379
+hca_top,timed_endpoints,25292
+hca_top,wire_length_um,389953
 hca_top_revb,bench_lines_da_in_per_kcycle,500
 hca_top_revb,bench_lines_da_out_per_kcycle,500
 hca_top_revb,bench_lines_fab_in_per_kcycle,500
