@@ -92,6 +92,13 @@ TOP_ECO_CLOCK_SKEW_A := 85
 TOP_ECO_CLOCK_SKEW_B := 75
 TOP_ECO_CLOCK_STEP := 28
 TOP_ECO_CLOCK_BUFFER := BUFx4_ASAP7_75t_L
+# Revision B's clock round is followed by a second one (5_2_2_eco), which measures the first one's
+# routed and extracted result and delays the sides still below the window. A delay buffer in front
+# of a tap whose feed was routed long and slow also sharpens the tap's input slew, and the feed is
+# routed again shorter, so the first step can add almost nothing (run P53: clock_tap_north_06 gained
+# 5 ps for a planned 28, and the flat check read 107.8 ps of skew). Revision A keeps one round.
+TOP_CLOCK_LAST_A := 5_2_eco
+TOP_CLOCK_LAST_B := 5_2_2_eco
 
 TOP_SYNTH_FILES := $(HCA_PKG) $(sort $(wildcard rtl/hca_top_*.sv)) rtl/hca_top.sv rtl/hca_clock_gate.sv rtl/hca_check_enable.sv
 TOP_PARTITION_FILES := $(HCA_PKG) $(sort $(filter-out $(HCA_PKG),$(hca_tag_bank_FILES) $(hca_bus_if_FILES)))
@@ -321,12 +328,19 @@ $(1)/5_2_eco.sha: $(1)/5_route.odb FORCE
 $(1)/5_2_eco.odb: $(1)/5_2_eco.sha
 	$$(call top_eco,$(1),5_route,5_2_eco,clock)
 
-$(1)/5_3_eco.sha: $(1)/5_2_eco.odb FORCE
+$(1)/5_2_2_eco.sha: $(1)/5_2_eco.odb FORCE
 	$$(call top_stamp,$(1)/5_2_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
 	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_ECO_RETRY_SCRIPTS_$(REVISION_OF_$(1))) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
 
+$(1)/5_2_2_eco.odb: $(1)/5_2_2_eco.sha
+	$$(call top_eco,$(1),5_2_eco,5_2_2_eco,clock)
+
+$(1)/5_3_eco.sha: $(1)/$(TOP_CLOCK_LAST_$(REVISION_OF_$(1))).odb FORCE
+	$$(call top_stamp,$(1)/$(TOP_CLOCK_LAST_$(REVISION_OF_$(1))).odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
+	  $(TOP_SDC) $(TOP_ECO_SCRIPTS) $(TOP_ECO_RETRY_SCRIPTS_$(REVISION_OF_$(1))) $(TOP_COMMON),$$(call top_stage_settings,ECO_))
+
 $(1)/5_3_eco.odb: $(1)/5_3_eco.sha
-	$$(call top_eco,$(1),5_2_eco,5_3_eco,hold)
+	$$(call top_eco,$(1),$(TOP_CLOCK_LAST_$(REVISION_OF_$(1))),5_3_eco,hold)
 
 $(1)/5_4_eco.sha: $(1)/5_3_eco.odb FORCE
 	$$(call top_stamp,$(1)/5_3_eco.odb $(call top_views,$(1),$(TOP_BUS_IF_VIEWS_$(REVISION_OF_$(1)))) \
