@@ -87,10 +87,10 @@ hca_top_revb,core_area_um2,87853.1
 hca_top_revb,die_area_um2,88616
 hca_top_revb,excepted_endpoints,0
 hca_top_revb,exceptions,3
-hca_top_revb,hold_slack_ns,0.009447
+hca_top_revb,hold_slack_ns,0.009684
 hca_top_revb,period_ns,1.25
-hca_top_revb,power_mw,99.8302
-hca_top_revb,setup_slack_ns,0.051483
+hca_top_revb,power_mw,99.8357
+hca_top_revb,setup_slack_ns,0.046384
 hca_top_revb,synth_cells,23379
 hca_top_revb,timed_endpoints,25292
-hca_top_revb,wire_length_um,397609
+hca_top_revb,wire_length_um,397528
