@@ -12,20 +12,12 @@ logic of revision B were placed and routed again, and their scan chains were
 stitched again by location. The port behaviour and the registers are in the
 interface specification, and the design in the specification.
 
-The delivered figures come from run P52, one ``make signoff`` from a clean
-checkout at commit ``edac503`` (release 1.0), which built both revisions,
-signed every level off with the sign-off command's release bars and wrote the
-views below. Its final databases are the same files as those of the earlier
-runs P45 (revision A) and P50 and P51 (revision B); the project's records
-name those runs where they explain how the design got there.
-
-Release 1.1 (run P53) changes the outlines and pins as given here, and its
-views have been written and read back, but its clock, budget, scan and power
-figures have not yet been carried into this document: the tables below still
-give release 1.0's. P53's read-back gives ``clk`` insertion of 435.6 to 528.7
-ps (revision A) and 389.5 to 498.0 ps (revision B) at slow, and ``clk``
-budgets from 482.1 ps (A) and 443.8 ps (B) at slow, with every port within
-its budget.
+The delivered figures are release 1.1's. The tag banks, the bus interfaces
+and revision A's top come from run P53 and revision B's top from run P54,
+which took P53's database of it from its routing on, with a second clock
+round (the project's run records give both). Every level was signed off by
+the sign-off command on these databases, and the views below were written
+from them and read back.
 
 
 Delivered views
@@ -68,8 +60,8 @@ late delay, which the chip's timer also uses for hold.
 
 ``make check-handoff`` reads both folders back at slow, typical and fast. It
 compares the LEF, Liberty and RTL pins, checks the arcs from ``clk``, the
-limits and the port budgets, and holds revision B's pins to revision A's. In
-run P52 it read the views that the same build wrote and passed at all six
+limits and the port budgets, and holds revision B's pins to revision A's. On
+the views of P53 (revision A) and P54 (revision B) it passed at all six
 revision and corner pairs.
 
 
@@ -167,23 +159,23 @@ to the registers, with the partitions' trees included.
      - ``clk`` insertion at FF
      - flat ``clk`` skew, SS and FF
    * - A
-     - P52
-     - 421.7 to 513.4 ps
-     - 273.2 to 342.7 ps
-     - 91.6 and 68.1 ps
+     - P53
+     - 435.6 to 528.7 ps
+     - 280.0 to 347.4 ps
+     - 94.4 and 64.5 ps
    * - B
-     - P52
-     - 418.6 to 507.7 ps
-     - 260.6 to 342.3 ps
-     - 88.6 and 81.2 ps
+     - P54
+     - 407.9 to 498.1 ps
+     - 253.5 to 334.1 ps
+     - 90.1 and 79.8 ps
 
 The insertion columns are the delivered Liberty's, as ``make check-handoff``
-reads them (typical: 326.9 to 401.7 ps in revision A, 319.9 to 400.2 ps in
-revision B). The skew column is the project's flat timing check in P52. That
-check reads about 12 ps more insertion (433.6 to 525.2 ps for revision A at
-SS, at most 516.9 ps for revision B), because its constraints put a BUFx4
-driver on ``clk``. It gives ``clk_axi`` at most 457.8 ps at SS in revision A
-and 464.1 ps in revision B.
+reads them (typical: 337.5 to 411.8 ps in revision A, 311.5 to 391.4 ps in
+revision B). The skew column is the project's flat timing check. That check
+reads about 10 ps more insertion (445.2 to 539.7 ps for revision A at SS,
+417.0 to 507.1 ps for revision B), because its constraints put a BUFx4
+driver on ``clk``. It gives ``clk_axi`` at most 484.2 ps at SS in revision A
+and 466.2 ps in revision B.
 
 
 Divided-clock strobe
@@ -303,13 +295,13 @@ within 10 ns of the launching edge and meets hold at that edge. These paths
 are timed only in the flow, as multicycles of 8 ``clk`` and 4 ``clk_axi``
 periods, because sign-off holds ``scan_en`` constant in each mode and so does
 the delivered SDC. In the timing models ``scan_en`` is left free, and its
-setup arc lies 1.10 ns (rising) after the ``clk`` edge at SS in revision A
-and 1.27 ns in revision B (P52's slow models). The chip takes that arc over
+setup arc lies 1.07 ns (rising) after the ``clk`` edge at SS in revision A
+and 1.17 ns in revision B (the slow models of P53 and P54). The chip takes that arc over
 the 10 ns shift period.
 
 ``make check-scan-shift`` simulates this protocol on both revisions, asserts
-it, and compares every chain before and after the capture. In P52 it passed
-on both revisions: 84 chains through the block, 438 shift cycles on each side
+it, and compares every chain before and after the capture. On P53 (revision
+A) and P54 (revision B) it passed on both revisions: 84 chains through the block, 438 shift cycles on each side
 of a capture, the protocol held at 10 ns.
 
 
@@ -373,9 +365,9 @@ and stay timed.
 
 Each budget counts from the clock pin of one named register of the block, the
 one nearest the mean clock arrival at SS. In the timing models at SS the
-``clk`` budgets then start 467.5 ps after the ``clk`` edge at the pin in
-revision A and 463.1 ps in revision B (P52; 364.3 and 360.0 ps at typical,
-307.9 and 301.5 ps at fast).
+``clk`` budgets then start 482.1 ps after the ``clk`` edge at the pin in
+revision A (P53) and 453.0 ps in revision B (P54; 374.6 and 351.4 ps at
+typical, 313.7 and 293.8 ps at fast).
 
 .. list-table::
    :header-rows: 1
@@ -383,12 +375,12 @@ revision A and 463.1 ps in revision B (P52; 364.3 and 360.0 ps at typical,
    * - revision
      - ``clk`` budgets from
      - ``clk_axi`` budgets from
-   * - A (P52)
-     - ``fab_dout_data[138]_reg/CLK``
-     - ``axi_rvalid_reg/CLK``
-   * - B (P52)
-     - ``g_core[1].u_port.g_response[2].u_fifo.write_ptr[0]_reg/CLK``
-     - ``axi_rdata[25]_reg/CLK``
+   * - A (P53)
+     - ``da_wdata[138]_reg/CLK``
+     - ``axi_rdata[17]_reg/CLK``
+   * - B (P54)
+     - ``bus_din_data[148]_reg/CLK``
+     - ``axi_arready_reg/CLK``
 
 The SDC drives every input from a BUFx4_ASAP7_75t_R and loads every output
 with 4 fF. Every port has a register or buffer of the block next to its pin.
@@ -419,31 +411,31 @@ runs' power. The IR drop is the worst rail of each level alone.
      - power
      - static IR drop
    * - tag bank (each of four)
-     - P52
+     - P53
      - 16.9 mW
-     - 0.270%
+     - 0.292%
    * - bus interface, revision A
-     - P52
+     - P53 (release 1.0's database)
      - 21.4 mW
      - 0.292%
    * - bus interface, revision B
-     - P52
+     - P53 (release 1.0's database)
      - 20.8 mW
      - 0.819%
    * - block, revision A
-     - P52
-     - 100.2 mW
-     - 0.324%
+     - P53
+     - 100.3 mW
+     - 0.285%
    * - block, revision B
-     - P52
-     - 99.5 mW
-     - 0.356%
+     - P54
+     - 99.8 mW
+     - 0.280%
 
 The drops of a partition and of the block's own grid add on the way from the
 M7 pins to a partition's cells. Summed by the project's IR split check, the
-worst path from the pins takes 0.616% in revision A and 1.175% in revision B
-(both through the bus interface, P52), against 3%. Through a tag bank it
-takes 0.594% and 0.626%.
+worst path from the pins takes 0.577% in revision A and 1.099% in revision B
+(both through the bus interface), against 3%. Through a tag bank it takes
+0.577% and 0.572%.
 
 
 Figures that rest on typical-only SRAM models

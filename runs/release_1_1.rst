@@ -257,3 +257,93 @@ the kernel:
 Its mutants, gate-level, DRC, levels and goals checks did not end, and the
 run was not repeated, so revision A's top has no verdict in P53 and
 ``runs/signoff.csv`` keeps its release 1.0 rows.
+
+Run P54: both tops judged again, revision B's second clock round
+----------------------------------------------------------------
+
+P54 starts from P53's databases on the same machine (commit ``db0ec3d`` and
+after). The bus interfaces' third-run reports were copied into
+``build/signoff/hca_bus_if*``, where the tops' levels check reads them, and
+the tops' levels row was taken out of ``signoff/pending``.
+
+Revision A's top, P53's database unchanged, judged alone with ``-j 8``
+(38 min, 7.0 GB at most in the sign-off process):
+
+.. code-block:: text
+
+   SIGNOFF PASS hca_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+   setup +31.72 ps (SS), hold +9.02 ps (FF), IR 0.285%, 100.35 mW, clock skew 41.9 ps,
+   port skew 18.1 ps, clock-pin slew 30.2 ps, mutants 90% (control 85%)
+
+Revision B's flat skew. Every register's clock arrival was dumped from the
+flat check's own session (func, SS, derates removed) and grouped by the top's
+tap above it. All 370 registers under ``clock_tap_north_06`` lay from 399.2
+to 422.4 ps, and every other side from 416.7 ps on, so this one tap made the
+107.8 ps. The clock round had measured it at 404.5 to 410.2 ps and put one
+BUFx4 (28 ps planned) in front of it. Its clock path before and after the
+round, read on the round's input (``5_route`` with its extraction) and on
+``6_final``:
+
+.. code-block:: text
+
+                                  before the round           after the round
+   clock_feed_north_06 output     33.2 fF                    22.3 fF (now into the delay buffer)
+   slew at the next input         169.3 ps (tap)             95.4 ps (buffer), 18.4 ps at the tap
+   feed output to tap output      82.2 ps                    87.6 ps
+
+The round destroys and routes the feed again, and the new route carried a
+third less capacitance; with the buffer in front, the tap's input slew fell
+from 169 to 18 ps, so the tap itself got 15 ps faster. The buffer gained 5 ps
+instead of 28, as at ``clock_tap_north_07`` in P49. Revision B's top now runs
+a second clock round (``5_2_2_eco``, commit ``53b3a2f``) on the first round's
+routed and extracted result, before the hold rounds; revision A keeps one.
+
+.. code-block:: text
+
+   round 2   latest register 505.4 ps, earliest 408.2 ps, skew 97.2 ps, window from 430.4 ps
+             one BUFx4 each in front of clock_tap_north_02, _north_06, _north_09 and the clk_axi gate
+             predicted skew 83.0 ps; 4 cells placed, 431 nets routed again
+   hold 1    314 endpoints under 10 ps (worst -8.3 ps), 314 hold buffers and 10 repeaters
+   hold 2    6 endpoints under 10 ps (worst +8.5 ps), 6 hold buffers and 3 repeaters
+   final     29,599 top cells, 9.0% SLVT; view-based flat skew 82.9 ps (slow), 74.5 ps (fast)
+
+The round, both hold rounds and the final stage took 41 minutes, the sign-off run 36 minutes
+(6.8 GB at most):
+
+.. code-block:: text
+
+   SIGNOFF PASS hca_top_revb: 30 passed; not applicable: antenna, rebuilt, faults, record
+   setup +46.38 ps (SS), hold +9.68 ps (FF), IR 0.280%, 99.84 mW, clock skew 65.2 ps,
+   port skew 47.1 ps, clock-pin slew 31.1 ps, mutants 90% (control 85%)
+
+Flat check of revision B on the sign-off run's parasitics:
+
+.. code-block:: text
+
+   func SS   setup +6.3 ps, hold +17.4 ps; clk 417.0 to 507.1 ps (u_bus_if/read_way[8]_reg), skew 90.1 ps PASS;
+             clk_axi 440.1 to 466.2 ps, skew 26.1 ps
+   func FF   setup +288.1 ps, hold +2.0 ps; clk 258.0 to 337.8 ps, skew 79.8 ps; clk_axi skew 14.8 ps
+   shift     hold +17.4 ps SS, +2.0 ps FF
+
+The earliest registers are now the tag banks' (417.0 ps), which the round does
+not delay, and the latest is still the bus interface's ``read_way[8]``. The
+flat hold at FF, +2.0 ps, is 2.5 ps under P53's; the top's own sign-off hold
+is +9.68 ps.
+
+Own checks on the signed-off databases (``make checks``, ``make handoff``,
+``make check-handoff``, after both tops' sign-off runs):
+
+.. code-block:: text
+
+   check-scan-shift  PASS: 11, 26, 26, 84 and 84 chains, scan protocol held at 10 ns
+   check-reset-x     tag bank 10, bus interface 24, top 22 control outputs known after reset (401 cycles)
+   check-slvt        bank 12.5%, bus interface 16.0% (A) and 15.7% (B), tops 9.0% (2,636 and 2,650 cells)
+   check-ir-split    A: 0.292% + 0.285% = 0.577% (bank and bus interface); B: 0.292% + 0.280% = 0.572%,
+                     0.819% + 0.280% = 1.099%; at most 3%
+   flat timing A     func SS setup +20.3 ps, hold +4.2 ps, clk 445.2-539.7 ps (skew 94.4), clk_axi skew 24.6 ps
+                     func FF setup +274.2 ps, hold +5.9 ps, clk 284.1-348.6 ps (skew 64.5); shift passes
+   flat timing B     func SS setup +6.3 ps, hold +17.4 ps, clk 417.0-507.1 ps (skew 90.1), clk_axi skew 26.1 ps
+                     func FF setup +288.1 ps, hold +2.0 ps, clk 258.0-337.8 ps (skew 79.8); shift passes
+   check-handoff     PASS at slow, typical and fast for both revisions; clk insertion at slow 435.6-528.7 ps (A),
+                     407.9-498.1 ps (B); clk budgets from 482.1 ps (A) and 453.0 ps (B); worst port setup
+                     +117.6 ps (A) and +119.3 ps (B), hold +53.0 ps and +43.6 ps at slow
