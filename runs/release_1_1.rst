@@ -347,3 +347,27 @@ Own checks on the signed-off databases (``make checks``, ``make handoff``,
    check-handoff     PASS at slow, typical and fast for both revisions; clk insertion at slow 435.6-528.7 ps (A),
                      407.9-498.1 ps (B); clk budgets from 482.1 ps (A) and 453.0 ps (B); worst port setup
                      +117.6 ps (A) and +119.3 ps (B), hold +53.0 ps and +43.6 ps at slow
+
+Release bars
+------------
+
+With ``signoff/pending`` empty, each configuration was judged once more with
+the release bars at commit ``3d1e2a0``: ``signoff run signoff/NAME.toml
+--release -j 4`` (``-j 5`` for the bus interfaces), each into
+``build/signoff_release/NAME``, so that the ``--record`` runs' reports stay
+where the tops' levels check reads them. The tag bank and both tops ran side
+by side, then both bus interfaces. Each run's record check compared its
+figures with ``signoff.csv``.
+
+.. code-block:: text
+
+   SIGNOFF PASS hca_tag_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults        52 min
+   SIGNOFF PASS hca_bus_if: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults          44 min
+   SIGNOFF PASS hca_bus_if_revb: 30 passed; not applicable: antenna, rebuilt, levels, faults             44 min
+   SIGNOFF PASS hca_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults                     75 min
+   SIGNOFF PASS hca_top_revb: 31 passed; not applicable: antenna, rebuilt, faults                        75 min
+
+The tag bank's release run is the first of its P53 database with the
+testbench that holds the directed case of ``a803460``: mutants 27 of 30, 16
+of 20 control, as in its ``--record`` run. The bus interfaces caught 27 of 30
+and 15 of 20, the tops 27 of 30 and 17 of 20.

@@ -862,6 +862,28 @@ table.
      - 0 after each round (A's first hold round stopped at DRT-1231 and its second session ended clean)
      - 29,390 (A) and 29,599 (B) top cells, 9.0% SLVT; B SIGNOFF OPEN (levels); A's run killed out of memory after 24 checks passed, no verdict; flat clk skew 94.4 ps (A) and 107.8 ps (B, own check fails) at SS
      - release_1_1
+   * - P54
+     - hca_top A
+     - P53's database, judged alone with the bus interfaces' PASS reports in place
+     - sign-off run (--record)
+     - sign-off +31.72; flat SS +20.3
+     - 0
+     - sign-off +9.02; flat +4.2 (SS), +5.9 (FF)
+     - 0
+     - 0 (sign-off DRC passes)
+     - SIGNOFF PASS (29 checks); IR 0.285%; 100.35 mW; flat clk skew 94.4 ps (SS), 64.5 ps (FF)
+     - release_1_1
+   * - P54
+     - hca_top B
+     - P53's routed top with a second clock round before the hold rounds (commit 53b3a2f)
+     - second clock round to sign-off run (--record)
+     - final stage +13.9; sign-off +46.38; flat SS +6.3
+     - 0
+     - sign-off +9.68; flat +2.0 at FF
+     - 0
+     - 0 after each round (no DRT-1231); sign-off DRC passes
+     - 29,599 top cells, 9.0% SLVT; 4 delay buffers, then 314 and 6 hold buffers; SIGNOFF PASS (30 checks); IR 0.280%; 99.84 mW; flat clk skew 90.1 ps (SS), 79.8 ps (FF), own check passes
+     - release_1_1
 
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
