@@ -371,3 +371,25 @@ The tag bank's release run is the first of its P53 database with the
 testbench that holds the directed case of ``a803460``: mutants 27 of 30, 16
 of 20 control, as in its ``--record`` run. The bus interfaces caught 27 of 30
 and 15 of 20, the tops 27 of 30 and 17 of 20.
+
+Directed cases after the release runs
+-------------------------------------
+
+Two directed cases were added after the release runs, for the bus
+interface's control survivors (``tests/cases/bench_runs.rst``): a miss whose
+victim's castout holds a different read tag, with a read of the victim right
+after the miss's combined response, and three rounds of twenty-four RFOs with
+modified victims while ``fab_req_ready`` is low. With them, ``signoff run
+signoff/NAME.toml --only design,bench,coverage,mutants`` on a copy of the
+tree passed at each level:
+
+.. code-block:: text
+
+   hca_tag_bank   bench 14 of 14, mutants 27 of 30, control 16 of 20
+   hca_bus_if     bench 14 of 14, mutants 27 of 30, control 17 of 20 (was 15; 94 and 102 caught)
+   hca_top        bench 14 of 14, mutants 27 of 30, control 17 of 20
+
+Survivor 95 stays: the case catches a copy of the RTL with the whole arm
+removed, but not the mutant, which drops only the arm's state update. The
+eleven runs take about 8 s of simulation together. The full sign-off and
+release runs were not repeated with the new cases.

@@ -360,6 +360,78 @@
     wait_quiet(4000);
   endtask
 
+  // Misses to fresh lines hold the lowest read tags, so the miss that casts
+  // out its victim takes a tag other than its castout's. A read of the
+  // victim sent just after the miss's combined response waits for the
+  // castout data to leave and then misses. Keep this case ahead of the
+  // thirty-two upgrades, which need every read tag free again.
+  task automatic case_victim_behind_castout(int bank, int set, int busy);
+    logic [37:0] addr;
+    logic [37:0] victim;
+    logic [37:0] others [$];
+    core_req     held [$];
+    core_req     miss;
+    core_req     miss_pushed;
+    core_req     victim_read;
+    core_req     request;
+    own_txn      txn;
+    fill_set(bank, set, 'h40);
+    for (int n = 0; n < busy; n++) begin
+      others.push_back(make_line(n % 4, set + 1, 'h48 + n));
+      env.model.line(others[n]).forced_retries = 2;
+      held.push_back(core_start(n % 4, COP_READ, others[n]));
+    end
+    foreach (others[n])
+      while (env.model.line(others[n]).own == null)
+        @(stepped);
+
+    // miss with a modified victim
+    addr = make_line(bank, set, 'h4F);
+    miss_pushed = core_start(0, COP_RFO, addr);
+    victim = '1;
+    while (victim == '1) begin
+      @(stepped);
+      for (int w = 0; w < 8; w++)
+        if (env.model.line(make_line(bank, set, 'h40 + w)).castout_tid >= 0)
+          victim = make_line(bank, set, 'h40 + w);
+    end
+    txn = env.model.line(addr).own;
+    while (txn != null && txn.cresp_edge < 0)
+      @(stepped);
+    cycles(2);
+    core_do(1, COP_READ, victim, victim_read);
+    core_finish(miss_pushed, miss);
+    if (victim_read.status != CST_FILL)
+      bench_error($sformatf("read of victim %h answered %0d, not a miss", victim, victim_read.status));
+    foreach (held[n])
+      core_finish(held[n], request);
+    wait_quiet(4000);
+  endtask
+
+  // Twenty-four misses with modified victims wait while the fabric holds
+  // fab_req_ready low, so twenty-four castout tags are in use at once. Once
+  // ready rises, the castouts clear close together and queue for their array
+  // reads. Three rounds take the castout read queue past every position.
+  task automatic case_castout_burst(int set, int tag_base, int rounds);
+    core_req misses [24];
+    core_req request;
+    for (int b = 0; b < 4; b++)
+      fill_set(b, set, tag_base);
+    for (int r = 0; r < rounds; r++) begin
+      env.fabric.ready_mode = 2;
+      for (int n = 0; n < 24; n++)
+        misses[n] = core_start(n % 4, COP_RFO, make_line(n % 4, set, tag_base + 8 + 6 * r + n / 4));
+      cycles(150);
+      env.fabric.ready_mode = 0;
+      foreach (misses[n]) begin
+        core_finish(misses[n], request);
+        if (request.status != CST_FILL || request.state != MESI_M)
+          bench_error($sformatf("RFO of line %h in a castout burst ended with status %0d state %s", request.addr, request.status, state_name(request.state)));
+      end
+      wait_quiet(4000);
+    end
+  endtask
+
   task automatic test_directed();
     configure(1, 2, 3);
     case_two_cores();
@@ -379,7 +451,9 @@
       case_invalid_first(b, 50 + b);
     case_lost_upgrade(70, RESP_NULL);
     case_lost_upgrade(71, RESP_RETRY);
+    case_victim_behind_castout(2, 150, 4);
     case_lost_upgrade_tags(110);
+    case_castout_burst(160, 'h20, 3);
     case_intervention_slots();
     wait_quiet(4000);
     check_counters("after the directed cases");

@@ -70,7 +70,7 @@ did not change), judged again in P53.
 | lines per kcycle on each 256-bit path | at least 500 | 500 on all four | bench, test=workload |
 | partial response after the snoop | at most 7 cycles | 6 | bench, test=workload |
 | coverage, lines and branches | at least 90% | bank 97.8/96.7, bus interface 94.7/91.9, top 96.8/95.3 | coverage check, eleven runs |
-| mutants caught, general (control) | 26 of 30 (14 of 20) | bank 27 (16); bus interface 27 (15); tops 27 (17) each | mutants check |
+| mutants caught, general (control) | 26 of 30 (14 of 20) | bank 27 (16); bus interface 27 (15), 27 (17) with the two later directed cases; tops 27 (17) each | mutants check |
 | setup slack at SS | at least 0 | bank +11.6, bus interface +19.4 (A) and +6.3 (B), top +31.7 (A) and +46.4 (B) ps; flat +20.3 (A) and +6.3 (B) ps | slack check, check_flat_timing.sh |
 | hold slack at every corner | at least 0 | bank +7.3, bus interface +5.2 (A) and +3.0 (B), top +9.0 (A) and +9.7 (B) ps; flat +4.2 (A) and +2.0 (B) ps | slack check, check_flat_timing.sh |
 | slew | at most 320 ps | worst 271.3 (bank), 312.3 (bus interface A), 298.5 (B), 284.2 (top A), 287.3 ps (top B) at SS | electrical check |
@@ -108,9 +108,13 @@ Open:
 
 - `make signoff` was not run from a clean checkout for release 1.1 (P52's
   took 5 h 36 min for release 1.0).
-- Survivors 91, 94, 95, 102 and 108 of the bus interface have no catching
-  test. The tag bank's `--record` run used the testbench before the directed
-  case of `a803460`; its release run used the current one.
+- Two directed cases added after the release runs (commit after `ba32716`)
+  catch the bus interface's control survivors 94 and 102; `signoff run
+  --only design,bench,coverage,mutants` with them passed at the tag bank, the
+  bus interface and the top (bus interface control 17 of 20, was 15). The
+  full sign-off and release runs were not repeated with them. Survivor 95 is
+  not explained, and 91 and 108 change only a time and a draw that the
+  specification leaves free (tests/cases/bench_runs.rst, Mutants left).
 - Revision B's flat hold at FF is +2.0 ps, with the partitions flat (the
   top's own sign-off reads +9.68 ps).
 - One priority change closes a bank's write queue to non-priority snoops
