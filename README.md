@@ -52,8 +52,8 @@ in the project's tree by the flow's stage targets (commits `7488e8a` to
 `53b3a2f`); release 1.1 has not been built by one `make signoff` from a clean
 checkout. The figures below come from the sign-off runs' reports and the own
 checks on those databases, run at commits `4672a25` to `3d1e2a0` (the
-`--release` runs at `3d1e2a0`); commits after that change only the records
-and this file.
+`--release` runs at `3d1e2a0`); later commits change the records, this file
+and the testbench, which gained two directed cases in `beed3c7` (see Open).
 
 ## Targets and results of release 1.1
 
@@ -108,7 +108,7 @@ Open:
 
 - `make signoff` was not run from a clean checkout for release 1.1 (P52's
   took 5 h 36 min for release 1.0).
-- Two directed cases added after the release runs (commit after `ba32716`)
+- Two directed cases added after the release runs (commit `beed3c7`)
   catch the bus interface's control survivors 94 and 102; `signoff run
   --only design,bench,coverage,mutants` with them passed at the tag bank, the
   bus interface and the top (bus interface control 17 of 20, was 15). The
