@@ -199,8 +199,8 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench and mutant checks at every level, the
 flow through placement of the tag bank with the constraint and floorplan
 checks, `signoff run --early` on every level, and the settings check. The
-last rehearsal, on a fresh clone of commit `3d1e2a0` with an empty HOME,
-passed in 14 min 46 s while sign-off runs shared the machine. Release 1.0's commands were run from fresh clones as a new user
+last rehearsal, on a fresh clone of commit `beed3c7` with an empty HOME,
+passed in 13 min 18 s. Release 1.0's commands were run from fresh clones as a new user
 would (`make ci`, `make signoff` in P52, and `make model` once `rumur` was
 installed).
 
