@@ -95,22 +95,25 @@ check-settings:
 #   signoff-hca_tag_bank      0-2     build-hca_tag_bank
 #   synth-hca_top             3-6     build-hca_tag_bank, build-hca_bus_if
 #   build-hca_top             3-6     synth-hca_top
-#   signoff-hca_bus_if_revb   0-2     build-hca_bus_if, build-hca_bus_if_revb, signoff-hca_tag_bank
-#   signoff-hca_bus_if        0-2     signoff-hca_bus_if_revb
+#   signoff-hca_bus_if        0-2     build-hca_bus_if, signoff-hca_tag_bank
+#   signoff-hca_bus_if_revb   0-2     build-hca_bus_if_revb, signoff-hca_bus_if
 #   build-hca_top_revb        7-14    synth-hca_top, build-hca_bus_if_revb
 #   checks-netlists           3-6     build-hca_top
 #   signoff-hca_top           3-6     checks-netlists, signoff-hca_bus_if
-#   handoff-hca_top           0-1     build-hca_top, signoff-hca_bus_if
+#   handoff-hca_top           0-1     build-hca_top, signoff-hca_bus_if_revb
 #   check-floorplan           7-10    build-hca_top, build-hca_top_revb
 #   top-pins-check            11-14   build-hca_top, build-hca_top_revb
 #   signoff-hca_top_revb      7-14    check-floorplan, top-pins-check, signoff-hca_bus_if_revb
 #   handoff-hca_top_revb      0-1     build-hca_top_revb, handoff-hca_top
-#   checks-databases          2       build-hca_top, build-hca_top_revb, signoff-hca_bus_if
+#   checks-databases          2       build-hca_top, build-hca_top_revb, signoff-hca_bus_if_revb
 #   check-handoff             0-1     handoff-hca_top_revb
 #   checks                    7-14    signoff-hca_top, signoff-hca_top_revb
 #
-# That chain is estimated at about 4.2 hours: floorplan-hca_bus_if 1 minute, build-hca_bus_if_revb
-# 112, build-hca_top_revb 95, signoff-hca_top_revb 35 and checks 10.
+# With run P52's step times that chain takes about 4.3 hours: floorplan-hca_bus_if 1 minute,
+# build-hca_bus_if_revb 131, build-hca_top_revb 88, signoff-hca_top_revb 35 and checks 4. Revision A's
+# chain is about as long: build-hca_bus_if 72, build-hca_top 105, checks-netlists 11 and
+# signoff-hca_top 68. In P52 the partitions' runs went the other way round, and revision A's top
+# waited 75 minutes for its bus interface's run.
 #
 # The flow's thread counts stay as they are (four, and eight in the routing steps of revision B's bus
 # interface and of the tops), because a run repeats exactly only at the same count. Where a step runs more
@@ -194,13 +197,15 @@ step-build-hca_top_revb: step-synth-hca_top step-build-hca_bus_if_revb
 	$(call signoff_step,build-hca_top_revb,7-14,build-hca_tag_bank build-hca_bus_if_revb synth-hca_top,$(MAKE) top-revb-final \
 	  -o $(TOP_A)/1_synth.v TOP_CPUS=7-10 TOP_CPUS_ROUTE=7-14)
 
-# Revision B's bus interface has its run first, since revision B's top waits for it. Its frozen check
-# starts from revision A's final database.
-step-signoff-hca_bus_if_revb: step-build-hca_bus_if step-build-hca_bus_if_revb step-signoff-hca_tag_bank
-	$(call signoff_step,signoff-hca_bus_if_revb,0-2,build-hca_bus_if_revb,$(SIGNOFF) signoff/hca_bus_if_revb.toml $(SIGNOFF_RELEASE) -j 3)
-
-step-signoff-hca_bus_if: step-build-hca_bus_if step-signoff-hca_bus_if_revb
+# Revision A's bus interface has its run first: it is built about an hour before revision B's, and
+# revision A's top, which waits for that run, is built before revision B's top. Revision B's run follows
+# on the same cores and still ends before its top is built. Its frozen check starts from revision A's
+# final database.
+step-signoff-hca_bus_if: step-build-hca_bus_if step-signoff-hca_tag_bank
 	$(call signoff_step,signoff-hca_bus_if,0-2,build-hca_bus_if,$(SIGNOFF) signoff/hca_bus_if.toml $(SIGNOFF_RELEASE) -j 3)
+
+step-signoff-hca_bus_if_revb: step-build-hca_bus_if step-build-hca_bus_if_revb step-signoff-hca_bus_if
+	$(call signoff_step,signoff-hca_bus_if_revb,0-2,build-hca_bus_if_revb,$(SIGNOFF) signoff/hca_bus_if_revb.toml $(SIGNOFF_RELEASE) -j 3)
 
 # REVISION A'S CHECKS, SIGN-OFF AND HAND-OFF
 # The reset X runs read the synthesized netlists, which revision B shares, and the gate-level runs
@@ -212,7 +217,7 @@ step-signoff-hca_top: step-build-hca_top step-checks-netlists step-signoff-hca_t
 	$(call signoff_step,signoff-hca_top,3-6,build-hca_top,$(SIGNOFF) signoff/hca_top.toml $(SIGNOFF_RELEASE) -j 4)
 
 # The hand-offs and checks-databases take cores 0-2 once the partitions' sign-off runs are over.
-step-handoff-hca_top: step-build-hca_top step-signoff-hca_bus_if
+step-handoff-hca_top: step-build-hca_top step-signoff-hca_bus_if_revb
 	$(call signoff_step,handoff-hca_top,0-1,build-hca_top,$(MAKE) $(HANDOFF)/hca_top.done \
 	  -o $(TOP_A)/6_final.odb -o $(TOP_A)/6_final.gds)
 
@@ -233,7 +238,7 @@ step-handoff-hca_top_revb: step-build-hca_top_revb step-handoff-hca_top
 	$(call signoff_step,handoff-hca_top_revb,0-1,build-hca_top_revb,$(MAKE) $(HANDOFF)/hca_top_revb.done \
 	  -o $(TOP_B)/6_final.odb -o $(TOP_B)/6_final.gds)
 
-step-checks-databases: step-build-hca_top step-build-hca_top_revb step-signoff-hca_bus_if
+step-checks-databases: step-build-hca_top step-build-hca_top_revb step-signoff-hca_bus_if_revb
 	$(call signoff_step,checks-databases,2,,$(MAKE) check-scan-shift check-slvt)
 
 step-check-handoff: step-handoff-hca_top step-handoff-hca_top_revb
