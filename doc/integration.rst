@@ -12,12 +12,14 @@ logic of revision B were placed and routed again, and their scan chains were
 stitched again by location. The port behaviour and the registers are in the
 interface specification, and the design in the specification.
 
-The delivered figures are release 1.1's. The tag banks, the bus interfaces
-and revision A's top come from run P53 and revision B's top from run P54,
-which took P53's database of it from its routing on, with a second clock
-round (the project's run records give both). Every level was signed off by
-the sign-off command on these databases, and the views below were written
-from them and read back.
+The delivered figures are release 1.1's, from run P55: one ``make signoff``
+from a clean checkout of commit ``c7a0d15``, which built every level, signed
+each off with the sign-off command, and wrote the views below from its final
+databases and read them back. Those databases are byte-identical to the
+ones of runs P53 (tag banks, bus interfaces, revision A's top) and P54
+(revision B's top, with its second clock round), which the tables below
+name; P55's checks gave the same figures (the project's run records give
+all three runs).
 
 
 Delivered views
@@ -61,8 +63,8 @@ late delay, which the chip's timer also uses for hold.
 ``make check-handoff`` reads both folders back at slow, typical and fast. It
 compares the LEF, Liberty and RTL pins, checks the arcs from ``clk``, the
 limits and the port budgets, and holds revision B's pins to revision A's. On
-the views of P53 (revision A) and P54 (revision B) it passed at all six
-revision and corner pairs.
+the views of P55 (the same as P53's for revision A and P54's for revision B)
+it passed at all six revision and corner pairs.
 
 
 Outline and pins

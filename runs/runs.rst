@@ -885,6 +885,18 @@ table.
      - 29,599 top cells, 9.0% SLVT; 4 delay buffers, then 314 and 6 hold buffers; SIGNOFF PASS (30 checks); IR 0.280%; 99.84 mW; flat clk skew 90.1 ps (SS), 79.8 ps (FF), own check passes
      - release_1_1
 
+   * - P55
+     - all five configurations
+     - release 1.1 build: one make signoff from a clean checkout (commit c7a0d15), every final database byte-identical to P53's (tag bank, bus interfaces, top A) and P54's (top B)
+     - synthesis to sign-off runs with the release bars, own checks and hand-off
+     - as P53 and P54 (sign-off: tag bank +11.58, bus interfaces +19.38 and +6.32, top +31.71 and +46.38)
+     - 0
+     - sign-off: +7.31, +5.17, +3.00, top +9.02 and +9.68
+     - 0
+     - 0 (sign-off DRC passes at every level)
+     - SIGNOFF PASS with the release bars at all five configurations (29, 29, 30, 30, 31 checks); every own check passes (flat clk skew 94.4 ps A and 90.1 ps B at SS); make signoff 17,128 s, failed: none
+     - release_build_1_1
+
 Bench runs that decided something are in ``hit_phase_throughput.rst``.
 ``signoff.csv`` holds the main figures of each level's last whole sign-off run
 and is written by ``signoff run ... --record``.
