@@ -118,8 +118,8 @@ The test command is `make ci`, which CI runs through `.ci/run`. It runs the
 sign-off command's lock, design, bench and mutant checks at every level, the
 flow through placement of the tag bank with the constraint and floorplan
 checks, `signoff run --early` on every level, and the settings check. The
-last rehearsal, on a fresh clone of commit `{{CICOMMIT}}` with an empty HOME,
-passed in {{CI}}. The commands were run from fresh clones as a new user
+last rehearsal, on a fresh clone of commit `bc4b3e1` with an empty HOME,
+passed in 13 min 42 s. The commands were run from fresh clones as a new user
 would: `make ci`, `make signoff` (P55 for release 1.1) and `make model`
 (release 1.0, once `rumur` was installed).
 
